@@ -1,0 +1,542 @@
+Tile decoder specification
+==========================
+
+The tile decoder is a flat hard macro on ASAP7. It takes the layered bitstream of
+64 x 64 desktop tiles in three components from a 128-bit AXI4-Stream, decodes each
+layer with ``LANES`` adaptive run-length Golomb-Rice lanes, dequantizes the deltas
+and accumulates them into six coefficient banks, runs a three-level inverse 5/3
+wavelet in place after the last layer, converts YCoCg-R to RGB and sends four
+32-bit pixels a cycle out on a second 128-bit AXI4-Stream. The core clock ``clk``
+runs at 1.06 GHz (943 ps). A register port on its own clock ``reg_clk`` (100 MHz)
+carries enables, status and error counts.
+
+The ports, the register map and the reset behaviour are given in the interface
+document (*Tile decoder interface*). This document gives the bitstream, the
+arithmetic, the units, the floorplan and clocking, and the derivation of the main
+sizes. A reference model that follows this document exactly is in ``model/``.
+
+Bitstream
+---------
+
+Tiles and layers
+~~~~~~~~~~~~~~~~
+
+A tile is 64 x 64 pixels in three components: component 0 is Y, 1 is Co and 2 is
+Cg. A tile is sent as a sequence of layers, and each layer is one AXI4-Stream
+packet, with ``bs_tlast`` on its last beat. The first layer (layer number 0) is the
+lossy base layer. Each later layer refines the coefficients, and the encoder makes
+the last layer of a lossless tile carry the exact residual, so the tile is rebuilt
+exactly. A tile can also end on a lossy layer. The header of every layer carries a
+last-layer flag, and the tile ends after the layer that has it set.
+
+A packet is a header of six beats followed by the chunk beats of the layer. All
+fields are little-endian within the 128-bit beat only in the sense that bit 127 is
+the most significant bit of ``bs_tdata``. Fields are listed from bit 127 down.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 127:64
+     - Sync word, ``64'hD57A_C31E_964B_E02F``
+   * - 0
+     - 63:48
+     - Tile number
+   * - 0
+     - 47:40
+     - Layer number, 0 for the base layer
+   * - 0
+     - 39:32
+     - Flags: bit 32 is the last-layer flag, bits 39:33 are reserved
+   * - 0
+     - 31:0
+     - Reserved
+   * - 1
+     - 127:64
+     - Lengths of substreams 0 to 7 of component 0, one byte each, substream 0
+       in bits 127:120
+   * - 1
+     - 63:0
+     - Lengths of substreams 0 to 7 of component 1, substream 0 in bits 63:56
+   * - 2
+     - 127:64
+     - Lengths of substreams 0 to 7 of component 2, substream 0 in bits 127:120
+   * - 2
+     - 63:0
+     - Reserved
+   * - 3, 4, 5
+     - 127:48
+     - Steps of subbands 0 to 9 of component 0, 1 and 2 (beat 3, 4 and 5), one
+       unsigned byte each, subband 0 in bits 127:120
+   * - 3, 4
+     - 47:0
+     - Reserved
+   * - 5
+     - 47:16
+     - Reserved
+   * - 5
+     - 15:0
+     - Header check
+
+A length is the number of 16-byte chunks of the substream in this layer, from 0
+to 64. A length of 0 means that all 512 deltas of the substream are zero. Reserved
+fields are ignored by the decoder and sent as zero by the encoder. The header
+check is chosen so that the exclusive OR of all 48 16-bit halfwords of the six
+header beats, the check included, is zero.
+
+Chunks
+~~~~~~
+
+The header is followed by the chunks of component 0, then those of component 1,
+then those of component 2, one chunk a beat. Within a component the chunks are
+sent in rounds. Round r holds chunk r of every substream whose length exceeds r,
+in substream order. The number of chunk beats of a packet is therefore the sum
+of its 24 lengths, and the decoder routes every chunk from the header lengths
+alone. The last beat of the packet, header or chunk, carries ``bs_tlast``.
+
+The bits of a substream are packed into its chunks in order, the first bit at bit
+127 of the first chunk. The encoder pads the last chunk of a substream with zero
+bits.
+
+Substreams and coefficient order
+--------------------------------
+
+Each component is held as 64 x 64 16-bit coefficients, word (r, g) holding the
+eight coefficients of row r and columns 8g to 8g+7, coefficient j of the word
+being column 8g+j. Substream j of a component holds the deltas of word position j,
+that is of every column c with c mod 8 = j, which is 512 deltas.
+
+The words of a component are visited in this row order, and within a row in
+order g = 0 to 7:
+
+#. rows 0, 8, 16, ..., 56
+#. rows 4, 12, 20, ..., 60
+#. rows 2, 6, 10, ..., 62
+#. rows 1, 3, 5, ..., 63
+
+Delta n of substream j (n = 0 to 511) belongs to word n of this order, at
+position j. The four groups of rows are the four row classes 0 to 3. The row
+class and the word position select the subband of a coefficient, so all deltas
+of one row class share the steps of four subbands at most.
+
+Subbands
+~~~~~~~~
+
+The level of a row r is 1 if r is odd, 2 if r mod 4 = 2, 3 if r mod 8 = 4, and 4
+if r mod 8 = 0. The level of a column is defined alike from c, and for column
+8g+j it depends on j alone. With lr the row level, lc the column level and
+L = min(lr, lc), the subband is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Subband
+     - Index
+   * - L = 4
+     - LL3
+     - 0
+   * - L < 4, lc = L, lr > L
+     - HL of level L
+     - 1 (L = 3), 4 (L = 2), 7 (L = 1)
+   * - L < 4, lr = L, lc > L
+     - LH of level L
+     - 2 (L = 3), 5 (L = 2), 8 (L = 1)
+   * - L < 4, lr = lc = L
+     - HH of level L
+     - 3 (L = 3), 6 (L = 2), 9 (L = 1)
+
+Adaptive run-length Golomb-Rice code
+------------------------------------
+
+Each substream is coded on its own. The decoder of a substream keeps a Rice
+parameter k (0 to 11), a run parameter kr (0 to 6) and a mode, value or run.
+At the start of every substream k = 2, kr = 0 and the mode is value. Bits are
+read from the substream in order.
+
+A signed delta d (-2048 to 2047) is mapped to the unsigned index
+u = 2d for d >= 0 and u = -2d - 1 for d < 0.
+
+Value code
+~~~~~~~~~~
+
+A value code for index x with parameter k is one of:
+
+* q = x >> k below 12: q one bits, a zero bit, then the k low bits of x, most
+  significant first. Its length is q + 1 + k.
+* q of 12 or more (escape): twelve one bits, then the delta itself as a 12-bit
+  two's complement number. Its length is 24.
+
+The quotient of an escape counts as 12 for adaptation.
+
+Value mode
+~~~~~~~~~~
+
+One value code with x = u gives one delta. Then k is adapted from the quotient q:
+k is decreased by 1 if q = 0 (not below 0), kept if q = 1, and increased by 1 if
+q >= 2 (not above 11). If the delta is zero and the new k is 0, the mode becomes
+run with kr = 0.
+
+Run mode
+~~~~~~~~
+
+One bit is read first.
+
+* A zero bit is a full run: the next 2^kr deltas are zero. Then kr is increased
+  by 1 (not above 6). A full run that reaches past delta 511 ends there.
+* A one bit starts a run end. It is followed by a value code with x = u - 1 for
+  the nonzero delta d that ends the run (an escape carries d itself), and then by
+  kr bits that give the number n of zero deltas before d, most significant first.
+  The deltas are n zeros and then d. Then k is adapted from the quotient of the
+  value code as in value mode, and if kr = 0 the mode becomes value, else kr is
+  decreased by 1.
+
+The run-end bit, the value code and the run length form one code, so that a lane
+decodes it in one step. A run end whose zeros and delta reach past delta 511 ends
+at delta 511, and the part past it is dropped.
+
+Bounds
+~~~~~~
+
+The longest code is a run end with an escape at kr = 6: 1 + 24 + 6 = 31 bits. A
+lane can therefore decode one code from any window of 31 bits or more. The
+encoder chooses escapes exactly when q >= 12. A substream is at most 64 chunks
+(8192 bits) in one layer. The worst case, every delta an escape in value mode,
+takes 512 x 24 = 12,288 bits, so the encoder must keep such a substream to a
+coarser base layer. The model's encoder raises an error if a substream exceeds
+64 chunks.
+
+A decoder reads zero bits past the last chunk of a substream. If it finishes a
+code that needed bits past the end of the substream's chunks, the layer has a
+decode error (see *Errors and recovery*).
+
+Dequantizer and accumulator
+---------------------------
+
+Each layer header gives an unsigned 8-bit step for each subband of each
+component. A delta d is multiplied by the step s of its coefficient's subband,
+exactly (a 20-bit signed product). The first layer of a tile writes the product
+into the coefficient, and every later layer adds it. The coefficient is a 16-bit
+two's complement number, and the write takes the product or the sum modulo 2^16,
+so it wraps.
+
+The dequantizer uses radix-4 Booth recoding and carry-save reduction of the
+partial products. Nothing is approximate.
+
+Inverse wavelet
+---------------
+
+After the last layer of a tile, a three-level inverse 5/3 lifting transform runs
+in place on each component. Level 3 is undone first, then level 2, then level 1.
+Each level is a vertical pass followed by a horizontal pass. At level L the pass
+works on the coefficients whose row and column are multiples of 2^(L-1). A
+horizontal pass treats each such row as one line of N = 64 / 2^(L-1) samples, and
+a vertical pass each such column.
+
+For a line x[0..N-1] with s[n] = x[2n] and d[n] = x[2n+1] (n = 0 to N/2 - 1):
+
+#. e[n] = s[n] - floor((d[n-1] + d[n] + 2) / 4), with d[-1] = d[0]
+#. o[n] = d[n] + floor((e[n] + e[n+1]) / 2), with e[N/2] = e[N/2 - 1]
+#. x[2n] = e[n] and x[2n+1] = o[n]
+
+All values are 16-bit two's complement. The sums are formed in 18 bits, the
+divisions are arithmetic shifts (floor), and e and o are taken modulo 2^16. The
+boundary rules are whole-sample symmetric extension at both tile edges. Positions
+of a word that a level does not use are written back unchanged.
+
+The forward transform of the encoder is the exact inverse: level 1 first, each
+level a horizontal pass and then a vertical pass, with
+d[n] = x[2n+1] - floor((x[2n] + x[2n+2]) / 2) (x[N] = x[N-2]) and then
+s[n] = x[2n] + floor((d[n-1] + d[n] + 2) / 4) (d[-1] = d[0]).
+
+Color conversion and pixel format
+---------------------------------
+
+With Y, Co and Cg the three coefficients of one pixel as signed numbers, the
+inverse YCoCg-R is computed without wrapping:
+
+#. t = Y - (Cg >> 1)
+#. G = Cg + t
+#. B = t - (Co >> 1)
+#. R = B + Co
+
+where >> is an arithmetic shift. R, G and B are then clamped to 0 to 255.
+
+Pixels leave in raster order, four a beat. Beat i (0 to 1023) of a tile holds row
+i / 16, columns 4(i mod 16) to 4(i mod 16) + 3. Pixel p of the beat (p = 0 to 3)
+is in ``px_tdata[32p+31:32p]`` as bits 31:24 zero, 23:16 R, 15:8 G and 7:0 B.
+``px_tuser[0]`` is set on beat 0, ``px_tuser[1]`` on every beat of a tile that had
+an error, and ``px_tlast`` on beat 1023.
+
+Errors and recovery
+-------------------
+
+The decoder detects six classes of error. Each has its own counter (see the
+interface document), and an error that is counted while a tile is in progress
+marks that tile with ``px_tuser[1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Detected when
+     - Recovery
+   * - sync
+     - a beat that must start a header does not carry the sync word
+     - the decoder hunts (below)
+   * - check
+     - the header check of a header is not zero
+     - the packet is discarded up to its ``bs_tlast``
+   * - length
+     - a substream length in a header exceeds 64
+     - the packet is discarded up to its ``bs_tlast``
+   * - sequence
+     - a header that is not the next layer of the tile in progress, or not layer
+       0 when no tile is in progress
+     - see below
+   * - packet
+     - ``bs_tlast`` comes before the last chunk that the header announces, or a
+       chunk beat that the header announces last has no ``bs_tlast``
+     - missing chunks are taken as zero, and extra beats are discarded up to
+       ``bs_tlast``; the layer is decoded
+   * - decode
+     - a lane finishes a code that needed bits past the end of its substream
+     - the layer is decoded with zero bits past the end
+
+The header of the next layer of a tile must carry the tile's number and the
+layer number one above the previous one. A header with a check, length or
+sequence error, while a tile is in progress, ends that tile: the tile is
+transformed and output as it stands, marked. If the header is a valid layer 0
+(sync and check good, lengths within range), it then starts the next tile, and
+only the sequence error of the ended tile is counted. Any other header with an
+error is discarded up to its ``bs_tlast``, and the decoder then expects layer 0
+of a new tile. A discarded header while no tile is in progress ends nothing.
+
+Hunting
+~~~~~~~
+
+After a core reset, and after a sync error, the decoder hunts: it discards beats
+until it meets either a beat that carries the sync word, which it takes as the
+first beat of a header, or a beat with ``bs_tlast``, after which the next beat
+must start a header. Beats discarded while hunting are not counted as errors.
+The first header taken after a core reset must be layer 0, as usual.
+
+A source that is not reset with the decoder can thus resume anywhere: after a
+core reset between packets the next header is taken at once, and after a reset in
+the middle of a packet the rest of the packet is discarded. Chunk data can carry
+the 64-bit sync word only by chance, and a false header so found must then pass
+the 16-bit header check and the layer and length rules, so the chance of taking
+chunk data as a header is below 2^-80 for each beat hunted.
+
+Tile sequencing and throughput
+------------------------------
+
+A tile starts when the first beat of its layer 0 header is accepted. The layer
+passes of a tile run in order, each as soon as its header has been parsed, the
+previous pass has finished and the banks are free. After the pass of the last
+layer the transform runs, and then the color conversion sends the tile out.
+
+The bitstream input holds the headers of two layers. While the passes of one
+layer run, the header and chunks of the next can arrive. ``bs_tready`` is held
+low on the first beat of a new tile's layer 0 header until the tile before it has
+started its color conversion, and while ``CTRL.ENABLE`` is clear. A tile's time
+is counted from its first accepted beat, so the input never takes a tile early
+and lets it wait for the banks. The chunk buffer then fills during the previous
+tile's color conversion, and the new tile's first pass starts as soon as the
+banks are free.
+
+.. list-table:: Cycle budget of a three-layer tile, eight lanes, sink always ready
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - wait for the previous tile's color conversion
+     - 1028
+   * - three layer passes, 3 x 12,288 / 8
+     - 4608
+   * - substream starts and pipeline drain
+     - about 40
+   * - inverse wavelet, 1792 word cycles and pass start-up
+     - about 1830
+   * - color conversion, 1024 beats
+     - about 1028
+   * - total, first byte to last pixel
+     - about 8540
+
+A layer pass takes 12,288 / ``LANES`` cycles when the lanes never wait for
+chunks. At four lanes the passes take 9216 cycles and the tile about 13,150. The
+specification's limit is 11,000 cycles at eight lanes and 16,000 at four.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - bitstream input
+     - ``td_bitstream_in``
+     - input register and skid buffer, header parser and check, hunting, chunk
+       router, the two header slots, the hold-off of a new tile
+   * - chunk buffer
+     - ``td_chunk_buffer``
+     - two 256 x 128 macros holding eight substream FIFOs of 64 chunks; slot s
+       of FIFO f lies in macro (s + f) mod 2 at address 32f + s / 2
+   * - RLGR lane
+     - ``td_rlgr_lane``
+     - one substream, one delta a cycle; two chunk registers and a 96-bit
+       decode window
+   * - dequantizer
+     - ``td_dequantizer``
+     - step selection by subband, radix-4 Booth multiplier with carry-save
+       reduction, one a lane
+   * - accumulator
+     - ``td_accumulator``
+     - reads a word, adds the products, writes it back in the next cycle
+   * - coefficient banks
+     - ``td_coef_banks``
+     - six 256 x 128 macros, a bank pair per component
+   * - lifting engine
+     - ``td_lifting_control``, ``td_lifting_slice``
+     - one controller and a slice beside each bank pair, in lockstep
+   * - color converter
+     - ``td_color_converter``
+     - inverse YCoCg-R, clamp, output buffer and pixel stream
+   * - tile sequencer
+     - ``td_tile_sequencer``
+     - layer passes, substream starts, transform and output, tile end on error
+   * - register block
+     - ``td_register_block``, ``td_core_registers``
+     - register port on ``reg_clk``, and the core's control, status and counters
+
+Wrappers hide the kit's cells and macros: ``td_sram_256x128``,
+``td_clock_gate``, ``td_reset_sync`` and ``td_sync_2ff``.
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+Each component has one bank pair of 2 x 256 words of 128 bits, which holds the
+whole component in natural order. Word (r, g) is stored in bank g mod 2 at
+address 4r + floor(g / 2). Coefficient j of a word is in bits 16j+15:16j. Each
+macro has one port, and in every phase each bank writes in the cycle in which its
+twin reads. In a layer pass consecutive words alternate between the banks, so the
+accumulator reads word k from one bank while it writes word k - 1 into the other.
+The lifting passes write each word back an odd number of cycles after its read,
+and the color converter only reads.
+
+Lanes
+~~~~~
+
+All lanes advance together. A lane is ready when its window holds at least 31
+bits, when it is giving out zeros of a run, or when its substream has no more
+data to fetch. In each cycle in which all lanes are ready, every lane gives one
+delta. From the lanes to the write-back the pipeline does not stall, so a cycle
+in which a lane waits for a chunk passes down the pipeline as a bubble. With
+four lanes each layer pass visits every word twice, once for positions 0 to 3
+(substreams 0 to 3) and once for positions 4 to 7.
+
+The lane's decode loop, from the window register through the code length to
+the next window, is a recurrence that no later stage can pipeline. It is closed
+in the RTL to at least 100 ps of slack at synthesis, with the sign-off
+uncertainty, the 5% derate and scan-flop setup.
+
+Resets
+~~~~~~
+
+Each clock domain has a reset synchronizer, ``td_reset_sync``. Its first flop
+(``DFFASRHQNx1``) is cleared asynchronously by the pin and catches a pulse
+shorter than a cycle. Two more flops carry the reset into the domain, so that the
+reset both asserts and releases on a clock edge. Every flop of the domain,
+including the port flops, has a synchronous reset from the synchronizer's output.
+No port signal changes between clock edges because of a reset. Each clock gate is
+forced open while its domain is in reset, so that gated flops see the edges that
+reset them. The interface document gives the exact edges.
+
+Clock gates
+~~~~~~~~~~~
+
+A ``td_clock_gate`` (``ICGx1`` of the kit, test enable tied to ``scan_en``)
+gates the clock of every lane, every lifting slice, the color converter, the
+chunk buffer control and the core side of the register block.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 : 1 with the long side south. The eight macros stand
+in one row along the north edge, from west to east chunk RAM 0 and 1, then the
+bank pairs of components 0, 1 and 2. The two macros of a pair face each other
+across a channel of about 16 um, with their pins in the channel, and the pairs
+stand back to back. The chunk pair faces its own channel the same way.
+
+The band south of the macros holds the logic. The register block, the reset
+synchronizers and the scan ports sit at the west edge. The bitstream input sits
+at the south-west next to its pins, the lanes and dequantizers between it and the
+chunk channel, the adder row under the middle pair, each lifting slice under its
+pair, and the color converter and pixel output at the south-east. Both streams
+are on the south edge. The register port, clocks, resets, scan and interrupt are
+on the west edge, and nothing is on the north or east edges.
+
+South-edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+The abutting display-path switch takes the pixel stream and drives the
+bitstream, and its ports follow the two stream definitions. From west to east
+the south-edge pins are:
+
+#. ``bs_tdata[0]`` to ``bs_tdata[127]``
+#. ``bs_tvalid``, ``bs_tlast``, ``bs_tready``
+#. ``px_tdata[0]`` to ``px_tdata[127]``
+#. ``px_tvalid``, ``px_tlast``, ``px_tuser[0]``, ``px_tuser[1]``, ``px_tready``
+
+The order is also written as a hand-off view by the floorplan stage.
+
+Main sizes
+~~~~~~~~~~
+
+A macro is 16.72 um wide and 84.0 um tall, with all its pins on one long edge on
+M4: read data from 0 to 37 um above its south edge, write data up to 76 um, and
+address, enables and clock at the top. A pair with its channel is
+16.72 + 16 + 16.72 = 49.44 um wide, so four pairs need about 198 um of the north
+edge. The eight macros take 8 x 16.72 x 84.0 = 11,236 um2. The core is sized at
+the first synthesis to 54% utilization of cells and macros, with the width 1.6
+times the height.
+
+The fixed cycle of the accumulator carries the macro's read output, the
+component and bank select, the eight 16-bit adds and the write-data select to
+the macro's data pins in one cycle. Of 943 ps, 28 ps go to uncertainty, about
+240 ps to the derated read delay and 55 ps to the derated setup, which leaves
+about 620 ps for wire, two selects and the add. From an adder row under the
+middle pair, the farthest write pin of an outer pair is about 135 um away, and
+the round trip is about 230 um, or about 150 ps of repeated wire at SS.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the west edge and is buffered to the centre of
+the logic band before the tree. The macro clock pins are taken off the tree
+builder's macro branch and hung on the register tree, balanced to the flops.
+``reg_clk`` has a small tree at the west edge. No clock is divided. The two
+clocks are asynchronous, and every crossing goes through ``td_sync_2ff`` or is
+data held stable under a synchronized handshake.
+
+In scan shift both clocks come from one tester clock at 100 MHz, with the same
+waveform, and are timed together. Scan is full, in twelve chains balanced to
+within one flop, stitched by location after placement, with a lockup latch where
+a chain passes from one clock domain to the other. The reset synchronizers are
+outside the chains.
+
+Power
+-----
+
+Cell rails run on M1 and M2. The grid straps are on M8 and M9 and reach the rails
+and the macros' M4 supply pins by via stacks. Signals use M1 to M7 only. Each
+macro is counted at 2.0 mW. The static drop is at most 2% of the supply on each
+rail at the slow corner.
