@@ -29,9 +29,9 @@ the last layer of a lossless tile carry the exact residual, so the tile is rebui
 exactly. A tile can also end on a lossy layer. The header of every layer carries a
 last-layer flag, and the tile ends after the layer that has it set.
 
-A packet is a header of six beats followed by the chunk beats of the layer. All
-fields are little-endian within the 128-bit beat only in the sense that bit 127 is
-the most significant bit of ``bs_tdata``. Fields are listed from bit 127 down.
+A packet is a header of six beats followed by the chunk beats of the layer. Bit
+127 of ``bs_tdata`` is the most significant bit of a beat, and fields are listed
+from bit 127 down.
 
 Header
 ~~~~~~
@@ -317,6 +317,32 @@ transformed and output as it stands, marked. If the header is a valid layer 0
 only the sequence error of the ended tile is counted. Any other header with an
 error is discarded up to its ``bs_tlast``, and the decoder then expects layer 0
 of a new tile. A discarded header while no tile is in progress ends nothing.
+
+Details of the rules:
+
+* A tile is in progress from its layer 0 header to the end of the packet of its
+  last layer, or to the header error that ends it. Only errors in that span mark
+  it, even while the tile is still being transformed or sent.
+* A header with several errors is counted once, as the first of check, length
+  and sequence. A header whose check fails is not examined further.
+* ``bs_tlast`` on header beats 0 to 4 is a packet error. The header is dropped,
+  a tile in progress ends, marked, and the next beat must start a header.
+* ``bs_tlast`` on header beat 5 of a packet that announces chunks is an early
+  packet error, and all its chunks are taken as zero. A packet that announces no
+  chunks and has no ``bs_tlast`` on header beat 5 is a late packet error.
+* Only bits past 128 times the header's length count for a decode error. Chunks
+  that are missing because of an early ``bs_tlast`` are zero data inside the
+  substream.
+* A sync error marks the tile in progress but does not end it. If hunting then
+  finds that tile's next layer, the tile goes on. A sync error on a beat that
+  also carries ``bs_tlast`` is counted once, and the next beat must start a
+  header.
+* A layer 0 header that carries the number of the tile in progress is still a
+  sequence error that ends the tile, and then starts a new tile. Tile numbers
+  need not increase. Layer numbers do not wrap, so a header after layer 255 of
+  a tile is a sequence error.
+* A valid code can give an index that is not the image of a 12-bit delta. The
+  delta is then taken modulo 2^12.
 
 Hunting
 ~~~~~~~

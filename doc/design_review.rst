@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it by reading and arithmetic. A second reading of
+the plan and the requirements gave two more cases (rows 6 and 7), which changed
+the reset scheme and the header. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Test names are runs of the
+testbench (``+test=NAME``), and run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - In a sustained run the input took tile N+1's first header as soon as tile
+       N's last pass ended, so tile N+1 waited 4402 cycles for the banks and took
+       11,876 cycles from first byte to last pixel (18,020 at four lanes). A
+       figure counted from the later of the first beat and the previous tile's
+       last pixel hid it.
+     - serious
+     - ``bs_tready`` is held low on a new tile's first header beat until the
+       tile ahead has started its color conversion. The figure ``tile_cycles``
+       counts from a tile's first accepted beat to its last pixel beat, the
+       largest over the run.
+     - ``workload`` (prints ``FIGURE tile_cycles``), ``mixed``
+   * - 2
+     - With two-flop synchronous reset synchronizers, beats were taken at three
+       edges after ``rst_n`` fell and lost, a pulse shorter than a cycle was
+       missed, and a lifting slice behind a closed clock gate kept random
+       counters through reset.
+     - serious
+     - A flop with asynchronous clear catches the pin, so every pulse is kept.
+       Every clock gate is forced open while its domain is in reset. The
+       transfers at the edges before the reset takes effect are defined (row 7
+       replaces the asynchronous clear of the port flops).
+     - ``core_reset`` and ``reg_reset`` (reset between edges in mid-traffic, a
+       pulse shorter than a cycle, an access in the first cycle after the
+       reset); gate-level runs from random starts
+   * - 3
+     - A lane decode loop that only just met 5% of the period before placement
+       lost 17 to 27 ps more to the sign-off derate, the scan flop's setup and
+       placement wire, and a recurrence cannot be pipelined after RTL freeze.
+     - serious
+     - The loop is closed in the RTL to at least 100 ps of slack at synthesis,
+       with the sign-off uncertainty, the 5% derate and scan-flop setup.
+     - the lane loop timing record in ``runs/`` and the trial placement's
+       report of the same path
+   * - 4
+     - With clock-gate test enables tied to ``scan_en`` and ``scan_en`` held at 1,
+       the timer passes no edge through the gates, so shift paths behind them
+       got no hold repair in the flow and were first timed at sign-off.
+     - moderate
+     - The flow uses one SDC that leaves ``scan_en`` free. The sign-off modes
+       hold it by case analysis, and in ``shift`` both clocks come from one
+       tester clock with the same waveform.
+     - sign-off timing in ``shift`` at SS and FF after routing; the flow's hold
+       repair report
+   * - 5
+     - From an adder row under the middle pair, the highest write pins of the
+       outer pairs are about 133 um away, not 100, and the round trip about
+       230 um (about 150 ps of repeated wire at SS).
+     - minor
+     - The plan states the true distances and places the adder row's bit slices
+       in the middle pair's channel, level with their pins.
+     - the trial placement's worst accumulator path, from a macro's read output
+       to a write data pin
+   * - 6
+     - After a core reset in the middle of a packet, nothing marked a packet
+       start. Six zero beats left in the packet could be read as a header of
+       tile 0, layer 0 with no chunks, and the layers after it would build a
+       wrong tile without an error mark.
+     - serious
+     - The first header beat carries a 64-bit sync word and the header a 16-bit
+       check. After a core reset, and after a sync error, the decoder hunts for
+       the sync word or ``bs_tlast`` before it takes a header. No port was added,
+       because the switch's ports are frozen.
+     - ``core_reset`` with the reset case whose last six chunk beats are zero,
+       and a reset between packets
+   * - 7
+     - Port flops cleared asynchronously by the reset (the fix of row 2) pulled
+       ``px_tvalid``, ``bs_tready`` and ``csr_ack`` low at any time, up to a few
+       picoseconds before the neighbour's clock edge, which it was promised 425
+       ps ahead. No timing check covers a path from a reset pin.
+     - serious
+     - The reset synchronizer catches the pin asynchronously and then asserts
+       and releases the domain reset on clock edges. Every flop, the port flops
+       included, resets synchronously at the third edge after the pin falls, so
+       no port signal changes between edges. Transfers up to that edge are
+       ordinary transfers that the reset then discards, and the interface states
+       the edges.
+     - ``core_reset`` and ``reg_reset`` (no port output changes between edges; no
+       transfer after the third edge)
+
+What held up
+------------
+
+The review found no fault in the bank alternation of the accumulator and the
+lifting passes, the chunk buffer's freedom from deadlock at four and eight lanes,
+the cycle counts (4608 and 9216 cycles of passes, 1792 word cycles of transform a
+component), the 18-bit lifting sums, the outline and the width of the macro row,
+the pin counts of the south and west edges, the routing tracks in the channels,
+the port budgets against the mean clock arrival, the SLVT estimate, or an M8 and
+M9 grid against the 2% drop.
