@@ -1,0 +1,88 @@
+// Coefficient accumulator
+
+module td_accumulator #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                acc_valid,
+  input  logic [1:0]          acc_comp,
+  input  logic [5:0]          acc_row,
+  input  logic [2:0]          acc_group,
+  input  logic                acc_sweep,
+  input  logic                acc_first,
+  input  logic [LANES*16-1:0] acc_products,
+  input  logic [5:0][127:0]   read_data,
+  output logic [5:0]          read_select,
+  output logic [7:0]          read_address,
+  output logic [5:0]          write_select,
+  output logic [7:0]          write_address,
+  output logic [127:0]        write_data
+);
+
+  localparam int SWEEPS = 8 / LANES;
+  localparam int SPAN = LANES * 16;
+
+  logic [SWEEPS-1:0][5:0] keep_select;
+  logic [SWEEPS-1:0]      sweep_select;
+  logic [7:0][15:0]       old_value;
+  logic [7:0][15:0]       product;
+
+  // Decode the bank of the word read this cycle
+  always_comb begin
+    for (int bank = 0; bank < 6; bank++) begin
+      read_select[bank] = acc_valid && (acc_comp == 2'(bank / 2)) && (acc_group[0] == 1'(bank % 2));
+    end
+  end
+
+  assign read_address = {acc_row, acc_group[2:1]};
+
+  // Hold the write of the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= '0;
+    end else begin
+      write_select <= read_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= read_address;
+  end
+
+  // Fold the first-layer clear into the bank select, sweep by sweep
+  always_ff @(posedge clk) begin
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      sweep_select[sweep] <= acc_sweep == 1'(sweep);
+      keep_select[sweep]  <= read_select & {6{!(acc_first && ((SWEEPS == 1) || (acc_sweep == 1'(sweep))))}};
+    end
+  end
+
+  // Select the old word straight from the macro outputs
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      old_value[position] = '0;
+      for (int bank = 0; bank < 6; bank++) begin
+        old_value[position] |= read_data[bank][16*position +: 16] & {16{keep_select[position / LANES][bank]}};
+      end
+    end
+  end
+
+  // Place each lane's product on its positions
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      product[position] = acc_products[(16 * position) % SPAN +: 16];
+      if (SWEEPS > 1) begin
+        product[position] &= {16{sweep_select[position / LANES]}};
+      end
+    end
+  end
+
+  // Add in 16-bit wrapping arithmetic
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      write_data[16*position +: 16] = old_value[position] + product[position];
+    end
+  end
+
+endmodule
