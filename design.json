@@ -5,7 +5,7 @@
   ],
   "inc": [],
   "defines": {
-    "TD_LANES": 8
+    "TD_LANES": 4
   },
   "clocks": [
     {

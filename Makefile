@@ -1,0 +1,107 @@
+# Tile decoder build
+
+BUILD ?= build/flow
+TD_LANES ?= 4
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD ?= openroad -no_init -threads 8 -exit
+SIGNOFF_CONFIG := signoff/tile_decoder.toml
+
+# ORFS runs synthesis only, into the build folder. The platform sets
+# DONT_USE_CELLS itself, so DFFHQx4, which has no scan twin, is added here.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	VERILOG_FILES="$(abspath $(VERILOG_FILES))" TD_LANES=$(TD_LANES) \
+	RESULTS_DIR=$(abspath $(BUILD)) LOG_DIR=$(abspath $(BUILD))/logs \
+	REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=8
+
+.PHONY: function all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image ci clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+global-place: $(BUILD)/5_1_global_place.odb
+place: $(BUILD)/5_place.odb
+
+# Checks and the picture take the placed database, or another given as PLACED
+PLACED ?= $(BUILD)/5_place.odb
+
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates. Each
+# stamp holds the hashes of its inputs and is replaced only when they differ.
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk constraints/flow.sdc
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl $(BUILD)/1_synth.odb
+SCAN_INPUTS := flow/scan.tcl flow/setup.tcl $(BUILD)/2_floorplan.odb
+PDN_INPUTS := flow/pdn.tcl flow/setup.tcl $(BUILD)/3_scan.odb
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/4_pdn.odb
+PLACE_INPUTS := flow/place.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/5_1_global_place.odb
+
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "TD_LANES=$(TD_LANES)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(BUILD)/floorplan.sum: $(BUILD)/1_synth.odb FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(BUILD)/scan.sum: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(SCAN_INPUTS))
+$(BUILD)/pdn.sum: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(BUILD)/global_place.sum: $(BUILD)/4_pdn.odb FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS))
+$(BUILD)/place.sum: $(BUILD)/5_1_global_place.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+# Synthesis
+$(BUILD)/1_synth.odb: $(BUILD)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@grep -A3 "Chip area for module" $(BUILD)/reports/synth_stat.txt
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(BUILD)/reports/synth_stat.txt
+
+# Own stages
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
+	@mkdir -p $(BUILD)/logs
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+$(BUILD)/3_scan.odb: $(BUILD)/scan.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/3_scan.log flow/scan.tcl
+$(BUILD)/4_pdn.odb: $(BUILD)/pdn.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/4_pdn.log flow/pdn.tcl
+$(BUILD)/5_1_global_place.odb: $(BUILD)/global_place.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/5_1_global_place.log flow/global_place.tcl
+$(BUILD)/5_place.odb: $(BUILD)/place.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
+
+# Checks
+check-flow: $(PLACED)
+	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(OPENROAD) -log $(BUILD)/logs/check_flow.log scripts/check_flow.tcl
+check-floorplan: $(PLACED)
+	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+image: $(PLACED)
+	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -gui scripts/placement_image.tcl
+
+model:
+	python3 model/check_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_function
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff_bench
+
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED) --out build/signoff_early
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf $(BUILD)
+
+# Back end
+-include flow/backend.mk

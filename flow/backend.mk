@@ -1,0 +1,123 @@
+# Tile decoder back end
+
+SIGNOFF_OUT ?= build/signoff_final
+VIEWS ?= $(BUILD)/views
+
+.PHONY: cts route finish eco views signoff
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/6_final.odb
+eco:
+	rm -f $(BUILD)/eco.done
+	$(MAKE) --no-print-directory $(BUILD)/eco.done
+views: $(VIEWS)/tile_decoder_SS.lib $(VIEWS)/tile_decoder_FF.lib
+
+# Content stamps
+BACKEND_COMMON := flow/setup.tcl constraints/flow.sdc
+CTS_INPUTS := flow/cts.tcl $(BACKEND_COMMON) $(BUILD)/5_place.odb
+ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(BUILD)/6_cts.odb
+FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/7_route.odb
+# The ECO rewrites the final database, so it follows the finish stamp rather
+# than the database itself.
+ECO_INPUTS := flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/finish.sum
+
+$(BUILD)/cts.sum: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(BUILD)/route.sum: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(BUILD)/finish.sum: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$(FINISH_INPUTS))
+$(BUILD)/eco.sum: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+# Clock tree, routing and final layout
+$(BUILD)/6_cts.odb: $(BUILD)/cts.sum
+	@mkdir -p $(BUILD)/logs
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
+$(BUILD)/7_route.odb: $(BUILD)/route.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
+$(BUILD)/6_final.odb: $(BUILD)/finish.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
+
+# ECO
+# The script writes 8_eco.odb only when it repaired something, and the final
+# files are then written again from it. Sign-off's parasitics are used when
+# they are newer than the final database.
+$(BUILD)/eco.done: $(BUILD)/eco.sum
+	rm -f $(BUILD)/8_eco.odb
+	BUILD_DIR=$(BUILD) ECO_PARASITICS=$(SIGNOFF_OUT)/parasitics $(OPENROAD) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
+	if [ -f $(BUILD)/8_eco.odb ]; then \
+	  BUILD_DIR=$(BUILD) FINISH_SOURCE=$(BUILD)/8_eco.odb $(OPENROAD) -log $(BUILD)/logs/8_eco_final.log flow/finish.tcl; \
+	fi
+	touch $@
+
+# Hand-off views
+# Each Liberty view is written in a session with its corner alone, because
+# with both loaded the fast view takes the slow clock-to-output. The inputs
+# have no driving cell, which would otherwise be counted into every arc.
+define VIEW_TCL
+set build $$::env(BUILD_DIR)
+set views $$::env(VIEWS_DIR)
+set tag $$::env(VIEW_CORNER)
+set lib_dir $$::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+read_db $$build/6_final.odb
+source $$::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty {*}[glob $$lib_dir/asap7sc7p5t_$${group}_$${vt}_$${tag}_nldm_*.lib.gz]
+  }
+  read_liberty {*}[glob $$lib_dir/asap7sc7p5t_SEQ_$${vt}_$${tag}_nldm_*.lib]
+}
+read_liberty $$lib_dir/fakeram_256x128.lib
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $$layer] setResistance $$ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $$::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $$views/tile_decoder_$$tag.spef
+read_spef $$views/tile_decoder_$$tag.spef
+set ::clock_tree_built 1
+read_sdc $$views/func_undriven.sdc
+write_timing_model -library_name tile_decoder_$$tag -cell_name tile_decoder $$views/tile_decoder_$$tag.lib
+puts "views: wrote tile_decoder_$$tag.lib and tile_decoder_$$tag.spef"
+if {$$tag eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $$views/tile_decoder.lef
+  write_sdc $$views/tile_decoder.sdc
+  puts "views: wrote tile_decoder.lef and tile_decoder.sdc"
+}
+endef
+
+$(VIEWS)/view.tcl: flow/backend.mk
+	@mkdir -p $(VIEWS)
+	$(file > $@,$(VIEW_TCL))
+$(VIEWS)/func_undriven.sdc: constraints/func.sdc constraints/flow.sdc
+	@mkdir -p $(VIEWS)
+	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell' constraints/flow.sdc; } > $@
+$(VIEWS)/tile_decoder_%.lib: $(BUILD)/eco.done $(VIEWS)/view.tcl $(VIEWS)/func_undriven.sdc
+	BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log $(VIEWS)/view.tcl
+	cp $(BUILD)/6_final.v $(BUILD)/6_final.gds $(VIEWS)/
+	cp $(BUILD)/south_edge_pins.txt $(VIEWS)/
+
+# Sign-off
+# The command runs on the final build, then every check script of the project,
+# Tcl in openroad and the others by their own interpreter line.
+SIGNOFF_SCRIPTS := $(sort $(wildcard scripts/check_*))
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  name=$$(basename $$script); \
+	  case $$script in \
+	    *.tcl) run="$(OPENROAD) $$script" ;; \
+	    *) run="./$$script" ;; \
+	  esac; \
+	  echo "signoff: running $$name"; \
+	  if BUILD_DIR=$(BUILD) $$run > $(BUILD)/logs/$$name.log 2>&1; then \
+	    verdict=passed; \
+	  else \
+	    verdict=FAILED; status=1; \
+	  fi; \
+	  grep -E '^(PASS|FAIL)' $(BUILD)/logs/$$name.log; \
+	  echo "signoff: $$name $$verdict, log in $(BUILD)/logs/$$name.log"; \
+	done; \
+	exit $$status

@@ -1,0 +1,144 @@
+# Tile decoder timing ECO
+
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "build/signoff/tile_decoder/parasitics"}]
+read_db $build/6_final.odb
+source [file join [file dirname [info script]] setup.tcl]
+set ::stage_start [clock seconds]
+set block [ord::get_db_block]
+
+# Read the parasitics of each corner
+# The sign-off extraction is used when it was made from this database, else
+# the layout is extracted here with the same rules and cut resistances.
+set spefs {}
+foreach corner {slow fast} name {SS FF} {
+  set spef $parasitics/$name.spef
+  if {[file exists $spef] && [file mtime $spef] >= [file mtime $build/6_final.odb]} { dict set spefs $corner $spef }
+}
+if {[dict size $spefs] != 2} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  file mkdir $build/eco
+  write_spef $build/eco/6_final.spef
+  set spefs [dict create slow $build/eco/6_final.spef fast $build/eco/6_final.spef]
+}
+dict for {corner spef} $spefs {
+  # The sign-off files name flat cells with a divider of their own.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+  puts "eco: $corner corner from $spef"
+}
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+report_figures "eco start"
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Stop here when nothing fails
+set setup_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
+set hold_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
+set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 0}]
+set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 0}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  puts "eco: nothing to repair, the database is left as it is"
+  exit 0
+}
+puts [format "eco: repairing setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses" $setup $hold $electrical]
+
+# Note every instance before the repair
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getNet] getName] }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Lock the cells in place
+# Only new and resized cells may move, so the routes of the others hold.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin 4
+detailed_placement
+foreach inst $locked {
+  if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
+}
+
+# Find the nets whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+dict for {name record} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  foreach net [lindex $record 2] { dict set touched $net 1 }
+}
+
+# Clear their wires and route them again
+set cleared 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# Route in detail
+# The router can stop on a pin without an access point (DRT-1231) on a net that
+# was not touched. That net's wires and its instance's are cleared too, and the
+# routing is run again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} { error $message }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} { error $message }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: no access to $pin, its instance's wires cleared, routing again"
+}
+check_antennas -report_file $build/eco_antenna.rpt
+
+# Fill the rows again
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Report on the new routes
+estimate_parasitics -placement
+report_figures "eco end, estimated"
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $build/8_eco.odb

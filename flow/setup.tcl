@@ -1,0 +1,49 @@
+# Libraries and corners
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count 8
+source $platform/liberty_suppressions.tcl
+
+# Read Liberty by corner
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    }
+    read_liberty -corner $corner {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+  }
+  # The SRAM has one typical view, used at both corners under its derate.
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+}
+
+# Keep the mapping rules of synthesis
+# Thin and fractional cells crowd pin access, and SDFL, ICG and DFFHQx4 are placed
+# only by the scan stage and the RTL.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+
+# Wire parasitics
+source $platform/setRC.tcl
+
+# Stage figures
+proc report_figures {stage} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $name] || [[$inst getMaster] isBlock]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+  }
+  foreach corner {slow fast} side {max min} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts [format "%s: worst %s slack at %s %s ps" $stage [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst]
+  }
+  report_tns
+  report_design_area
+  puts [format "%s: %d cells, %d SLVT (%.1f%%), %d s into the stage" $stage $cells $slvt \
+    [expr {100.0 * $slvt / $cells}] [expr {[clock seconds] - $::stage_start}]]
+}

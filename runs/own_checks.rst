@@ -1,0 +1,230 @@
+Project checks
+==============
+
+The project's own checks cover the targets that the sign-off command does not
+measure. Each prints its progress, ends with a PASS or FAIL line and exits
+non-zero on a failure. Without arguments each reads the final files of
+``$BUILD_DIR`` (default ``build/flow``), and ``scripts/check_all.sh BUILD``
+runs them all, with the floorplan check, on the latest database of a build and
+prints how many passed and failed. Work files go to ``$BUILD_DIR/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How to run it
+     - Fails when
+   * - scan chain trace
+     - ``scripts/check_scan_chains.py build/flow/6_final.v``
+     - a chain does not run from ``scan_in[i]`` to ``scan_out[i]``, forks, has
+       a net with more or less than one driver, misses a scan flop, or the
+       twelve lengths differ by more than one flop
+   * - scan shift
+     - ``scripts/check_scan_shift.sh build/flow/6_final.v`` (or an ``.odb``)
+     - any ``scan_out`` bit differs from its ``scan_in`` bit delayed by the
+       traced chain length and inverted by the traced inversion count
+   * - four-state reset
+     - ``scripts/check_x_state.sh build/flow/6_final.v`` (or an ``.odb``)
+     - ``bs_tready``, ``px_tvalid``, ``px_tlast``, ``px_tuser``, ``irq``,
+       ``csr_ack`` or ``csr_rdata`` is X or Z at a clock edge from the fourth
+       edge after reset, or a read of ``ID`` or ``STATUS`` is not answered
+   * - SLVT share
+     - ``DATABASE=build/flow/6_final.odb openroad -no_init -exit scripts/check_slvt_share.tcl``
+     - more than 25% of the cells are SLVT
+   * - clock tree
+     - ``DATABASE=build/flow/6_final.odb SPEF_SLOW=... SPEF_FAST=... openroad -no_init -exit scripts/check_clock_tree.tcl``
+     - the database has no clock tree, or a macro clock pin is further than
+       30 ps or 5% of the period, whichever is larger, from the mean register
+       arrival at either corner
+   * - south-edge pins
+     - ``DATABASE=build/flow/6_final.odb openroad -no_init -exit scripts/check_south_pins.tcl``
+     - the south pins, west to east, differ from ``views/south_edge_pins.txt``,
+       or a stream pin is off the south edge
+
+The shift simulation drives both clocks from one 10 ns tester clock with
+``scan_en`` high. The pattern is a walking one, then alternating bits, then 64
+pseudo-random bits, two chain lengths and 64 bits in all, and every bit is
+checked as it leaves the chain. Cell models come from the ASAP7 SS Liberty
+through Yosys ``read_liberty``, the clock gate's model is written by the
+script, and the macros use the kit's ``fakeram_256x128`` model. Verilator
+builds the bench in about two minutes. The four-state run uses Icarus with the
+same models, starts every flop and memory word at X, holds both resets low for
+60 ns with both clocks running, and then reads two registers.
+
+The clock tree check reads each corner in an OpenROAD session of its own
+(SS or FF Liberty, ``constraints/func.sdc``, clocks propagated). A pin's
+arrival is taken midway between the early and the late arrival of the rising
+edge. The bound on the macro clock pins is the one that the sign-off timing
+notes give for port registers with macros on ASAP7, because the specification
+(*Clocking*) balances the macro clock pins to the flops. Utilization is
+printed and not judged. Without ``SPEF_SLOW`` and ``SPEF_FAST`` the wires are
+estimated from placement.
+
+Results on the clock tree database
+----------------------------------
+
+The checks ran on a copy of ``build/flow/6_cts.odb`` (four lanes, ``ID`` reads
+``0x54440104``). There was no routed or final database yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan chain trace
+     - FAIL: chains of 659 flops (11) and 658 (1), one lockup latch, 7907 of
+       7907 scan flops, but every ``scan_out`` net has two drivers
+   * - scan shift
+     - not simulated on the database as written (the trace fails first); PASS
+       on a scratch copy with the twelve stray buffers removed, 1384 bits on
+       every chain
+   * - four-state reset
+     - PASS: no control output unknown in 484 core and 43 register edges;
+       ``px_tdata`` and ``scan_out`` hold X bits (not judged)
+   * - SLVT share
+     - PASS: 17,578 of 92,205 cells (19.06%); 3541 physical cells and 8 macros
+       not counted
+   * - clock tree
+     - FAIL: 5 macro clock pins outside 47.2 ps at SS and 4 at FF
+   * - south-edge pins
+     - PASS: 264 pins in the committed order
+   * - floorplan (``check_floorplan.tcl``)
+     - FAIL on ``keepouts``, other items PASS
+
+The two drivers of each ``scan_out`` net come from the scan stitching. The
+synthesized ports are tied low through a ``BUFx2``. When the chain's last flop
+takes the port, the old net keeps its name (``scan_out[0]`` and so on) and its
+buffer, so the netlist written from the database drives the port bit twice::
+
+    chain 0: scan_out[0] has 2 drivers (_150041_/Y, output293/Y)
+    ...
+    FAIL check_scan_chains: 12 faults; lengths 658 to 659
+
+The fix is to remove the old net's driver and the net when the port is moved.
+The floorplan check's own chain walk does not look at drivers, so it passes.
+
+Clock arrivals in ps, placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Count
+     - Min
+     - Max
+     - Mean
+     - Skew
+   * - SS
+     - ``clk``
+     - registers
+     - 7859
+     - 321.6
+     - 558.0
+     - 375.6
+     - 236.4
+   * - SS
+     - ``clk``
+     - macros
+     - 8
+     - 325.4
+     - 453.7
+     - 401.9
+     - 128.3
+   * - SS
+     - ``reg_clk``
+     - registers
+     - 54
+     - 69.1
+     - 72.6
+     - 71.0
+     - 3.5
+   * - FF
+     - ``clk``
+     - registers
+     - 7859
+     - 227.8
+     - 430.4
+     - 271.2
+     - 202.6
+   * - FF
+     - ``clk``
+     - macros
+     - 8
+     - 242.6
+     - 351.6
+     - 304.2
+     - 109.0
+   * - FF
+     - ``reg_clk``
+     - registers
+     - 54
+     - 43.3
+     - 46.3
+     - 45.0
+     - 3.0
+
+Banks 2 to 5 arrive 53 to 78 ps after the mean register arrival at SS and
+bank 1 50 ps before it. Utilization is 58.89% of the core with the macros
+(41.31% of the core outside them), against 56.44% at placement.
+
+Failing inputs
+--------------
+
+Each file in ``tests/faults`` is an OpenROAD script that makes a bad copy of a
+database, for example
+``FAULT_SOURCE=build/flow/6_cts.odb FAULT_OUTPUT=/tmp/bad.odb openroad -no_init -exit tests/faults/scan_hop_cut.tcl``.
+The copies were made from the clock tree database with the stray ``scan_out``
+buffers removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - Failing output
+   * - ``scan_hop_cut.tcl``: one flop's scan input left open
+     - scan shift
+     - ``chain 7: after 264 flops, _006295_ reaches no scan input or
+       scan_out``, ``FAIL check_scan_shift: the chains do not trace from
+       scan_in to scan_out``
+   * - ``scan_gate_closed.tcl``: lane 0's clock gate test enable tied low
+     - scan shift
+     - ``shift: chain 0, 659 flops, inverted, 171 of 1384 bits wrong``,
+       ``FAIL check_scan_shift: SHIFT FAIL in 8 chains``
+   * - ``reset_tie_open.tcl``: core reset capture flop's data input open
+     - four-state reset
+     - ``64.664 ns core edge 69 bs_tready x``, ``FAIL check_x_state: 674 core
+       edges with an unknown control output; 44 register edges with unknown
+       csr_ack or csr_rdata; 1 of 2 reads answered, 1 wrong``
+   * - ``slvt_swap.tcl``: LVT cells swapped to SLVT up to 30%
+     - SLVT share
+     - ``FAIL check_slvt_share: 27658 of 92193 cells SLVT, 30.00% against 25%``
+   * - ``build/flow/6_cts.odb`` as built
+     - clock tree
+     - ``FAIL check_clock_tree: slow corner, 5 macro clock pins outside the
+       bound``
+   * - ``build/flow/5_place.odb`` (no tree)
+     - clock tree
+     - ``FAIL check_clock_tree: no clock tree buffers (clkbuf_*)``
+   * - ``south_pin_moved.tcl``: ``bs_tdata[5]`` moved to x = 150 um
+     - south-edge pins
+     - ``position 5 holds 'bs_tdata[6]' in place of 'bs_tdata[5]'``,
+       ``FAIL check_south_pins: 264 south pins, 128 positions differ``
+
+Not covered
+-----------
+
+* The scan checks test shift only. Capture, stuck-at coverage and shift at
+  speed are not simulated, and the simulation has no delays, so hold on the
+  chain hops is left to sign-off timing in ``shift``.
+* The trace follows buffers, inverters and latches by cell name (``BUF``,
+  ``HB``, ``INV``, ``DLL``, ``DHL``). A chain through any other cell is
+  reported as broken.
+* The four-state run keeps the inputs idle apart from two register reads, and
+  it does not judge ``px_tdata`` or ``scan_out``. Gate-level X pessimism can
+  show an unknown that the silicon would not have.
+* The clock tree check uses placement estimates unless SPEF is given, and
+  judges only the macro clock pins. Register skew is printed but not judged.
+* No check has yet run on a routed or final database.

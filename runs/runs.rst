@@ -1,0 +1,62 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `Trial synthesis <trial_synthesis.rst>`_
+     - synthesis; floorplan stopped
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 6,829 (cells), 8,427 (six macros)
+   * - `Placement convergence <placement_convergence.rst>`_
+     - legalization failed, then placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 11,603 (cells, eight lanes)
+   * - `Lane count synthesis <lane_count_synthesis.rst>`_
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 11,393 (eight lanes), 8,784 (four lanes)
+   * - `First placement <first_placement.rst>`_
+     - placement
+     - -338.1 (SS)
+     - -655,611 (SS)
+     - +10.1 (FF), +32.9 (SS)
+     - not run
+     - not run
+     - 10,030 (cells, four lanes)
+   * - `Early sign-off and the flow checks <early_signoff.rst>`_
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 8,784 (cells at synthesis)
+   * - `First placement <first_placement.rst>`_, later RTL
+     - placement
+     - -137.7 (SS)
+     - -167,218 (SS)
+     - +10.3 (FF), +30.9 (SS)
+     - not run
+     - not run
+     - 10,244 (cells, four lanes)

@@ -1,0 +1,75 @@
+include = "signoff/tile_decoder.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_2_yosys.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains and lockup latches are added after synthesis; scan_en is low in functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each caught by its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_core_registers.acknowledge"]
+reason = "the register port's request and the core's acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data", "u_core_registers.read_data"]
+reason = "held stable while the synchronized request or acknowledge is high"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the register clock to the core clock"
+
+[[rebuilt]]
+committed = "views/south_edge_pins.txt"
+built = "build/flow/south_edge_pins.txt"
+
+[power]
+mode = "func"
+
+# Ports that the specification gives no functional budget. Scan is idle in
+# functional mode, and the scan ports are given a tenth of the core period
+# outside, so that the flow repairs the chain ends and scan_en.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Clocks and asynchronous resets
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
