@@ -78,11 +78,16 @@ module td_accumulator #(
     end
   end
 
-  // Add in 16-bit wrapping arithmetic
-  always_comb begin
-    for (int position = 0; position < 8; position++) begin
-      write_data[16*position +: 16] = old_value[position] + product[position];
-    end
+  // Add in 16-bit wrapping arithmetic, with a prefix tree for the fixed cycle
+  for (genvar position = 0; position < 8; position++) begin : g_adder
+    td_prefix_adder #(
+      .WIDTH (16)
+    ) u_adder (
+      .a        (old_value[position]),
+      .b        (product[position]),
+      .carry_in (1'b0),
+      .sum      (write_data[16*position +: 16])
+    );
   end
 
 endmodule

@@ -324,8 +324,9 @@ module td_bitstream_in (
         a_last <= bs_tlast;
       end
 
-      // Move the older beat aside
-      if (!b_valid && accept && a_valid && !consume) begin
+      // Copy the port register aside whenever a beat arrives behind it, so that
+      // the load does not wait for the parser's decision
+      if (!b_valid && accept && a_valid) begin
         b_data <= a_data;
         b_last <= a_last;
       end

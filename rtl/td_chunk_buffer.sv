@@ -21,6 +21,8 @@ module td_chunk_buffer #(
   output logic [LANES*128-1:0] chunk_data
 );
 
+  localparam int LANE_BITS = $clog2(LANES);
+
   // Control flops run on a gated clock
   logic               control_clk;
   logic               gate_enable;
@@ -31,10 +33,10 @@ module td_chunk_buffer #(
 
   logic [1:0]         command_valid;
   logic [7:0]         command_address [2];
-  logic [2:0]         command_lane [2];
+  logic [LANE_BITS-1:0] command_lane [2];
   logic [1:0]         return_valid;
-  logic [2:0]         return_lane [2];
-  logic [2:0]         last_grant [2];
+  logic [LANE_BITS-1:0] return_lane [2];
+  logic [LANE_BITS-1:0] last_grant [2];
 
   // Lane requests
   logic [2:0]         lane_fifo [LANES];
@@ -43,7 +45,7 @@ module td_chunk_buffer #(
   logic [LANES-1:0]   lane_ready;
   logic [LANES-1:0]   candidate [2];
   logic [1:0]         grant_valid;
-  logic [2:0]         grant_lane [2];
+  logic [LANE_BITS-1:0] grant_lane [2];
 
   // Router write
   logic [5:0]         write_slot;
@@ -84,16 +86,16 @@ module td_chunk_buffer #(
     for (int m = 0; m < 2; m++) begin
       candidate[m] = lane_ready & (m == 0 ? ~lane_macro : lane_macro);
       grant_valid[m] = 1'b0;
-      grant_lane[m] = 3'd0;
+      grant_lane[m] = '0;
       for (int l = LANES - 1; l >= 0; l--) begin
         if (candidate[m][l]) begin
           grant_valid[m] = 1'b1;
-          grant_lane[m] = 3'(l);
+          grant_lane[m] = LANE_BITS'(l);
         end
       end
       for (int l = LANES - 1; l >= 0; l--) begin
-        if (candidate[m][l] && 3'(l) > last_grant[m]) begin
-          grant_lane[m] = 3'(l);
+        if (candidate[m][l] && LANE_BITS'(l) > last_grant[m]) begin
+          grant_lane[m] = LANE_BITS'(l);
         end
       end
     end
@@ -101,7 +103,7 @@ module td_chunk_buffer #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      fetch_ack[l] = (grant_valid[0] & (grant_lane[0] == 3'(l))) | (grant_valid[1] & (grant_lane[1] == 3'(l)));
+      fetch_ack[l] = (grant_valid[0] & (grant_lane[0] == LANE_BITS'(l))) | (grant_valid[1] & (grant_lane[1] == LANE_BITS'(l)));
     end
   end
 
@@ -149,9 +151,9 @@ module td_chunk_buffer #(
       return_valid <= 2'b00;
       for (int m = 0; m < 2; m++) begin
         command_address[m] <= 8'd0;
-        command_lane[m] <= 3'd0;
-        return_lane[m] <= 3'd0;
-        last_grant[m] <= 3'd0;
+        command_lane[m] <= '0;
+        return_lane[m] <= '0;
+        last_grant[m] <= '0;
       end
     end else begin
       command_valid <= grant_valid;
@@ -198,8 +200,8 @@ module td_chunk_buffer #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic from_one;
-      from_one = return_valid[1] & (return_lane[1] == 3'(l));
-      chunk_valid[l] = (return_valid[0] & (return_lane[0] == 3'(l))) | from_one;
+      from_one = return_valid[1] & (return_lane[1] == LANE_BITS'(l));
+      chunk_valid[l] = (return_valid[0] & (return_lane[0] == LANE_BITS'(l))) | from_one;
       chunk_data[128*l +: 128] = from_one ? ram_data[1] : ram_data[0];
     end
   end

@@ -38,16 +38,19 @@ module td_coef_path #(
   logic [1:0]        lift_write;
   logic [1:0][7:0]   lift_address;
   logic [2:0][127:0] lift_write_data;
-  logic              read_bank;
-  logic              update_valid;
-  logic              update_vertical;
-  logic [2:0]        update_level;
-  logic              update_odd;
-  logic              update_first;
-  logic              predict_vertical;
-  logic [2:0]        predict_level;
-  logic              predict_odd;
-  logic              predict_last;
+  logic              next_read_bank;
+  logic              next_update_valid;
+  logic              next_update_vertical;
+  logic [2:0]        next_update_level;
+  logic              next_update_odd;
+  logic              next_update_first;
+  logic              next_partial_step;
+  logic [2:0]        next_partial_level;
+  logic              next_partial_last;
+  logic              next_predict_vertical;
+  logic [2:0]        next_predict_level;
+  logic              next_predict_odd;
+  logic              next_predict_last;
   logic [1:0]        color_enable;
   logic [7:0]        color_address;
 
@@ -89,45 +92,51 @@ module td_coef_path #(
   );
 
   td_lifting_control u_lifting_control (
-    .clk              (clk),
-    .rst              (rst),
-    .transform_start  (transform_start),
-    .transform_done   (transform_done),
-    .lift_mode        (lift_mode),
-    .bank_enable      (lift_enable),
-    .bank_write       (lift_write),
-    .bank_address     (lift_address),
-    .read_bank        (read_bank),
-    .update_valid     (update_valid),
-    .update_vertical  (update_vertical),
-    .update_level     (update_level),
-    .update_odd       (update_odd),
-    .update_first     (update_first),
-    .predict_vertical (predict_vertical),
-    .predict_level    (predict_level),
-    .predict_odd      (predict_odd),
-    .predict_last     (predict_last)
+    .clk                   (clk),
+    .rst                   (rst),
+    .transform_start       (transform_start),
+    .transform_done        (transform_done),
+    .lift_mode             (lift_mode),
+    .bank_enable           (lift_enable),
+    .bank_write            (lift_write),
+    .bank_address          (lift_address),
+    .next_read_bank        (next_read_bank),
+    .next_update_valid     (next_update_valid),
+    .next_update_vertical  (next_update_vertical),
+    .next_update_level     (next_update_level),
+    .next_update_odd       (next_update_odd),
+    .next_update_first     (next_update_first),
+    .next_partial_step     (next_partial_step),
+    .next_partial_level    (next_partial_level),
+    .next_partial_last     (next_partial_last),
+    .next_predict_vertical (next_predict_vertical),
+    .next_predict_level    (next_predict_level),
+    .next_predict_odd      (next_predict_odd),
+    .next_predict_last     (next_predict_last)
   );
 
   // One slice beside each bank pair, all three in lockstep
   for (genvar component = 0; component < 3; component++) begin : g_slice
     td_lifting_slice u_slice (
-      .clk              (clk),
-      .rst              (rst),
-      .scan_en          (scan_en),
-      .enable           (lift_mode),
-      .read_data        (read_data[2*component +: 2]),
-      .read_bank        (read_bank),
-      .update_valid     (update_valid),
-      .update_vertical  (update_vertical),
-      .update_level     (update_level),
-      .update_odd       (update_odd),
-      .update_first     (update_first),
-      .predict_vertical (predict_vertical),
-      .predict_level    (predict_level),
-      .predict_odd      (predict_odd),
-      .predict_last     (predict_last),
-      .write_data       (lift_write_data[component])
+      .clk                   (clk),
+      .rst                   (rst),
+      .scan_en               (scan_en),
+      .enable                (lift_mode),
+      .read_data             (read_data[2*component +: 2]),
+      .next_read_bank        (next_read_bank),
+      .next_update_valid     (next_update_valid),
+      .next_update_vertical  (next_update_vertical),
+      .next_update_level     (next_update_level),
+      .next_update_odd       (next_update_odd),
+      .next_update_first     (next_update_first),
+      .next_partial_step     (next_partial_step),
+      .next_partial_level    (next_partial_level),
+      .next_partial_last     (next_partial_last),
+      .next_predict_vertical (next_predict_vertical),
+      .next_predict_level    (next_predict_level),
+      .next_predict_odd      (next_predict_odd),
+      .next_predict_last     (next_predict_last),
+      .write_data            (lift_write_data[component])
     );
   end
 

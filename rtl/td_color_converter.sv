@@ -20,7 +20,8 @@ module td_color_converter (
 );
 
   // Three words of eight pixels keep one beat a cycle going, because a
-  // read is only issued once the buffer has room for its word
+  // read is only issued once the buffer has room for its word and a slot
+  // turns over in six cycles (issue, read, capture, convert, two beats)
   localparam int DEPTH = 3;
 
   logic                  color_clk;
@@ -29,8 +30,10 @@ module td_color_converter (
   logic [8:0]            word_index;
   logic                  read_last;
   logic                  issue;
+  logic                  capture;
+  logic                  capture_side;
+  logic [2:0][127:0]     captured_word;
   logic                  landing;
-  logic                  landing_side;
   logic [7:0][23:0]      landing_pixels;
   logic [7:0][23:0]      buffer [DEPTH];
   logic [1:0]            write_pointer;
@@ -42,33 +45,18 @@ module td_color_converter (
   logic [9:0]            beat;
   logic [3:0][23:0]      pixel;
 
-  function automatic logic [7:0] clamp(input logic signed [18:0] value);
-    if (value < 0) begin
+  function automatic logic [7:0] clamp(input logic [18:0] value);
+    if (value[18]) begin
       return 8'd0;
-    end else if (value > 255) begin
+    end else if (value[17:8] != '0) begin
       return 8'd255;
     end else begin
       return value[7:0];
     end
   endfunction
 
-  // Inverse YCoCg-R of one pixel, without wrapping
-  function automatic logic [23:0] to_rgb(input logic [15:0] luma, input logic [15:0] orange, input logic [15:0] green);
-    logic signed [18:0] y;
-    logic signed [18:0] co;
-    logic signed [18:0] cg;
-    logic signed [18:0] t;
-    logic signed [18:0] g;
-    logic signed [18:0] b;
-    logic signed [18:0] r;
-    y = 19'(signed'(luma));
-    co = 19'(signed'(orange));
-    cg = 19'(signed'(green));
-    t = y - (cg >>> 1);
-    g = cg + t;
-    b = t - (co >>> 1);
-    r = b + co;
-    return {clamp(r), clamp(g), clamp(b)};
+  function automatic logic [18:0] majority(input logic [18:0] x, input logic [18:0] y, input logic [18:0] z);
+    return (x & y) | (x & z) | (y & z);
   endfunction
 
   td_clock_gate u_clock_gate (
@@ -79,7 +67,7 @@ module td_color_converter (
   );
 
   // Read while the buffer has room for the words in flight
-  assign issue = reading && ({1'b0, count} + 3'(|read_enable) + 3'(landing) < 3'(DEPTH));
+  assign issue = reading && ({1'b0, count} + 3'(|read_enable) + 3'(capture) + 3'(landing) < 3'(DEPTH));
 
   always_ff @(posedge color_clk) begin
     if (rst) begin
@@ -89,6 +77,7 @@ module td_color_converter (
       word_index <= '0;
       read_enable <= '0;
       read_last <= 1'b0;
+      capture <= 1'b0;
       landing <= 1'b0;
       output_read_done <= 1'b0;
     end else begin
@@ -100,7 +89,7 @@ module td_color_converter (
         output_active <= 1'b0;
       end
 
-      // Walk the words in raster order; all three components at once
+      // Walk the words of all three components in raster order
       if (issue) begin
         word_index <= word_index + 9'd1;
         if (word_index == 9'd511) begin
@@ -111,22 +100,86 @@ module td_color_converter (
       read_enable[1] <= issue && word_index[0];
       read_last <= issue && (word_index == 9'd511);
       output_read_done <= read_last;
-      landing <= |read_enable;
+      capture <= |read_enable;
+      landing <= capture;
     end
   end
 
   always_ff @(posedge color_clk) begin
     read_address <= {word_index[8:3], word_index[2:1]};
-    landing_side <= read_enable[1];
+    capture_side <= read_enable[1];
   end
 
-  // Convert a word of each component straight from the macros
-  always_comb begin
-    for (int position = 0; position < 8; position++) begin
-      landing_pixels[position] = to_rgb(read_data[{2'd0, landing_side}][16*position +: 16],
-                                        read_data[{2'd1, landing_side}][16*position +: 16],
-                                        read_data[{2'd2, landing_side}][16*position +: 16]);
+  // Register the three words before the conversion, off the macros' slow outputs
+  always_ff @(posedge color_clk) begin
+    for (int component = 0; component < 3; component++) begin
+      captured_word[component] <= read_data[{component[1:0], capture_side}];
     end
+  end
+
+  // Convert a word of each component
+  for (genvar position = 0; position < 8; position++) begin : g_pixel
+    logic [18:0] luma;
+    logic [18:0] orange;
+    logic [18:0] green;
+    logic [18:0] minus_half_orange;
+    logic [18:0] minus_half_green;
+    logic [18:0] green_save;
+    logic [18:0] green_carry;
+    logic [18:0] green_sum;
+    logic [18:0] blue_save;
+    logic [18:0] blue_carry;
+    logic [18:0] blue_sum;
+    logic [18:0] red_save;
+    logic [18:0] red_carry;
+    logic [18:0] red_sum;
+
+    assign luma = 19'(signed'(captured_word[0][16*position +: 16]));
+    assign orange = 19'(signed'(captured_word[1][16*position +: 16]));
+    assign green = 19'(signed'(captured_word[2][16*position +: 16]));
+    assign minus_half_orange = ~{orange[18], orange[18:1]};
+    assign minus_half_green = ~{green[18], green[18:1]};
+
+    // G = Y + Cg - (Cg >> 1), with the +1 of the negation in the free carry bit
+    assign green_save = luma ^ green ^ minus_half_green;
+    assign green_carry = 19'({majority(luma, green, minus_half_green), 1'b1});
+
+    td_prefix_adder #(
+      .WIDTH (19)
+    ) u_green_adder (
+      .a        (green_save),
+      .b        (green_carry),
+      .carry_in (1'b0),
+      .sum      (green_sum)
+    );
+
+    // B = Y - (Cg >> 1) - (Co >> 1)
+    assign blue_save = luma ^ minus_half_green ^ minus_half_orange;
+    assign blue_carry = 19'({majority(luma, minus_half_green, minus_half_orange), 1'b1});
+
+    td_prefix_adder #(
+      .WIDTH (19)
+    ) u_blue_adder (
+      .a        (blue_save),
+      .b        (blue_carry),
+      .carry_in (1'b1),
+      .sum      (blue_sum)
+    );
+
+    // R = B + Co, from the same carry-save pair
+    assign red_save = blue_save ^ blue_carry ^ orange;
+    assign red_carry = 19'({majority(blue_save, blue_carry, orange), 1'b0});
+
+    td_prefix_adder #(
+      .WIDTH (19)
+    ) u_red_adder (
+      .a        (red_save),
+      .b        (red_carry),
+      .carry_in (1'b1),
+      .sum      (red_sum)
+    );
+
+    assign landing_pixels[position] = {clamp(red_sum), clamp(green_sum), clamp(blue_sum)};
   end
 
   always_ff @(posedge color_clk) begin

@@ -9,19 +9,22 @@ module td_lifting_control (
   output logic [1:0]      bank_enable,
   output logic [1:0]      bank_write,
   output logic [1:0][7:0] bank_address,
-  output logic            read_bank,
-  output logic            update_valid,
-  output logic            update_vertical,
-  output logic [2:0]      update_level,
-  output logic            update_odd,
-  output logic            update_first,
-  output logic            predict_vertical,
-  output logic [2:0]      predict_level,
-  output logic            predict_odd,
-  output logic            predict_last
+  output logic            next_read_bank,
+  output logic            next_update_valid,
+  output logic            next_update_vertical,
+  output logic [2:0]      next_update_level,
+  output logic            next_update_odd,
+  output logic            next_update_first,
+  output logic            next_partial_step,
+  output logic [2:0]      next_partial_level,
+  output logic            next_partial_last,
+  output logic            next_predict_vertical,
+  output logic [2:0]      next_predict_level,
+  output logic            next_predict_odd,
+  output logic            next_predict_last
 );
 
-  // Word in flight; level is one-hot, bit l for level l + 1
+  // Word in flight, with a one-hot level (bit l for level l + 1)
   typedef struct packed {
     logic       valid;
     logic       vertical;
@@ -34,15 +37,16 @@ module td_lifting_control (
     logic [7:0] address;
   } word_token_t;
 
-  // A vertical word is written back 7 cycles after its read, a horizontal one 5
-  localparam int VERTICAL_DELAY = 7;
+  // A vertical word is written back 9 cycles after its read, a horizontal one 5
+  localparam int VERTICAL_DELAY = 9;
   localparam int HORIZONTAL_DELAY = 5;
+  localparam int PARTIAL_STAGE = 6;
 
   logic [2:0]  pass;
   logic [5:0]  row;
   logic [2:0]  group;
   logic        reading;
-  logic [1:0]  gap;
+  logic [2:0]  gap;
   logic        vertical;
   logic [2:0]  level;
   logic [5:0]  step;
@@ -53,7 +57,6 @@ module td_lifting_control (
   word_token_t write_token;
   word_token_t predict_token;
   word_token_t stage [VERTICAL_DELAY];
-  word_token_t predict_stage;
   logic        tail_write;
 
   // Decode the pass: vertical 3, horizontal 3, vertical 2, ... horizontal 1
@@ -64,7 +67,7 @@ module td_lifting_control (
   assign pass_end = (group == 3'd7) && (row == last_row);
 
   // Issue one read a cycle, from the start pulse on
-  assign issue = transform_start || (reading && (gap == 2'd0));
+  assign issue = transform_start || (reading && (gap == 3'd0));
 
   always_comb begin
     read_token.valid = issue;
@@ -105,15 +108,15 @@ module td_lifting_control (
         row <= '0;
       end
 
-      // Leave two idle cycles before a horizontal pass, since its writes
-      // come two cycles sooner than those of the vertical pass ahead of it
+      // Leave four idle cycles before a horizontal pass, since its writes
+      // come four cycles sooner than those of the vertical pass ahead of it
       if (pass_end) begin
         pass <= (pass == 3'd5) ? 3'd0 : pass + 3'd1;
         reading <= pass != 3'd5;
-        gap <= vertical ? 2'd2 : 2'd0;
+        gap <= vertical ? 3'd4 : 3'd0;
       end
-    end else if (gap != 2'd0) begin
-      gap <= gap - 2'd1;
+    end else if (gap != 3'd0) begin
+      gap <= gap - 3'd1;
     end
   end
 
@@ -131,7 +134,7 @@ module td_lifting_control (
     end
   end
 
-  // Pick the word that writes next cycle; the two kinds never meet
+  // Pick the word that writes next cycle, as the two kinds never meet
   always_comb begin
     if (stage[HORIZONTAL_DELAY - 1].valid && !stage[HORIZONTAL_DELAY - 1].vertical) begin
       write_token = stage[HORIZONTAL_DELAY - 1];
@@ -164,21 +167,20 @@ module td_lifting_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    predict_stage <= predict_token;
-  end
-
-  // Drive the slices
-  assign read_bank = stage[1].bank;
-  assign update_valid = stage[2].valid;
-  assign update_vertical = stage[2].vertical;
-  assign update_level = stage[2].level;
-  assign update_odd = stage[2].odd;
-  assign update_first = stage[2].first;
-  assign predict_vertical = predict_stage.vertical;
-  assign predict_level = predict_stage.level;
-  assign predict_odd = predict_stage.odd;
-  assign predict_last = predict_stage.last;
+  // Drive the slices a cycle early, since each registers its own copy
+  assign next_read_bank = stage[0].bank;
+  assign next_update_valid = stage[1].valid;
+  assign next_update_vertical = stage[1].vertical;
+  assign next_update_level = stage[1].level;
+  assign next_update_odd = stage[1].odd;
+  assign next_update_first = stage[1].first;
+  assign next_partial_step = stage[PARTIAL_STAGE - 1].valid && stage[PARTIAL_STAGE - 1].odd;
+  assign next_partial_level = stage[PARTIAL_STAGE - 1].level;
+  assign next_partial_last = stage[PARTIAL_STAGE - 1].last;
+  assign next_predict_vertical = predict_token.vertical;
+  assign next_predict_level = predict_token.level;
+  assign next_predict_odd = predict_token.odd;
+  assign next_predict_last = predict_token.last;
 
   // Signal the end after the last write
   always_ff @(posedge clk) begin

@@ -232,11 +232,7 @@ module tile_decoder #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [2:0] position;
 
-    if (LANES == 8) begin : g_position
-      assign position = 3'(l);
-    end else begin : g_position
-      assign position = {token_sweep, 2'(l)};
-    end
+    assign position = 3'(LANES * token_sweep + l);
 
     td_rlgr_lane u_lane (
       .clk         (clk),
