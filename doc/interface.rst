@@ -183,7 +183,12 @@ decoder may raise and drop ``bs_tready`` in any cycle.
 
 One packet is one layer, as the specification gives in *Bitstream*. The decoder
 never takes the first beat of a new tile's layer 0 header while ``CTRL.ENABLE``
-is clear, or before the tile ahead of it has started its color conversion. While
+is clear, or before the tile ahead of it has started its color conversion. The
+one exception is a layer 0 header that comes while a tile is still in progress
+(a sequence error): its first beat is taken before it can be recognized, and the
+new tile then waits in the decoder for the banks. ``bs_tready`` also drops for a
+few cycles after every beat with ``bs_tlast``, while the decoder settles what the
+next beat must be. While
 a tile is in progress, its later layers are taken whatever ``CTRL.ENABLE`` holds.
 At most the headers of two layers wait in the decoder, so the source can run at
 most one layer ahead of the layer being decoded.
@@ -303,7 +308,8 @@ The status bits mean:
 
 * ``HUNTING``: the input is discarding beats to find a header, after a core
   reset or a sync error.
-* ``TILE_ACTIVE``: a tile has started and its last beat has not been sent.
+* ``TILE_ACTIVE``: a tile's layer 0 header has been parsed and the tile's last
+  beat has not been sent.
 * ``OUTPUT_ACTIVE``: a tile's color conversion is running.
 * ``INPUT_HOLD``: the input is holding the first beat of a new tile (enable clear
   or the tile ahead not yet in color conversion).

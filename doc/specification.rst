@@ -326,7 +326,8 @@ Details of the rules:
 * A header with several errors is counted once, as the first of check, length
   and sequence. A header whose check fails is not examined further.
 * ``bs_tlast`` on header beats 0 to 4 is a packet error. The header is dropped,
-  a tile in progress ends, marked, and the next beat must start a header.
+  a tile in progress is marked but goes on, and the next beat must start a
+  header.
 * ``bs_tlast`` on header beat 5 of a packet that announces chunks is an early
   packet error, and all its chunks are taken as zero. A packet that announces no
   chunks and has no ``bs_tlast`` on header beat 5 is a late packet error.

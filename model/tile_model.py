@@ -486,7 +486,6 @@ class TileDecoder:
         if len(self.header_beats) < HEADER_BEATS:
             if last:
                 self.count("ERR_PACKET")
-                self.end_tile()
                 self.state = "start"
             return
 
