@@ -87,11 +87,11 @@ if {$$tag eq "SS"} {
 }
 endef
 
-$(VIEWS)/view.tcl: flow/backend.mk
-	@mkdir -p $(VIEWS)
+$(VIEWS):
+	mkdir -p $@
+$(VIEWS)/view.tcl: flow/backend.mk | $(VIEWS)
 	$(file > $@,$(VIEW_TCL))
-$(VIEWS)/func_undriven.sdc: constraints/func.sdc constraints/flow.sdc
-	@mkdir -p $(VIEWS)
+$(VIEWS)/func_undriven.sdc: constraints/func.sdc constraints/flow.sdc | $(VIEWS)
 	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell' constraints/flow.sdc; } > $@
 $(VIEWS)/tile_decoder_%.lib: $(BUILD)/eco.done $(VIEWS)/view.tcl $(VIEWS)/func_undriven.sdc
 	BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log $(VIEWS)/view.tcl

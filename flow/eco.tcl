@@ -34,6 +34,7 @@ dict for {corner spef} $spefs {
 }
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+set_wire_rc -clock -layers {M4 M5}
 report_figures "eco start"
 report_check_types -max_slew -max_capacitance -max_fanout
 

@@ -16,12 +16,12 @@ set_wire_rc -clock -layers {M4 M5}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve capacity by layer
-# M2 loses most of its tracks to pin access and the rails' vias, and M3 to
-# the stacks that reach the pins, so they keep more in reserve than the upper
-# layers.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
+# M2 loses tracks to pin access and the rails' vias, and M3 to the stacks that
+# reach the pins. The upper layers keep little in reserve, because the wires
+# between the macro pins and the logic cross the macros on M5 to M7 alone.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # Route globally
 # An overflow left to the detailed router costs hours, so it stops the stage.
@@ -45,6 +45,8 @@ estimate_parasitics -global_routing
 report_figures "global route repair"
 
 # Repair antennas
+# The kit's LEF has no antenna rules and no diode cell, so the repair warns
+# (GRT-0246) and the checks find nothing.
 repair_antennas
 check_antennas -report_file $build/7_route_antenna_global.rpt
 
@@ -55,8 +57,12 @@ detailed_route -output_drc $build/7_route_drc.rpt -drc_report_iter_step 10 -verb
 check_antennas -report_file $build/7_route_antenna.rpt
 
 # Report
-set markers [regexp -all -line {^violation type} [read [set report [open $build/7_route_drc.rpt]]]]
-close $report
+set markers 0
+if {[file exists $build/7_route_drc.rpt]} {
+  set report [open $build/7_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
 puts "route: $markers router markers left"
 report_design_area
 
