@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=8
 
-.PHONY: function all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image ci clean FORCE
+.PHONY: test function all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image ci clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.odb
@@ -96,6 +96,9 @@ bench:
 
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED) --out build/signoff_early
+
+test:
+	bash scripts/ci_checks.sh
 
 ci:
 	.ci/run
