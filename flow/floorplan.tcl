@@ -7,10 +7,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Size the core from the synthesized area
+# The synthesis buffers are removed below, so they are left out of the area.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match BUF* [$master getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -36,6 +38,19 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+
+# Give every tie load its own tie cell
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# Remove the synthesis buffers
+# ABC sizes its fanout trees without wires and leaves chains of small buffers on
+# the wide selects, so they are removed and repair_design buffers the nets again
+# from the placement. The ties come first, because one tie can drive buffers to
+# several ports.
+remove_buffers
 
 # Find the macros by master and name
 set chunk {}

@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
 
-# Place globally
-# The placer runs without its timing mode, whose virtual repairs took over ten
-# minutes an iteration at this size. repair_design and repair_timing follow.
-global_placement -density 0.65 -pad_left 1 -pad_right 1
+# Place globally, driven by timing
+# The nets are reweighted at two overflows only, because each reweight runs a
+# repair_design of a few minutes at this size. The placer keeps that repair.
+global_placement -timing_driven -timing_driven_net_reweight_overflow {64 29} \
+  -density 0.65 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_figures "global placement"
 
@@ -139,15 +140,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_domain $domain
     set previous_inst $inst
   }
+  # Move the port to the chain and remove its tie
+  # The netlist would otherwise keep the tied net under the port's name, so the
+  # port bit would have two drivers.
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied_net [$port getNet]
   $port disconnect
   $port connect $previous_net
+  if {$tied_net ne "NULL"} {
+    foreach iterm [$tied_net getITerms] {
+      set driver [$iterm getInst]
+      if {![string match TIELO* [[$driver getMaster] getName]]} {
+        error "scan: scan_out\[$chain\] was driven by [$driver getName] ([[$driver getMaster] getName]), not by a tie"
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tied_net
+  }
   puts "scan: chain $chain has [llength $members] flops"
 }
 puts "scan: $total flops in $chains chains, $lockups lockup latches, [expr {[clock seconds] - $stage_start}] s into the stage"
 
 # Legalize and report
-detailed_placement
+# Timing-driven placement leaves a few cells in the channels without rows, up
+# to about 45 um from the nearest row, so the search is wider than the default
+# of 27 um.
+detailed_placement -max_displacement {60 30}
 global_connect
 estimate_parasitics -placement
 report_figures "global placement, legalized"

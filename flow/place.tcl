@@ -17,23 +17,39 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-detailed_placement
+# Widen the legalizer's search, as in global placement, for repair buffers that
+# land in the channels without rows.
+set search {60 30}
+detailed_placement -max_displacement $search
 estimate_parasitics -placement
 report_figures "repair design"
 
 # Repair timing at both corners
-repair_timing -setup -skip_last_gasp
-detailed_placement
+# Setup is repaired to a margin, because the clock tree and routing take some
+# of the slack back.
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+detailed_placement -max_displacement $search
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
-detailed_placement
+detailed_placement -max_displacement $search
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_figures "placement"
+write_db $build/5_place.odb
 
 # Keep the worst paths
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/5_place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $build/5_place_hold.rpt
 
-write_db $build/5_place.odb
+# Keep the lane loop and the accumulator cycle
+set lane_window [get_cells -quiet {*g_lane*u_lane.window*}]
+set coef_macros [get_cells -quiet {*g_bank*u_macro}]
+set write_pins [get_pins -quiet {*g_bank*u_macro/wd_in*}]
+if {![llength $lane_window] || ![llength $write_pins]} {
+  error "place: no lane window registers or macro write pins found"
+}
+report_checks -path_delay max -scenes slow -to $lane_window \
+  -fields {fanout capacitance slew} -digits 1 > $build/5_place_lane_loop.rpt
+report_checks -path_delay max -scenes slow -from $coef_macros -to $write_pins \
+  -fields {fanout capacitance slew} -digits 1 > $build/5_place_accumulator.rpt

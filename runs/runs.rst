@@ -60,3 +60,19 @@ Runs
      - not run
      - not run
      - 10,244 (cells, four lanes)
+   * - `Timing-driven placement <timing_driven_placement.rst>`_, buffers removed, plain placer
+     - repair_design
+     - -1,167.4 (SS, after repair_design)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - `Timing-driven placement <timing_driven_placement.rst>`_
+     - placement
+     - -108.8 (SS)
+     - -31,384 (SS)
+     - +10.0 (FF), +27.1 (SS)
+     - not run
+     - not run
+     - 10,566 (cells, four lanes)
