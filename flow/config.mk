@@ -11,7 +11,11 @@ TD_LANES ?= 4
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export VERILOG_DEFINES = -DTD_LANES=$(TD_LANES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 943
+# ABC sees the SRAM read data arriving at 0 ps, so it maps the accumulator's
+# adders after the macros for area. The period it is given is the clock less
+# the macro's derated clock-to-output (about 240 ps), which maps that cycle for
+# delay.
+export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # Read the RTL with the slang frontend, which takes the full SystemVerilog of
 # the sources (return in functions among it) where the stock reader stops.
