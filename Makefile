@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=8
 
-.PHONY: test function all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image ci clean FORCE
+.PHONY: test function bench-l8 all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image ci clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.odb
@@ -90,6 +90,9 @@ model:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_function
+
+bench-l8:
+	signoff run $(SIGNOFF_CONFIG) -D design=designs/tile_decoder_l8.json -j 8 --only lock,design,bench --out build/signoff_bench_l8
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff_bench

@@ -26,6 +26,7 @@ step() {
 # Check the model, the lock, the design, the bench and the mutants
 step model make model
 step function make function
+step bench_l8 make bench-l8
 
 # Run the flow through global placement
 # A failed stage leaves the later ones to fail on its missing database.

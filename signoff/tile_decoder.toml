@@ -1,4 +1,8 @@
 include = "signoff/tile_decoder.limits.toml"
+design = "$design"
+
+# The eight-lane variant runs the same bench: -D design=designs/tile_decoder_l8.json
+[vars]
 design = "design.json"
 
 [files]
