@@ -76,3 +76,19 @@ Runs
      - not run
      - not run
      - 10,566 (cells, four lanes)
+   * - `Clock tree, first pass <clock_tree_first_pass.rst>`_, first placement
+     - clock tree
+     - -379.6 (SS)
+     - -936,405 (SS)
+     - +2.0 (FF)
+     - not run
+     - not run
+     - 22,187 (with macros, 59%)
+   * - `Clock tree, first pass <clock_tree_first_pass.rst>`_, later placement
+     - clock tree, three global-route iterations
+     - -194.7 (SS)
+     - -454,684 (SS)
+     - +11.7 (FF)
+     - 343
+     - not run
+     - 22,445 (with macros, 59%)
