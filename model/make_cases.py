@@ -85,6 +85,15 @@ def extremes(statistics):
     return explicit + wrapped + clamped
 
 
+def padded_substreams():
+    # Pad one substream a layer with zero chunks, so that its lane finishes last
+    steps = [[[step] * 10] * 3 for step in (128, 64, 32, 16, 8, 4, 2, 1)]
+    options = {layer: {"chunk_count": {(layer % 3, layer): 64}} for layer in range(8)}
+    return (encode_tile(noise_image(51), 0x0F01, steps, layer_options=options)
+            + encode_tile(gradient_image(), 0x0F02, [BASE_STEPS],
+                          layer_options={0: {"chunk_count": {(1, 2): 64, (2, 5): 40}}}))
+
+
 def sync_errors():
     return (encode_tile(flat_image(30), 0x0401, [BASE_STEPS])
             + encode_tile(grey_image(), 0x0402, [LOSSLESS_STEPS],
@@ -99,6 +108,8 @@ def check_errors():
                         layer_options={1: {"bad_check": True}})
             + encode_tile(flat_image(32), 0x0502, [BASE_STEPS],
                           layer_options={0: {"bad_check": True}})
+            + encode_tile(flat_image(50), 0x0504, [BASE_STEPS],
+                          layer_options={0: {"bad_check": True, "header_only": True}})
             + encode_tile(grey_image(), 0x0503, [LOSSLESS_STEPS]))
 
 
@@ -136,11 +147,35 @@ def packet_late():
             + encode_tile(grey_image(), 0x0903, [LOSSLESS_STEPS]))
 
 
+def cut_header(beats, start, count):
+    """The first count beats of the header at start, as a packet of their own."""
+    return [(data, index == count - 1) for index, (data, _) in enumerate(beats[start:start + count])]
+
+
+def header_cuts():
+    first = encode_tile(text_image(46), 0x0D01, THREE_LAYERS)
+    second = encode_tile(flat_image(47), 0x0D02, [BASE_STEPS])
+    starts = packet_starts(first)
+
+    # Cut the next layer's header on beats 2, 0 and 4, then one between tiles
+    return (first[:starts[1]] + cut_header(first, starts[1], 3) + first[starts[1]:starts[2]]
+            + cut_header(first, starts[2], 1) + cut_header(first, starts[2], 5) + first[starts[2]:]
+            + cut_header(second, 0, 4) + second)
+
+
 def decode_errors():
     return (encode_tile(noise_image(41), 0x0A01, THREE_LAYERS,
                         layer_options={1: {"short_by": {(0, 1): 1, (2, 6): 1}},
                                        2: {"short_by": {(1, 3): 1}}})
             + encode_tile(gradient_image(), 0x0A02, [BASE_STEPS]))
+
+
+def lane_decode_errors():
+    # Halve the step in each of eight layers, and cut one substream a layer
+    steps = [[[step] * 10] * 3 for step in (128, 64, 32, 16, 8, 4, 2, 1)]
+    options = {layer: {"short_by": {(layer % 3, layer): 1}} for layer in range(8)}
+    return (encode_tile(noise_image(48), 0x0E01, steps, layer_options=options)
+            + encode_tile(flat_image(49), 0x0E02, [BASE_STEPS]))
 
 
 def reset_stream(zero_tail):
@@ -172,12 +207,24 @@ def beat_lines(beats):
     return ["%01x%032x" % (flags, data) for flags, data in beats] + ["8" + "0" * 32]
 
 
+def sent_tiles(beats):
+    """LAST_TILE after each tile that is sent."""
+    decoder = TileDecoder()
+    values = []
+    for data, last in beats:
+        decoder.beat(data, last)
+        if decoder.tile_count != len(values):
+            values.append(decoder.last_tile)
+    return values
+
+
 def write_case(name, beats, decoder, after_reset=False):
     base = os.path.join(CASE_DIRECTORY, name)
     output = base + (".after.hex" if after_reset else ".out.hex")
     registers = base + (".after_regs.hex" if after_reset else ".regs.hex")
     if not after_reset:
         write_lines(base + ".in.hex", beat_lines([(int(last), data) for data, last in beats]))
+        write_lines(base + ".tiles.hex", ["%08x" % value for value in sent_tiles(beats)])
     write_lines(output, beat_lines(decoder.output))
     write_lines(registers, ["%08x" % value for value in decoder.registers()])
 
@@ -266,10 +313,11 @@ def main():
         ("mixed", mixed(), 0, {"TILE_COUNT": 5}, [0] * 5),
         ("backpressure", backpressure(), 0, {"TILE_COUNT": 2}, [0, 0]),
         ("extremes", extremes(statistics), 0, {"TILE_COUNT": 3}, [0, 0, 0]),
+        ("padded", padded_substreams(), 0, {"TILE_COUNT": 2}, [0, 0]),
         ("error_sync", sync_errors(), 0,
          {"TILE_COUNT": 3, "ERR_SYNC": 2, "ERR_SEQUENCE": 1}, [0, 1, 0]),
         ("error_check", check_errors(), 0,
-         {"TILE_COUNT": 2, "ERR_CHECK": 2, "ERR_SEQUENCE": 1}, [1, 0]),
+         {"TILE_COUNT": 2, "ERR_CHECK": 3, "ERR_SEQUENCE": 1}, [1, 0]),
         ("error_length", length_errors(), 0,
          {"TILE_COUNT": 2, "ERR_LENGTH": 2, "ERR_SEQUENCE": 1}, [1, 0]),
         ("error_sequence", sequence_errors(), 0,
@@ -278,8 +326,12 @@ def main():
          {"TILE_COUNT": 3, "ERR_PACKET": 2, "ERR_DECODE": 0}, [1, 1, 0]),
         ("error_packet_late", packet_late(), 1,
          {"TILE_COUNT": 3, "ERR_PACKET": 2, "ERR_SYNC": 0}, [1, 1, 0]),
+        ("error_header_cut", header_cuts(), 0,
+         {"TILE_COUNT": 2, "ERR_PACKET": 4, "ERR_SYNC": 0, "ERR_SEQUENCE": 0}, [1, 0]),
         ("error_decode", decode_errors(), 0,
          {"TILE_COUNT": 2, "ERR_DECODE": 2}, [1, 0]),
+        ("error_decode_lanes", lane_decode_errors(), 0,
+         {"TILE_COUNT": 2, "ERR_DECODE": 8}, [1, 0]),
         ("reset", reset_stream(False), 0, {"TILE_COUNT": 3}, [0, 0, 0]),
         ("reset_zero_tail", reset_stream(True), 0, {"TILE_COUNT": 3}, [0, 0, 0]),
         ("registers", registers(), 0,

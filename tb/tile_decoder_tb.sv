@@ -8,6 +8,7 @@ module tile_decoder_tb;
   localparam string CASE_DIRECTORY = "tests/cases/";
   localparam int INPUT_DEPTH = 1 << 17;
   localparam int OUTPUT_DEPTH = 1 << 17;
+  localparam int TILE_DEPTH = OUTPUT_DEPTH / 1024;
   localparam logic [3:0] END_FLAG = 4'h8;
 
   // Reset cases, from tests/cases/reset.info.txt and tests/cases/reset_zero_tail.info.txt
@@ -29,6 +30,7 @@ module tile_decoder_tb;
   localparam logic [5:0] ADDR_IRQ_STATUS = 6'h03;
   localparam logic [5:0] ADDR_TILE_COUNT = 6'h04;
   localparam logic [5:0] ADDR_ERR_SYNC = 6'h05;
+  localparam logic [5:0] ADDR_LAST_TILE = 6'h0B;
   localparam int REGISTER_COUNT = 12;
 
   // Register fields
@@ -120,6 +122,8 @@ module tile_decoder_tb;
   logic [131:0] after_beats [OUTPUT_DEPTH];
   logic [31:0] expected_registers [8];
   logic [31:0] after_registers [8];
+  logic [31:0] sent_tiles [TILE_DEPTH];
+  int sent_count = 0;
   int input_count = 0;
   int output_count = 0;
   int after_count = 0;
@@ -626,6 +630,21 @@ module tile_decoder_tb;
     count = found;
   endtask
 
+  // Read LAST_TILE after each sent tile, up to the first unwritten entry
+  task automatic load_sent_tiles(input string file_name);
+    for (int i = 0; i < TILE_DEPTH; i++)
+      sent_tiles[i] = '1;
+    $readmemh(file_name, sent_tiles);
+    sent_count = 0;
+    while (sent_count < TILE_DEPTH && sent_tiles[sent_count] !== '1)
+      sent_count++;
+    if (sent_count * PIXEL_BEATS != output_count) begin
+      fail($sformatf("%s lists %0d tiles, the expected output has %0d", file_name, sent_count,
+                     output_count / PIXEL_BEATS));
+      finish_bench();
+    end
+  endtask
+
   task automatic load_registers(input string file_name, output logic [31:0] values [8]);
     logic [31:0] loaded [8];
     for (int i = 0; i < 8; i++)
@@ -670,6 +689,7 @@ module tile_decoder_tb;
     load_beats({base, ".in.hex"}, input_count, 1'b0, 1'b0);
     load_beats({base, ".out.hex"}, output_count, 1'b1, 1'b0);
     load_registers({base, ".regs.hex"}, expected_registers);
+    load_sent_tiles({base, ".tiles.hex"});
     if (with_after) begin
       load_beats({base, ".after.hex"}, after_count, 1'b1, 1'b1);
       load_registers({base, ".after_regs.hex"}, after_registers);
@@ -731,11 +751,78 @@ module tile_decoder_tb;
       fail($sformatf("%s: %0d pixel beats in all were wrong or unexpected", step, pixel_mismatches));
   endtask
 
+  // Check STATUS and LAST_TILE early in the sending of each tile
+  //
+  // LAST_TILE must still name the tile sent before, and TILE_ACTIVE must hold
+  // also for the last tile, when no later tile is in the decoder.
+  task automatic check_tiles_in_flight(input string name);
+    logic [31:0] status;
+    logic [31:0] last_tile;
+    logic [31:0] expected;
+    int tile_beat;
+    int checked;
+    checked = 0;
+    for (int tile = 0; tile < sent_count; tile++) begin
+      tile_beat = tile * PIXEL_BEATS + 8;
+      wait (sink_index >= tile_beat || !source_active);
+      if (sink_index < tile_beat)
+        break;
+
+      // Read both while the tile is sent
+      csr_read(ADDR_STATUS, status);
+      csr_read(ADDR_LAST_TILE, last_tile);
+      if (sink_index >= (tile + 1) * PIXEL_BEATS) begin
+        fail($sformatf("%s: tile %0d was sent before its STATUS and LAST_TILE reads ended", name, tile + 1));
+        continue;
+      end
+
+      // Compare with the model
+      if ((status & (STATUS_TILE_ACTIVE | STATUS_OUTPUT_ACTIVE)) !== (STATUS_TILE_ACTIVE | STATUS_OUTPUT_ACTIVE))
+        fail($sformatf("%s: STATUS read 0x%08h while tile %0d was sent, expected TILE_ACTIVE and OUTPUT_ACTIVE",
+                       name, status, tile + 1));
+      expected = tile == 0 ? 32'h0 : sent_tiles[tile - 1];
+      if (last_tile !== expected)
+        fail($sformatf("%s: LAST_TILE read 0x%08h while tile %0d was sent, expected 0x%08h", name, last_tile,
+                       tile + 1, expected));
+      checked++;
+    end
+    if (checked != sent_count)
+      fail($sformatf("%s: STATUS and LAST_TILE checked in %0d of %0d tiles", name, checked, sent_count));
+    else
+      $display("%s: %s STATUS and LAST_TILE checked while each of %0d tiles was sent", test_name, name, checked);
+  endtask
+
+  // Find the first beat of a packet
+  function automatic int packet_first_beat(input int packet);
+    int found;
+    found = 0;
+    for (int i = 0; i < input_count && packet > 0; i++)
+      if (input_beats[i][128]) begin
+        packet--;
+        found = i + 1;
+      end
+    return found;
+  endfunction
+
   // Run a case to its end and compare the counters
-  task automatic run_case(input string name);
+  //
+  // With gap_packet set, the source stops before that packet for longer than a
+  // layer pass, so that the sequencer has to wait for the next header.
+  task automatic run_case(input string name, input int gap_packet = -1);
+    int gap_beat;
     load_case(name);
-    start_streams();
-    wait_streams(name);
+    gap_beat = gap_packet < 0 ? input_count : packet_first_beat(gap_packet);
+    start_streams(gap_beat);
+    fork
+      wait_streams(name);
+      check_tiles_in_flight(name);
+      if (gap_beat < input_count) begin
+        wait (source_index == gap_beat);
+        repeat (LAYER_DELTAS / lanes + 1000) @(posedge clk);
+        $display("%s: %s source resumes at packet %0d, beat %0d", test_name, name, gap_packet, gap_beat);
+        source_limit = input_count;
+      end
+    join
     repeat (200) @(posedge clk);
     expect_counters(expected_registers, name);
   endtask
@@ -864,11 +951,19 @@ module tile_decoder_tb;
     bit done_expected;
     bit error_expected;
     names = '{"error_sync", "error_check", "error_length", "error_sequence", "error_packet_early",
-              "error_packet_late", "error_decode"};
+              "error_packet_late", "error_header_cut", "error_decode",
+              "error_decode_lanes"};
     foreach (names[i]) begin
       quiet_core_reset();
       csr_write(ADDR_CTRL, CTRL_ENABLE | CTRL_IRQ_TILE | CTRL_IRQ_ERROR);
-      run_case(names[i]);
+
+      // Hold back a header that ends the tile, and a good later layer
+      if (names[i] == "error_check")
+        run_case(names[i], 1);
+      else if (names[i] == "error_decode_lanes")
+        run_case(names[i], 3);
+      else
+        run_case(names[i]);
 
       // Check the interrupt status of the case
       done_expected = expected_registers[0] != 0;
@@ -1389,7 +1484,11 @@ module tile_decoder_tb;
     case (test_name)
       "workload": test_workload();
       "mixed": run_case("mixed");
-      "extremes": run_case("extremes");
+      "extremes": begin
+        run_case("extremes");
+        quiet_core_reset();
+        run_case("padded");
+      end
       "backpressure": test_backpressure();
       "errors": test_errors();
       "core_reset": test_core_reset();
