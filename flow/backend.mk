@@ -99,25 +99,11 @@ $(VIEWS)/tile_decoder_%.lib: $(BUILD)/eco.done $(VIEWS)/view.tcl $(VIEWS)/func_u
 	cp $(BUILD)/south_edge_pins.txt $(VIEWS)/
 
 # Sign-off
-# The command runs on the final build, then every check script of the project,
-# Tcl in openroad and the others by their own interpreter line.
-SIGNOFF_SCRIPTS := $(sort $(wildcard scripts/check_*))
+# The command runs on the final build, then the project's own checks, which
+# check_all.sh runs in one pass. Both run even when the first fails.
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  name=$$(basename $$script); \
-	  case $$script in \
-	    *.tcl) run="$(OPENROAD) $$script" ;; \
-	    *) run="./$$script" ;; \
-	  esac; \
-	  echo "signoff: running $$name"; \
-	  if BUILD_DIR=$(BUILD) $$run > $(BUILD)/logs/$$name.log 2>&1; then \
-	    verdict=passed; \
-	  else \
-	    verdict=FAILED; status=1; \
-	  fi; \
-	  grep -E '^(PASS|FAIL)' $(BUILD)/logs/$$name.log; \
-	  echo "signoff: $$name $$verdict, log in $(BUILD)/logs/$$name.log"; \
-	done; \
+	echo "signoff: running the project's checks on $(BUILD)"; \
+	scripts/check_all.sh $(BUILD) || status=1; \
 	exit $$status

@@ -5,6 +5,12 @@ read_db $build/5_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::stage_start [clock seconds]
 read_sdc constraints/flow.sdc
+
+# Bound scan_en as in shift
+# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
+# half the shift period, as in the shift constraints. Its hold check stays.
+set_max_delay 5000 -from [get_ports scan_en]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -16,35 +22,70 @@ proc report_tree {} {
   }
 }
 
-# Balance the macros to the flops
-# A macro's pin lies 80 um or more from the nearest row, and that wire makes it
-# later than the flops. Its buffer is fed one level up the tree while that
-# brings it nearer the flops' mean arrival at the slow corner. Buffers that
-# share a net load it, so each pass is timed afresh.
-proc balance_macros {macros} {
-  set block [ord::get_db_block]
+# Mean arrival at the core clock's registers
+proc mean_register_arrival {} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "cts: mean flop arrival on clk %.1f ps" $mean]
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# List the ungated tree's nets above the leaves
+# Each entry holds the net, the arrival at its driver's output and the
+# driver's place.
+proc trunk_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [regexp {^clkbuf_(leaf|macro)_} $name]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [buffered_from $input] ne "clk"} continue
+    lassign [$inst getLocation] x y
+    lappend nets [list [[$inst findITerm Y] getNet] [get_property [get_pins $name/Y] arrival_max_rise] $x $y]
+  }
+  return $nets
+}
+
+# Find the nearest trunk net with an arrival inside a window
+proc nearest_net {nets x y low high} {
+  set best ""
+  set best_distance 1e18
+  foreach item $nets {
+    lassign $item net arrival net_x net_y
+    if {$arrival < $low || $arrival > $high} continue
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Balance the macros to the flops
+# Each macro's buffer is moved to the nearest trunk net whose arrival brings
+# the macro pin to the flops' mean at the slow corner. A move loads the new
+# net, so each pass is timed afresh.
+proc balance_macros {macros} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set mean [mean_register_arrival]
+    set nets [trunk_nets]
     set moved 0
     for {set index 0} {$index < [llength $macros]} {incr index} {
-      set copy [$block findInst "clkbuf_macro_$index"]
-      set macro_pin "[[lindex $macros $index] getName]/clk"
-      set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
-      puts [format "cts: pass %d, %s at %.1f ps" $pass $macro_pin $arrival]
-      set driver ""
-      foreach iterm [[[$copy findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-      set stage [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-      if {$arrival - $mean <= $stage / 2} continue
-      [$copy findITerm A] disconnect
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      set macro_buffer [$block findInst "clkbuf_macro_$index"]
+      set pin "[[lindex $macros $index] getName]/clk"
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      puts [format "cts: pass %d, %s at %.1f ps, %+.1f from the mean of %.1f" $pass $pin $arrival [expr {$arrival - $mean}] $mean]
+      if {abs($arrival - $mean) <= 15 || $pass == 6} continue
+      set input [[$macro_buffer findITerm A] getNet]
+      set target [expr {[get_property [get_pins [$macro_buffer getName]/A] arrival_max_rise] - ($arrival - $mean)}]
+      lassign [$macro_buffer getLocation] x y
+      set net [nearest_net $nets $x $y [expr {$target - 12}] [expr {$target + 12}]]
+      if {$net eq "" || $net eq $input} continue
+      [$macro_buffer findITerm A] disconnect
+      [$macro_buffer findITerm A] connect $net
       incr moved
     }
     if {!$moved} break
@@ -68,8 +109,8 @@ proc buffered_from {net} {
 
 # Take the macro clock pins off the tree
 # The tree builder would give the SRAMs a macro branch of their own, which
-# arrives well before the flops. They are hung on leaves of the register tree
-# once it is built.
+# arrives well before the flops. They are hung on the register tree once it is
+# built.
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -89,64 +130,60 @@ puts "cts: [llength $macros] macro clock pins taken off the core clock"
 set_wire_rc -clock -layers {M4 M5}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The tree builder finds no layout for its SLVT dummy loads (CTS-0118), so it
-# balances without them.
+# balances without them. Leaf clusters are kept to 16 flops within 30 um,
+# because the tool's own choice of 50 um let single leaves reach across the
+# macro row. Branch buffers are placed over the macros too, where the
+# obstruction-aware default pushed them south of the row and left the sinks in
+# the east rows 200 um of wire away.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_levels 2 -distance_between_buffers 40 -no_obstruction_aware \
+  -repair_clock_nets -dont_use_dummy_load
 
-# Find the leaf buffers of the ungated core tree
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^SDFH|^DFFHQN} [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match BUF* [[$driver getMaster] getName]] && [buffered_from $net] eq "clk"} {
-      dict set leaves [$driver getName] $driver
-    }
-  }
-}
-puts "cts: [dict size $leaves] leaf buffers on the ungated core clock"
-
-# Hang each macro on its own copy of the nearest leaf buffer
-# The copy shares the leaf's input net and master, so the macro sees the flops'
-# arrival plus its own pin wire.
-set index 0
-foreach inst $macros {
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  dict for {name leaf} $leaves {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set copy [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$index"]
-  [$copy findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$copy findITerm Y] connect $net
-  $pin connect $net
-  # Start below the macro, in the column of its pin, and let legalization move it
-  set macro_box [$inst getBBox]
-  $copy setLocation [expr {int($x)}] [expr {[$macro_box yMin] - int(3.0 * $dbu)}]
-  $copy setPlacementStatus PLACED
-  puts [format "cts: %s hung on a copy of %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-  incr index
-}
-detailed_placement
-global_connect
-
-# Time against the built tree
+# Time the built tree
 # Port budgets count from the mean register arrival, which exists only once
 # the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+
+# Bound scan_en as in shift
+# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
+# half the shift period, as in the shift constraints. Its hold check stays.
+set_max_delay 5000 -from [get_ports scan_en]
+
+detailed_placement
+estimate_parasitics -placement
+
+# Hang each macro on a buffer of its own
+# The buffer stands below the macro in the column of its pin, about 85 um from
+# the pin, and is first fed from the nearest trunk net that arrives 60 to
+# 110 ps before the flops' mean.
+set mean [mean_register_arrival]
+set nets [trunk_nets]
+puts [format "cts: mean flop arrival on clk %.1f ps, %d trunk nets" $mean [llength $nets]]
+set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set index 0
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set y [expr {[[$inst getBBox] yMin] - int(3.0 * $dbu)}]
+  set source [nearest_net $nets $x $y [expr {$mean - 110}] [expr {$mean - 60}]]
+  if {$source eq ""} {
+    error "cts: no trunk net arrives 60 to 110 ps before the mean for [$inst getName]"
+  }
+  set macro_buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+  [$macro_buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$macro_buffer findITerm Y] connect $net
+  $pin connect $net
+  $macro_buffer setLocation [expr {int($x)}] $y
+  $macro_buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] hung on clkbuf_macro_$index, fed from [[[$macro_buffer findITerm A] getNet] getName]"
+  incr index
+}
+detailed_placement
+global_connect
 estimate_parasitics -placement
 
 balance_macros $macros

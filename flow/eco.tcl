@@ -34,6 +34,12 @@ dict for {corner spef} $spefs {
 }
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+
+# Bound scan_en as in shift
+# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
+# half the shift period, as in the shift constraints. Its hold check stays.
+set_max_delay 5000 -from [get_ports scan_en]
+
 set_wire_rc -clock -layers {M4 M5}
 report_figures "eco start"
 report_check_types -max_slew -max_capacitance -max_fanout
@@ -77,7 +83,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 4
-detailed_placement
+# New buffers on wires across the macro row can land up to 90 um from a row.
+detailed_placement -max_displacement {120 120}
 foreach inst $locked {
   if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
 }

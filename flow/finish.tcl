@@ -7,6 +7,12 @@ read_db $source
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+
+# Bound scan_en as in shift
+# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
+# half the shift period, as in the shift constraints. Its hold check stays.
+set_max_delay 5000 -from [get_ports scan_en]
+
 set block [ord::get_db_block]
 
 # Fill the rows

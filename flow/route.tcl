@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::stage_start [clock seconds]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+
+# Bound scan_en as in shift
+# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
+# half the shift period, as in the shift constraints. Its hold check stays.
+set_max_delay 5000 -from [get_ports scan_en]
+
 set_wire_rc -clock -layers {M4 M5}
 
 # Set the routing layers
@@ -17,11 +23,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve capacity by layer
 # M2 loses tracks to pin access and the rails' vias, and M3 to the stacks that
-# reach the pins. The upper layers keep little in reserve, because the wires
-# between the macro pins and the logic cross the macros on M5 to M7 alone.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.05
+# reach the pins. M4 to M7 keep no reserve, because the read data that leaves
+# the component 2 pair for the rows east of it crosses the east macro on M6
+# alone, and 5% there left the router overflowing.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.0
 
 # Route globally
 # An overflow left to the detailed router costs hours, so it stops the stage.
@@ -39,7 +46,10 @@ repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 12
 global_route -start_incremental
-detailed_placement
+# A buffer that repair_design puts on a wire across the macro row can land
+# over a macro or in a channel without rows, up to 90 um from the nearest row
+# and beyond the legalizer's default reach of 27 um (DPL-0036).
+detailed_placement -max_displacement {120 120}
 global_route -end_incremental -congestion_report_file $build/7_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_figures "global route repair"

@@ -92,3 +92,19 @@ Runs
      - 343
      - not run
      - 22,445 (with macros, 59%)
+   * - `Clock tree, second pass <clock_tree_second_pass.rst>`_, run A
+     - global route; legalization after its repair stopped (DPL-0036)
+     - -191.6 (SS, tree), -146.3 (SS, global route)
+     - -202,295 (SS, tree), -207,520 (SS, global route)
+     - +12.0 (FF)
+     - 0
+     - not run
+     - 11,194 (cells), 22,430 with macros (59%)
+   * - `Clock tree, second pass <clock_tree_second_pass.rst>`_, run B
+     - clock tree
+     - -175.0 (SS)
+     - -159,964 (SS)
+     - +12.0 (FF)
+     - not run
+     - not run
+     - 11,159 (cells), 22,395 with macros (59%)
