@@ -23,7 +23,7 @@ module td_accumulator #(
   localparam int SWEEPS = 8 / LANES;
   localparam int SPAN = LANES * 16;
 
-  logic [SWEEPS-1:0][5:0] keep_select;
+  logic [7:0][5:0]        keep_select;
   logic [SWEEPS-1:0]      sweep_select;
   logic [7:0][15:0]       old_value;
   logic [7:0][15:0]       product;
@@ -50,11 +50,22 @@ module td_accumulator #(
     write_address <= read_address;
   end
 
-  // Fold the first-layer clear into the bank select, sweep by sweep
+  // Mark the sweep of the products
   always_ff @(posedge clk) begin
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
       sweep_select[sweep] <= acc_sweep == 1'(sweep);
-      keep_select[sweep]  <= read_select & {6{!(acc_first && ((SWEEPS == 1) || (acc_sweep == 1'(sweep))))}};
+    end
+  end
+
+  // Fold the first-layer clear into the bank select of every position. Each
+  // position has its own select registers beside its adder, and keep stops
+  // synthesis from merging the copies of one sweep.
+  for (genvar position = 0; position < 8; position++) begin : g_select
+    localparam int SWEEP = position / LANES;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      keep_select[position] <= read_select & {6{!(acc_first && ((SWEEPS == 1) || (acc_sweep == 1'(SWEEP))))}};
     end
   end
 
@@ -63,7 +74,7 @@ module td_accumulator #(
     for (int position = 0; position < 8; position++) begin
       old_value[position] = '0;
       for (int bank = 0; bank < 6; bank++) begin
-        old_value[position] |= read_data[bank][16*position +: 16] & {16{keep_select[position / LANES][bank]}};
+        old_value[position] |= read_data[bank][16*position +: 16] & {16{keep_select[position][bank]}};
       end
     end
   end

@@ -30,6 +30,7 @@ module td_chunk_buffer #(
   logic [6:0]         write_pointer [8];
   logic [6:0]         read_pointer [8];
   logic [6:0]         occupancy [8];
+  logic [7:0]         fifo_filled;
 
   logic [1:0]         command_valid;
   logic [7:0]         command_address [2];
@@ -77,7 +78,7 @@ module td_chunk_buffer #(
       end
       lane_slot[l] = read_pointer[lane_fifo[l]];
       lane_macro[l] = lane_slot[l][0] ^ lane_fifo[l][0];
-      lane_ready[l] = fetch_req[l] & (lane_slot[l] != write_pointer[lane_fifo[l]]);
+      lane_ready[l] = fetch_req[l] & fifo_filled[lane_fifo[l]];
     end
   end
 
@@ -123,6 +124,7 @@ module td_chunk_buffer #(
       end
       fifo_full <= 8'h00;
       fifo_nearly_full <= 8'h00;
+      fifo_filled <= 8'h00;
     end else begin
       for (int f = 0; f < 8; f++) begin
         logic written;
@@ -138,6 +140,7 @@ module td_chunk_buffer #(
           read_pointer[f] <= read_pointer[f] + 7'd1;
         end
         occupancy[f] <= level;
+        fifo_filled[f] <= level != 7'd0;
         fifo_full[f] <= level == 7'd64;
         fifo_nearly_full[f] <= level >= 7'd63;
       end

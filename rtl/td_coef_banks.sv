@@ -2,12 +2,12 @@
 
 module td_coef_banks (
   input  logic              clk,
+  input  logic              rst,
   input  logic [5:0]        acc_read_select,
   input  logic [7:0]        acc_read_address,
   input  logic [5:0]        acc_write_select,
   input  logic [7:0]        acc_write_address,
   input  logic [127:0]      acc_write_data,
-  input  logic              lift_mode,
   input  logic [1:0]        lift_enable,
   input  logic [1:0]        lift_write,
   input  logic [1:0][7:0]   lift_address,
@@ -25,6 +25,7 @@ module td_coef_banks (
     logic         enable;
     logic         write;
     logic [7:0]   address;
+    logic [7:0]   accumulator_data;
     logic [127:0] write_data;
 
     // Merge the three users, at most one of which drives a bank in a cycle
@@ -35,8 +36,21 @@ module td_coef_banks (
                    | ({8{lift_enable[SIDE]}} & lift_address[SIDE])
                    | ({8{color_enable[SIDE]}} & color_address);
 
-    // Keep the accumulator's side of the data mux a single gate
-    assign write_data = lift_mode ? lift_write_data[COMPONENT] : acc_write_data;
+    // Select the write data of every position on its own copy of the
+    // accumulator's write select, so that the select stays beside the pins.
+    // The keep attribute stops synthesis from merging the copies.
+    for (genvar position = 0; position < 8; position++) begin : g_position
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          accumulator_data[position] <= 1'b0;
+        end else begin
+          accumulator_data[position] <= acc_read_select[bank];
+        end
+      end
+
+      assign write_data[16*position +: 16] = accumulator_data[position] ? acc_write_data[16*position +: 16] : lift_write_data[COMPONENT][16*position +: 16];
+    end
 
     td_sram_256x128 u_sram (
       .clk   (clk),

@@ -76,12 +76,12 @@ module td_coef_path #(
 
   td_coef_banks u_banks (
     .clk               (clk),
+    .rst               (rst),
     .acc_read_select   (acc_read_select),
     .acc_read_address  (acc_read_address),
     .acc_write_select  (acc_write_select),
     .acc_write_address (acc_write_address),
     .acc_write_data    (acc_write_data),
-    .lift_mode         (lift_mode),
     .lift_enable       (lift_enable),
     .lift_write        (lift_write),
     .lift_address      (lift_address),

@@ -28,22 +28,11 @@ module td_lifting_slice (
   logic             update_vertical;
   logic [2:0]       update_level;
   logic             update_odd;
-  logic             update_first;
   logic             partial_step;
   logic [2:0]       partial_level;
   logic             predict_vertical;
   logic [2:0]       predict_level;
   logic             predict_odd;
-  logic             predict_last;
-  logic             update_left_word;
-  logic             update_left_high;
-  logic [2:0]       update_horizontal;
-  logic             take_high;
-  logic             take_partial;
-  logic             take_even;
-  logic             left_even;
-  logic             right_even;
-  logic [2:0]       predict_horizontal;
   logic [7:0][15:0] word;
   logic [7:0][15:0] low_front;
   logic [7:0][15:0] low_back;
@@ -57,15 +46,6 @@ module td_lifting_slice (
   logic [7:0][15:0] even_value;
   logic [7:0][15:0] even_word;
   logic [7:0][15:0] finished_word;
-
-  function automatic logic [15:0] pick(input logic [2:0] level, input logic [2:0][15:0] choice);
-    logic [15:0] value;
-    value = '0;
-    for (int index = 0; index < 3; index++) begin
-      value |= choice[index] & {16{level[index]}};
-    end
-    return value;
-  endfunction
 
   td_clock_gate u_clock_gate (
     .clk         (clk),
@@ -81,24 +61,11 @@ module td_lifting_slice (
     update_vertical <= next_update_vertical;
     update_level <= next_update_level;
     update_odd <= next_update_odd;
-    update_first <= next_update_first;
     partial_step <= next_partial_step;
     partial_level <= next_partial_level;
     predict_vertical <= next_predict_vertical;
     predict_level <= next_predict_level;
     predict_odd <= next_predict_odd;
-    predict_last <= next_predict_last;
-
-    // Decode one-hot operand selects for the two adder rows
-    update_left_word <= next_update_vertical && next_update_first;
-    update_left_high <= next_update_vertical && !next_update_first;
-    update_horizontal <= next_update_level & {3{!next_update_vertical}};
-    take_high <= next_partial_step;
-    take_partial <= !next_partial_step && next_predict_vertical && next_predict_odd;
-    take_even <= !next_partial_step && !next_predict_vertical;
-    left_even <= next_partial_step || (next_predict_vertical && next_predict_odd && !next_predict_last);
-    right_even <= next_partial_step && next_partial_last;
-    predict_horizontal <= next_predict_level & {3{!next_partial_step && !next_predict_vertical}};
   end
 
   // Capture the word read from the pair
@@ -114,6 +81,14 @@ module td_lifting_slice (
     logic [2:0][15:0] update_right;
     logic [2:0][15:0] predict_left;
     logic [2:0][15:0] predict_right;
+    logic             operand_vertical;
+    logic             update_left_word;
+    logic             update_left_high;
+    logic             take_high;
+    logic             take_partial;
+    logic             take_even;
+    logic             left_even;
+    logic             right_even;
     logic [15:0]      low_operand;
     logic [15:0]      left_operand;
     logic [15:0]      right_operand;
@@ -132,6 +107,21 @@ module td_lifting_slice (
     logic [16:0]      predict_carry;
     logic [16:0]      predict_sum;
 
+    // Register the operand selects in every position, so that no select
+    // reaches the whole slice through a buffer tree ahead of the adders. The
+    // keep attribute stops synthesis from merging the copies again.
+    (* keep *)
+    always_ff @(posedge slice_clk) begin
+      operand_vertical <= next_update_vertical;
+      update_left_word <= next_update_vertical && next_update_first;
+      update_left_high <= next_update_vertical && !next_update_first;
+      take_high <= next_partial_step;
+      take_partial <= !next_partial_step && next_predict_vertical && next_predict_odd;
+      take_even <= !next_partial_step && !next_predict_vertical;
+      left_even <= next_partial_step || (next_predict_vertical && next_predict_odd && !next_predict_last);
+      right_even <= next_partial_step && next_partial_last;
+    end
+
     // Wire the horizontal neighbours of each level (step 2^l at level l + 1)
     for (genvar l = 0; l < 3; l++) begin : g_level
       localparam int STEP = 1 << l;
@@ -139,12 +129,26 @@ module td_lifting_slice (
       assign vertical_fit[l] = (position % STEP) == 0;
 
       if ((position % (2 * STEP)) == 0) begin : g_even
+        logic update_horizontal;
+
+        (* keep *)
+        always_ff @(posedge slice_clk) begin
+          update_horizontal <= next_update_level[l] && !next_update_vertical;
+        end
+
         assign update_fit[l] = 1'b1;
-        assign update_right[l] = word[position + STEP];
+        assign update_right[l] = word[position + STEP] & {16{update_horizontal}};
         if (position == 0) begin : g_edge
-          assign update_left[l] = update_first ? word[STEP] : even_back[8 - STEP];
+          logic edge_first;
+
+          (* keep *)
+          always_ff @(posedge slice_clk) begin
+            edge_first <= next_update_first;
+          end
+
+          assign update_left[l] = (edge_first ? word[STEP] : even_back[8 - STEP]) & {16{update_horizontal}};
         end else begin : g_inner
-          assign update_left[l] = word[position - STEP];
+          assign update_left[l] = word[position - STEP] & {16{update_horizontal}};
         end
       end else begin : g_even_unused
         assign update_fit[l] = 1'b0;
@@ -153,12 +157,26 @@ module td_lifting_slice (
       end
 
       if ((position % (2 * STEP)) == STEP) begin : g_odd
+        logic predict_horizontal;
+
+        (* keep *)
+        always_ff @(posedge slice_clk) begin
+          predict_horizontal <= next_predict_level[l] && !next_partial_step && !next_predict_vertical;
+        end
+
         assign predict_fit[l] = 1'b1;
-        assign predict_left[l] = even_front[position - STEP];
+        assign predict_left[l] = even_front[position - STEP] & {16{predict_horizontal}};
         if (position + STEP == 8) begin : g_edge
-          assign predict_right[l] = predict_last ? even_front[position - STEP] : even_back[0];
+          logic edge_last;
+
+          (* keep *)
+          always_ff @(posedge slice_clk) begin
+            edge_last <= next_predict_last;
+          end
+
+          assign predict_right[l] = (edge_last ? even_front[position - STEP] : even_back[0]) & {16{predict_horizontal}};
         end else begin : g_inner
-          assign predict_right[l] = even_front[position + STEP];
+          assign predict_right[l] = even_front[position + STEP] & {16{predict_horizontal}};
         end
       end else begin : g_odd_unused
         assign predict_fit[l] = 1'b0;
@@ -168,11 +186,16 @@ module td_lifting_slice (
     end
 
     // Undo the update step
-    assign low_operand = update_vertical ? low_front[position] : word[position];
+    assign low_operand = operand_vertical ? low_front[position] : word[position];
     assign left_operand = (word[position] & {16{update_left_word}})
                         | (high_front[position] & {16{update_left_high}})
-                        | pick(update_horizontal, update_left);
-    assign right_operand = (word[position] & {16{update_vertical}}) | pick(update_horizontal, update_right);
+                        | update_left[0]
+                        | update_left[1]
+                        | update_left[2];
+    assign right_operand = (word[position] & {16{operand_vertical}})
+                         | update_right[0]
+                         | update_right[1]
+                         | update_right[2];
     assign update_used = |(update_level & (update_vertical ? vertical_fit : update_fit));
 
     // Form e = floor((4s + 1 - left - right) / 4) as 4s + ~left + ~right + 2 in 18 bits
@@ -203,8 +226,14 @@ module td_lifting_slice (
     assign base_operand = ({even_front[position], 1'b0} & {17{take_even}})
                         | ({high_front[position], 1'b0} & {17{take_high}})
                         | (partial_front[position] & {17{take_partial}});
-    assign even_left = (even_front[position] & {16{left_even}}) | pick(predict_horizontal, predict_left);
-    assign even_right = (even_front[position] & {16{right_even}}) | pick(predict_horizontal, predict_right);
+    assign even_left = (even_front[position] & {16{left_even}})
+                     | predict_left[0]
+                     | predict_left[1]
+                     | predict_left[2];
+    assign even_right = (even_front[position] & {16{right_even}})
+                      | predict_right[0]
+                      | predict_right[1]
+                      | predict_right[2];
     assign partial_used = |(partial_level & vertical_fit);
     assign predict_used = predict_vertical ? (predict_odd && |(predict_level & vertical_fit)) : |(predict_level & predict_fit);
 

@@ -18,10 +18,9 @@ module td_rlgr_lane (
 );
 
   // Chunk registers
-  logic [127:0] chunk_slot [2];
+  logic [1:0][127:0] chunk_slot;
   logic         write_slot;
-  logic         read_slot;
-  logic [1:0]   word_index;
+  logic [7:0]   word_select;
   logic [1:0]   held;
   logic [1:0]   outstanding;
   logic [6:0]   to_fetch;
@@ -83,6 +82,7 @@ module td_rlgr_lane (
   logic [6:0]   fill_decoded;
 
   logic         refill;
+  logic [7:0]   word_enable;
   logic [31:0]  word;
   logic [95:0]  incoming;
   logic [95:0]  filled;
@@ -90,6 +90,11 @@ module td_rlgr_lane (
   logic [1:0]   held_next;
   logic [1:0]   outstanding_next;
   logic [6:0]   to_fetch_next;
+  logic [1:0]   outstanding_after [2];
+  logic [6:0]   to_fetch_after [2];
+  logic [1:0]   done_after;
+  logic [1:0]   fetch_req_after;
+  logic [1:0]   stream_ended_after;
 
   // Gate the lane while idle
   assign lane_enable = rst | start | ~done;
@@ -220,7 +225,7 @@ module td_rlgr_lane (
   end
 
   // Merge the next word into the window
-  assign incoming = refill ? ({word, 64'd0} >> fill) : '0;
+  assign incoming = {word, 64'd0} >> fill;
   assign filled = window | incoming;
 
   // Track the window fill
@@ -242,13 +247,35 @@ module td_rlgr_lane (
 
   // Refill the window from the chunk registers
   assign refill = (~fill[6] | (fill[5:0] == '0)) & (held != '0);
-  assign word = chunk_slot[read_slot][(7'd96 - {word_index, 5'd0}) +: 32];
-  assign take_last = refill & (word_index == 2'd3);
+  assign word_enable = word_select & {8{refill}};
+  assign take_last = refill & (word_select[3] | word_select[7]);
+
+  // Pick the next word with a one-hot AND-OR from registered selects, so that
+  // no select on the refill path fans out to every chunk bit.
+  always_comb begin
+    word = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      word |= chunk_slot[entry / 4][96 - 32 * (entry % 4) +: 32] & {32{word_enable[entry]}};
+    end
+  end
 
   // Count chunks held and in flight
   assign held_next = finished ? 2'd0 : held + 2'(chunk_valid) - 2'(take_last);
-  assign outstanding_next = outstanding + 2'(fetch_ack) - 2'(chunk_valid);
-  assign to_fetch_next = to_fetch - 7'(fetch_ack);
+
+  // Settle the fetch state for both values of fetch_ack and pick one last,
+  // because fetch_ack comes from the arbitration of all lanes late in the cycle.
+  always_comb begin
+    for (int ack = 0; ack < 2; ack++) begin
+      to_fetch_after[ack] = to_fetch - 7'(ack);
+      outstanding_after[ack] = outstanding + 2'(ack) - 2'(chunk_valid);
+      done_after[ack] = finished & (to_fetch_after[ack] == '0) & (outstanding_after[ack] == '0);
+      fetch_req_after[ack] = (to_fetch_after[ack] != '0) & ((held_next + outstanding_after[ack]) < 2'd2);
+      stream_ended_after[ack] = finished | ((to_fetch_after[ack] == '0) & (outstanding_after[ack] == '0) & (held_next == '0));
+    end
+  end
+
+  assign outstanding_next = outstanding_after[fetch_ack];
+  assign to_fetch_next = to_fetch_after[fetch_ack];
 
   // Substream control
   always_ff @(posedge gated_clk) begin
@@ -278,12 +305,12 @@ module td_rlgr_lane (
       bits_left <= (length == '0) ? 15'd8192 : {1'b0, length, 7'd0};
     end else begin
       given <= given + 10'(step);
-      done <= finished & (to_fetch_next == '0) & (outstanding_next == '0);
-      fetch_req <= (to_fetch_next != '0) & ((held_next + outstanding_next) < 2'd2);
+      done <= done_after[fetch_ack];
+      fetch_req <= fetch_req_after[fetch_ack];
       to_fetch <= to_fetch_next;
       outstanding <= outstanding_next;
       held <= held_next;
-      stream_ended <= finished | ((to_fetch_next == '0) & (outstanding_next == '0) & (held_next == '0));
+      stream_ended <= stream_ended_after[fetch_ack];
       decoded <= decode;
       if (decode) begin
         busy <= run_mode & (run_bit ? run_zeros : (kr != '0));
@@ -302,18 +329,16 @@ module td_rlgr_lane (
   always_ff @(posedge gated_clk) begin
     if (start) begin
       write_slot <= 1'b0;
-      read_slot <= 1'b0;
-      word_index <= '0;
+      word_select <= 8'd1;
     end else begin
       if (chunk_valid) begin
         chunk_slot[write_slot] <= chunk_data;
         write_slot <= ~write_slot;
       end
+
+      // Step to the next word, and to the other slot after the fourth
       if (refill) begin
-        word_index <= word_index + 2'd1;
-      end
-      if (take_last) begin
-        read_slot <= ~read_slot;
+        word_select <= {word_select[6:0], word_select[7]};
       end
     end
   end
