@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it by reading and arithmetic. A second reading of
 the plan and the requirements gave two more cases (rows 6 and 7), which changed
-the reset scheme and the header. Each row gives the failing case, its severity, the fix or the
+the reset scheme and the header. Row 8 came from the trial placement and
+changed the accumulator, and was reviewed the same way before the change. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), and run records are in ``runs/``.
 
@@ -96,6 +97,20 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        the edges.
      - ``core_reset`` and ``reg_reset`` (no port output changes between edges; no
        transfer after the third edge)
+   * - 8
+     - The trial placement met timing everywhere but in the accumulator's fixed
+       cycle. From an outer pair's read output (239.8 ps) through the bank
+       select, the add and the write-data select of the one shared adder row
+       and back to the same pair's write pins, the data arrived at 981 ps
+       against 865 ps required (-116 ps), of which 284 ps were wire and
+       drivers across the macro row. The cycle cannot be pipelined.
+     - serious
+     - Each bank pair gets its own adder row beside it. The products and the
+       controls are registered and reach all three rows in the cycle before,
+       so the fixed cycle holds only the pair's own two-way bank select, the
+       adds and the write-data select, over a few micrometres of wire.
+     - the placement run's worst path into a macro's write data pins
+       (``runs/``); every bench run
 
 What held up
 ------------

@@ -427,7 +427,8 @@ Units
        reduction, one a lane
    * - accumulator
      - ``td_accumulator``
-     - reads a word, adds the products, writes it back in the next cycle
+     - reads a word, adds the products, writes it back in the next cycle; one
+       adder row beside each bank pair
    * - coefficient banks
      - ``td_coef_banks``
      - six 256 x 128 macros, a bank pair per component
@@ -506,8 +507,8 @@ stand back to back. The chunk pair faces its own channel the same way.
 The band south of the macros holds the logic. The register block, the reset
 synchronizers and the scan ports sit at the west edge. The bitstream input sits
 at the south-west next to its pins, the lanes and dequantizers between it and the
-chunk channel, the adder row under the middle pair, each lifting slice under its
-pair, and the color converter and pixel output at the south-east. Both streams
+chunk channel, an adder row and a lifting slice under each bank pair, and the
+color converter and pixel output at the south-east. Both streams
 are on the south edge. The register port, clocks, resets, scan and interrupt are
 on the west edge, and nothing is on the north or east edges.
 
@@ -536,13 +537,17 @@ edge. The eight macros take 8 x 16.72 x 84.0 = 11,236 um2. The core is sized at
 the first synthesis to 54% utilization of cells and macros, with the width 1.6
 times the height.
 
-The fixed cycle of the accumulator carries the macro's read output, the
-component and bank select, the eight 16-bit adds and the write-data select to
-the macro's data pins in one cycle. Of 943 ps, 28 ps go to uncertainty, about
-240 ps to the derated read delay and 55 ps to the derated setup, which leaves
-about 620 ps for wire, two selects and the add. From an adder row under the
-middle pair, the farthest write pin of an outer pair is about 135 um away, and
-the round trip is about 230 um, or about 150 ps of repeated wire at SS.
+The fixed cycle of the accumulator carries the macro's read output, the bank
+select, the 16-bit adds and the write-data select to the macro's data pins in
+one cycle. Of 943 ps, 28 ps go to uncertainty, about 240 ps to the derated read
+delay and 55 ps to the derated setup, which leaves about 620 ps for wire, two
+selects and the add. One shared adder row under the middle pair would put the
+farthest write pin of an outer pair about 135 um away, a round trip of about
+230 um or 150 ps of repeated wire at SS, and the trial placement missed by
+116 ps that way. Each pair therefore has its own adder row beside its channel.
+The products and the row controls are registered and reach all three rows in
+the cycle before, so only the pair's own two-way bank select, the adds and the
+write-data select lie in the fixed cycle.
 
 Clocking
 --------
