@@ -7,7 +7,7 @@ module td_coef_banks (
   input  logic [7:0]        acc_read_address,
   input  logic [5:0]        acc_write_select,
   input  logic [7:0]        acc_write_address,
-  input  logic [127:0]      acc_write_data,
+  input  logic [2:0][127:0] acc_write_data,
   input  logic [1:0]        lift_enable,
   input  logic [1:0]        lift_write,
   input  logic [1:0][7:0]   lift_address,
@@ -49,7 +49,7 @@ module td_coef_banks (
         end
       end
 
-      assign write_data[16*position +: 16] = accumulator_data[position] ? acc_write_data[16*position +: 16] : lift_write_data[COMPONENT][16*position +: 16];
+      assign write_data[16*position +: 16] = accumulator_data[position] ? acc_write_data[COMPONENT][16*position +: 16] : lift_write_data[COMPONENT][16*position +: 16];
     end
 
     td_sram_256x128 u_sram (

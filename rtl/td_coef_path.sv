@@ -32,7 +32,7 @@ module td_coef_path #(
   logic [7:0]        acc_read_address;
   logic [5:0]        acc_write_select;
   logic [7:0]        acc_write_address;
-  logic [127:0]      acc_write_data;
+  logic [2:0][127:0] acc_write_data;
   logic              lift_mode;
   logic [1:0]        lift_enable;
   logic [1:0]        lift_write;
