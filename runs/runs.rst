@@ -108,3 +108,19 @@ Runs
      - not run
      - not run
      - 11,159 (cells), 22,395 with macros (59%)
+   * - `Select registers and adder rows <adder_rows.rst>`_, select registers
+     - placement
+     - -116.0 (SS)
+     - -4,126 (SS)
+     - not read
+     - not run
+     - not run
+     - not measured
+   * - `Select registers and adder rows <adder_rows.rst>`_, adder rows
+     - placement
+     - -15.4 (SS)
+     - -23 (SS)
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 21,409 with macros (58%)

@@ -11,44 +11,52 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 
 ![Placed design](doc/placement.png)
 
-The picture is the placed design of the run *First placement, later RTL*
-(`runs/first_placement.rst`): the eight SRAM macros in one row along the north
-edge, the pixel and bitstream pins on the south edge, the register port, clocks,
-resets and scan on the west edge.
+The picture is the placed design of the run *Select registers and adder rows*
+(`runs/adder_rows.rst`, made by `make image`): the eight SRAM macros in one row
+along the north edge with the pairs facing across their channels, the
+bitstream pins at the south-west and the pixel pins at the south-east, and the
+register port, clocks, resets and scan on the west edge.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit given in
-the run record. Nothing here is signed off yet.
+The figures come from the runs named in the last column, on the RTL of commit
+39a3685 and the flow committed with it. Nothing is signed off yet: the design
+has not been routed, and `signoff` has not made a full run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lanes | 4 to 8, nearest 48,000 cells | 4 (80,274 cells; 105,748 at 8) | `runs/lane_count.rst` |
-| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes; 8,568 at 8 | bench `workload` |
-| Testbench | every run passes | 9 of 9 runs pass | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 in control | pass | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
-| Gate-level bench on the synthesized netlist | every run, random starts | pass | `signoff --only gatesim` (synthesized part) |
-| Lane decode loop at synthesis | 100 ps of slack | 175 ps (lane alone) | `runs/lane_loop.rst` |
-| Setup at SS after placement | within 47 ps of the period | -137.7 ps | `runs/first_placement.rst` |
-| Setup and hold at SS and FF, routed | no violation | not routed yet | |
-| SLVT share of cells | at most 25% | 19.1% after the clock tree | `runs/own_checks.rst` |
-| Outline | 1.6 : 1, long side south, 54% | 245.8 x 153.6 um core, 54.0% | `runs/first_placement.rst` |
-| Static IR drop | 2% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 | `runs/adder_rows.rst` |
+| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes; 8,576 at 8 | bench `workload` |
+| Testbench, at 4 and 8 lanes | every run passes | 9 of 9 runs pass at both | `make function`, `make bench-l8` |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | 99.9% and 99.75% | `runs/mutants.rst` |
+| Gate-level bench on the synthesized netlist | every run from random starts | pass (an earlier netlist) | `signoff --only gatesim` |
+| Lane decode loop at synthesis | 100 ps of slack | about 269 ps with scan-flop setup | `runs/adder_rows.rst` |
+| Setup at SS after placement | within 47 ps of the period | -15.4 ps (2 endpoints) | `runs/adder_rows.rst` |
+| Hold at FF after placement | no violation | +10.0 ps | `runs/adder_rows.rst` |
+| Setup and hold after the clock tree | no violation | -175.0 ps on an older placement | `runs/clock_tree_second_pass.rst` |
+| Global route overflow | none | 0, on an older placement | `runs/clock_tree_second_pass.rst` |
+| SLVT share of cells | at most 25% | 6.4% after placement | `runs/adder_rows.rst` |
+| Outline | 1.6 : 1, long side south, 54% | 243.6 x 152.3 um core at 54.0% | `runs/timing_driven_placement.rst` |
+| Routed timing, DRC, LVS, IR drop, power | clean, 2% per rail | not run | |
 
 ## Status
 
-Closed: the specification, interface and review table; the reference model and
-its cases; the full RTL at four lanes with its testbench, mutants and coverage;
-the constraints by mode; the flow through placement with the floorplan, scan and
-power grid; CI.
+Closed: the specification, the interface and the review table (with the
+second reading's two cases and the adder-row change); the reference model and
+its generated cases; the full RTL at four lanes, its testbench at four and
+eight lanes, mutants and coverage; the constraints by mode; the flow through
+placement, with the floorplan, scan chains and power grid; placed timing within
+the specification's 5% of the period; CI (`make test`).
 
-Open, and listed in `signoff/pending` where `signoff` judges them: setup timing
-at placement (-137.7 ps against -47 ps), the clock tree, routing, GDS and the
-full sign-off, the outline freeze and RTL freeze. The locked goal on the tile
-time holds the eight-lane figure, and the design runs at four lanes (see
-`runs/lane_count.rst`).
+Open: the clock tree and routing on the current placement (the last clock tree
+run, on an older placement, missed setup by 175 ps and its routing stopped in
+legalization), GDS, the ECO and views, the full `signoff` run in both modes,
+RTL freeze with the frozen outline, and coverage in CI after the freeze. The
+open items are listed in `signoff/pending`. The locked goal on the tile time
+holds the eight-lane figure, while the design runs at four lanes
+(`runs/lane_count.rst`).
 
 ## Using it
 
