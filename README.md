@@ -31,7 +31,7 @@ has not been routed, and `signoff` has not made a full run.
 | Testbench, at 4 and 8 lanes | every run passes | 9 of 9 runs pass at both | `make function`, `make bench-l8` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 99.9% and 99.75% | `runs/mutants.rst` |
-| Gate-level bench on the synthesized netlist | every run from random starts | pass (an earlier netlist) | `signoff --only gatesim` |
+| Gate-level bench | every run from random starts, synthesized and final netlists | synthesized: pass; final: no layout yet | `signoff --only gatesim` |
 | Lane decode loop at synthesis | 100 ps of slack | about 269 ps with scan-flop setup | `runs/adder_rows.rst` |
 | Setup at SS after placement | within 47 ps of the period | -15.4 ps (2 endpoints) | `runs/adder_rows.rst` |
 | Hold at FF after placement | no violation | +10.0 ps | `runs/adder_rows.rst` |
