@@ -124,3 +124,11 @@ Runs
      - not run
      - not run
      - 21,409 with macros (58%)
+   * - `Clock tree on the adder-row placement <clock_tree_adder_rows.rst>`_
+     - clock tree
+     - -28.5 (SS)
+     - not read
+     - +12.0 (FF)
+     - not run
+     - not run
+     - 86,200 cells

@@ -35,7 +35,8 @@ has not been routed, and `signoff` has not made a full run.
 | Lane decode loop at synthesis | 100 ps of slack | about 269 ps with scan-flop setup | `runs/adder_rows.rst` |
 | Setup at SS after placement | within 47 ps of the period | -15.4 ps (2 endpoints) | `runs/adder_rows.rst` |
 | Hold at FF after placement | no violation | +10.0 ps | `runs/adder_rows.rst` |
-| Setup and hold after the clock tree | no violation | -175.0 ps on an older placement | `runs/clock_tree_second_pass.rst` |
+| Setup and hold after the clock tree | no violation | setup -28.5 ps at SS, hold +12.0 ps at FF | `runs/clock_tree_adder_rows.rst` |
+| Macro clock pins against the mean register arrival | within 47.2 ps | within 27.3 ps at SS and FF | `runs/clock_tree_adder_rows.rst` |
 | Global route overflow | none | 0, on an older placement | `runs/clock_tree_second_pass.rst` |
 | SLVT share of cells | at most 25% | 6.4% after placement | `runs/adder_rows.rst` |
 | Outline | 1.6 : 1, long side south, 54% | 243.6 x 152.3 um core at 54.0% | `runs/timing_driven_placement.rst` |
@@ -50,9 +51,9 @@ eight lanes, mutants and coverage; the constraints by mode; the flow through
 placement, with the floorplan, scan chains and power grid; placed timing within
 the specification's 5% of the period; CI (`make test`).
 
-Open: the clock tree and routing on the current placement (the last clock tree
-run, on an older placement, missed setup by 175 ps and its routing stopped in
-legalization), GDS, the ECO and views, the full `signoff` run in both modes,
+Open: setup after the clock tree (-28.5 ps at SS on the current placement),
+routing (tried only on an older placement, where global route reached no
+overflow and the legalization after its repair stopped), GDS, the ECO and views, the full `signoff` run in both modes,
 RTL freeze with the frozen outline, and coverage in CI after the freeze. The
 open items are listed in `signoff/pending`. The locked goal on the tile time
 holds the eight-lane figure, while the design runs at four lanes
