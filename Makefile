@@ -90,7 +90,7 @@ model:
 	python3 model/check_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_function
 
 bench-l8:
 	signoff run $(SIGNOFF_CONFIG) -D design=designs/tile_decoder_l8.json -j 8 --only lock,design,bench --out build/signoff_bench_l8

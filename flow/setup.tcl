@@ -2,7 +2,9 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set_thread_count 8
+# Runs repeat exactly only at a fixed thread count: 8, unless TD_THREADS is set
+# for a side experiment.
+set_thread_count [expr {[info exists ::env(TD_THREADS)] ? $::env(TD_THREADS) : 8}]
 source $platform/liberty_suppressions.tcl
 
 # Read Liberty by corner
