@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the synthesized area
+# Measure the synthesized area
 # The synthesis buffers are removed below, so they are left out of the area.
 set cell_area 0.0
 set macro_area 0.0
@@ -20,15 +20,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
-set aspect 1.6
-set row_height 0.270
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+
+# Fix the outline
+# The outline was frozen with the RTL: the core that 54% utilization of cells
+# and macros gave at 1.6 : 1 on the frozen netlist (8,828.4 um2 of cells and
+# 11,235.8 um2 of macros), rounded to whole rows and sites. The stage stops if
+# the netlist no longer fills it to between 52% and 56%.
+set core_width 243.648
+set core_height 152.280
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {$utilization < 0.52 || $utilization > 0.56} {
+  error [format "floorplan: the netlist fills the frozen outline to %.1f%%, outside 52%% to 56%%" [expr {100.0 * $utilization}]]
+}
 
 # Make die, rows and tracks
 set margin 1.080
@@ -102,16 +107,18 @@ foreach {west east} $row pair {0 1 2 3} {
 
 # Keep cells off the macro pins
 # Rows are cut 2 um around every macro, which keeps the pin edges free. The
-# chunk, component 0 and component 2 channels carry only the macro pins' wires,
-# so their rows are removed. The middle coefficient pair's channel keeps its rows
-# under a partial blockage, because the adder row's bit slices belong there,
-# level with the pins that they serve.
+# chunk channel carries only the macro pins' wires, so its rows are removed.
+# Each coefficient pair's channel keeps its rows under a partial blockage,
+# because that pair's adder row belongs there, level with the read and write
+# pins that it serves. With rows in the middle channel only, the component 0
+# and 2 adder rows stood south of the macro row, and their write data crossed
+# up to 84 um of channel: the worst setup paths after the clock tree.
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set removed 0
 foreach box $channels pair {0 1 2 3} {
   lassign $box x1 y1 x2 y2
-  if {$pair == 2} {
+  if {$pair > 0} {
     create_blockage -region $box -max_density 50
     continue
   }
@@ -123,7 +130,7 @@ foreach box $channels pair {0 1 2 3} {
     }
   }
 }
-puts "floorplan: $removed row pieces removed from three channels, the middle pair's channel at 50% density"
+puts "floorplan: $removed row pieces removed from the chunk channel, the coefficient channels at 50% density"
 
 # Place the south pins in the order of the display-path switch
 suppress_message PPL 70
