@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 # and macros gave at 1.6 : 1 on the frozen netlist (8,828.4 um2 of cells and
 # 11,235.8 um2 of macros), rounded to whole rows and sites. The stage stops if
 # the netlist no longer fills it to between 52% and 56%.
+set site_width 0.054
 set core_width 243.648
 set core_height 152.280
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
