@@ -132,3 +132,11 @@ Runs
      - not run
      - not run
      - 86,200 cells
+   * - `Rows in every coefficient channel <channel_rows.rst>`_ (4 threads)
+     - clock tree
+     - +11.6 (SS, placement), +3.4 (SS, tree)
+     - not read
+     - +10.1 (FF, placement), +11.7 (FF, tree)
+     - not run
+     - not run
+     - 86,614 cells

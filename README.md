@@ -20,7 +20,7 @@ register port, clocks, resets and scan on the west edge.
 ## Targets and results
 
 The figures come from the runs named in the last column, on the RTL of commit
-39a3685 and the flow committed with it. Nothing is signed off yet: the design
+39a3685 (frozen) and the flow of commit 9c76832. Nothing is signed off yet: the design
 has not been routed, and `signoff` has not made a full run.
 
 | Target | Specification | Measured | Run |
@@ -30,34 +30,36 @@ has not been routed, and `signoff` has not made a full run.
 | Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes; 8,576 at 8 | bench `workload` |
 | Testbench, at 4 and 8 lanes | every run passes | 9 of 9 runs pass at both | `make function`, `make bench-l8` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `runs/mutants.rst` |
-| Coverage | 90% of lines and branches | 99.9% and 99.75% | `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | `runs/rtl_freeze.rst` |
 | Gate-level bench | every run from random starts, synthesized and final netlists | synthesized: pass; final: no layout yet | `signoff --only gatesim` |
 | Lane decode loop at synthesis | 100 ps of slack | about 269 ps with scan-flop setup | `runs/adder_rows.rst` |
-| Setup at SS after placement | within 47 ps of the period | -15.4 ps (2 endpoints) | `runs/adder_rows.rst` |
-| Hold at FF after placement | no violation | +10.0 ps | `runs/adder_rows.rst` |
-| Setup and hold after the clock tree | no violation | setup -28.5 ps at SS, hold +12.0 ps at FF | `runs/clock_tree_adder_rows.rst` |
+| Setup at SS after placement | within 47 ps of the period | +11.6 ps (side run, 4 threads) | `runs/channel_rows.rst` |
+| Hold at FF after placement | no violation | +10.1 ps (side run, 4 threads) | `runs/channel_rows.rst` |
+| Setup and hold after the clock tree | no violation | setup +3.4 ps at SS, hold +11.7 ps at FF (side run, 4 threads) | `runs/channel_rows.rst` |
 | Macro clock pins against the mean register arrival | within 47.2 ps | within 27.3 ps at SS and FF | `runs/clock_tree_adder_rows.rst` |
 | Global route overflow | none | 0, on an older placement | `runs/clock_tree_second_pass.rst` |
 | SLVT share of cells | at most 25% | 6.4% after placement | `runs/adder_rows.rst` |
-| Outline | 1.6 : 1, long side south, 54% | 243.6 x 152.3 um core at 54.0% | `runs/timing_driven_placement.rst` |
+| Outline | 1.6 : 1, long side south, 54% | frozen: die 245.808 x 154.440 um, core 243.648 x 152.280 um at 54.1% | `runs/rtl_freeze.rst` |
 | Routed timing, DRC, LVS, IR drop, power | clean, 2% per rail | not run | |
 
 ## Status
 
+RTL freeze: the RTL is frozen at commit 39a3685 with `LANES` = 4, 76,296
+cells at synthesis, and a die of 245.808 x 154.440 um (core 243.648 x
+152.280 um, the outline that 54% utilization gives). Later RTL changes need a
+reason from a report, a review or a failing test (`runs/rtl_freeze.rst`).
+
 Closed: the specification, the interface and the review table (with the
 second reading's two cases and the adder-row change); the reference model and
 its generated cases; the full RTL at four lanes, its testbench at four and
-eight lanes, mutants and coverage; the constraints by mode; the flow through
-placement, with the floorplan, scan chains and power grid; placed timing within
-the specification's 5% of the period; CI (`make test`).
+eight lanes, mutants and coverage, all in CI; the constraints by mode; the
+flow through the clock tree, with the floorplan, scan chains and power grid;
+setup and hold met after the clock tree in a side run; CI (`make test`).
 
-Open: setup after the clock tree (-28.5 ps at SS on the current placement),
-routing (tried only on an older placement, where global route reached no
-overflow and the legalization after its repair stopped), GDS, the ECO and views, the full `signoff` run in both modes,
-RTL freeze with the frozen outline, and coverage in CI after the freeze. The
-open items are listed in `signoff/pending`. The locked goal on the tile time
-holds the eight-lane figure, while the design runs at four lanes
-(`runs/lane_count.rst`).
+Open: routing, GDS, the ECO and views, and the full `signoff` run in both
+modes, on the release build now being made by `make signoff`. The open items
+are listed in `signoff/pending`. The locked goal on the tile time holds the
+eight-lane figure, while the design runs at four lanes (`runs/lane_count.rst`).
 
 ## Using it
 
