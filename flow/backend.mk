@@ -105,5 +105,5 @@ signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	echo "signoff: running the project's checks on $(BUILD)"; \
-	scripts/check_all.sh $(BUILD) || status=1; \
+	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \
 	exit $$status

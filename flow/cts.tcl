@@ -155,9 +155,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Hang each macro on a buffer of its own
-# The buffer stands below the macro in the column of its pin, about 85 um from
-# the pin, and is first fed from the nearest trunk net that arrives 60 to
-# 110 ps before the flops' mean.
+# The buffer stands in the channel beside the macro's clock pin, at the top of
+# the channel edge, and is first fed from the nearest trunk net that arrives 60
+# to 110 ps before the flops' mean. Below the macro row, 85 um from the pin, the
+# pin's wire gave a slew of 166 ps at SS.
 set mean [mean_register_arrival]
 set nets [trunk_nets]
 puts [format "cts: mean flop arrival on clk %.1f ps, %d trunk nets" $mean [llength $nets]]
@@ -166,7 +167,13 @@ set index 0
 foreach inst $macros {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set y [expr {[[$inst getBBox] yMin] - int(3.0 * $dbu)}]
+  set box [$inst getBBox]
+  if {$x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {$x + int(3.0 * $dbu)}]
+  } else {
+    set x [expr {$x - int(3.0 * $dbu) - [$master getWidth]}]
+  }
+  set y [expr {$y - int(1.5 * $dbu)}]
   set source [nearest_net $nets $x $y [expr {$mean - 110}] [expr {$mean - 60}]]
   if {$source eq ""} {
     error "cts: no trunk net arrives 60 to 110 ps before the mean for [$inst getName]"

@@ -107,31 +107,20 @@ foreach {west east} $row pair {0 1 2 3} {
 }
 
 # Keep cells off the macro pins
-# Rows are cut 2 um around every macro, which keeps the pin edges free. The
-# chunk channel carries only the macro pins' wires, so its rows are removed.
-# Each coefficient pair's channel keeps its rows under a partial blockage,
-# because that pair's adder row belongs there, level with the read and write
-# pins that it serves. With rows in the middle channel only, the component 0
-# and 2 adder rows stood south of the macro row, and their write data crossed
-# up to 84 um of channel: the worst setup paths after the clock tree.
+# Rows are cut 2 um around every macro, which keeps the pin edges free. Each
+# channel keeps its rows under a partial blockage. A coefficient pair's adder
+# row belongs there, level with the read and write pins that it serves: with
+# rows in the middle channel only, the component 0 and 2 adder rows stood south
+# of the macro row, and their write data crossed up to 84 um of channel. Every
+# macro's clock pin is at the top of its channel edge, and its clock buffer
+# stands beside it in the channel, since from below the row the pin's wire gave
+# a clock slew of 166 ps at SS.
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
-set removed 0
-foreach box $channels pair {0 1 2 3} {
-  lassign $box x1 y1 x2 y2
-  if {$pair > 0} {
-    create_blockage -region $box -max_density 50
-    continue
-  }
-  foreach row [$block getRows] {
-    set rbox [$row getBBox]
-    if {[$rbox xMin] >= $x1 * $dbu && [$rbox xMax] <= $x2 * $dbu && [$rbox yMin] >= $y1 * $dbu - $halo * $dbu} {
-      odb::dbRow_destroy $row
-      incr removed
-    }
-  }
+foreach box $channels {
+  create_blockage -region $box -max_density 50
 }
-puts "floorplan: $removed row pieces removed from the chunk channel, the coefficient channels at 50% density"
+puts "floorplan: every channel keeps its rows under a 50% blockage"
 
 # Place the south pins in the order of the display-path switch
 suppress_message PPL 70

@@ -43,6 +43,17 @@ check() {
   echo "check_all: $name took $((SECONDS - start)) s, log in $logs/$name.log"
 }
 
+# Use sign-off's parasitics for the clock tree when they were made from this
+# database, else the check estimates them from the placement.
+parasitics=${SIGNOFF_OUT:-build/signoff_final}/parasitics
+if [ -n "$database" ] && [ -f "$parasitics/SS.spef" ] && [ -f "$parasitics/FF.spef" ] \
+   && [ "$parasitics/SS.spef" -nt "$database" ] && [ "$parasitics/FF.spef" -nt "$database" ]; then
+  export SPEF_SLOW=$parasitics/SS.spef SPEF_FAST=$parasitics/FF.spef
+  echo "check_all: clock tree on sign-off's parasitics in $parasitics"
+else
+  echo "check_all: clock tree on placement estimates (no sign-off parasitics newer than the database)"
+fi
+
 check check_scan_shift scripts/check_scan_shift.sh "$netlist"
 check check_x_state scripts/check_x_state.sh "$netlist"
 check check_slvt_share openroad -no_init -exit scripts/check_slvt_share.tcl
