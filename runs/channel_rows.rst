@@ -48,4 +48,44 @@ figures differ slightly from an 8-thread run. Each stage's own lines:
      - 86,614, 5.6%
 
 The accumulator report (``5_place_accumulator.rpt``) met with +19.2 ps after
-placement. The change was committed, and the release build was started from it.
+placement. A release build from the commit reproduced these figures exactly at
+8 threads, to the clock tree and the global route (-66.9 ps at SS before its
+repair, +4.4 ps after).
+
+Macro clock buffers beside their pins
+-------------------------------------
+
+The same database showed 166 ps of slew at SS (160 ps at FF) on every macro
+clock pin, with the flow's estimates. Sign-off allows 60 ps at typical. Each
+macro's clock buffer stood 3 um below the macro row in the column of its pin,
+and the pin is at the top of the macro's channel edge (``clk`` at y = 83.6 um of
+84 um in the macro's LEF), so the buffer drove 85 um of wire into a 25 fF pin.
+The buffer now stands in the channel beside the pin, and the chunk channel
+keeps its rows under the same 50% blockage as the others, so that both chunk
+buffers find a row there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (4 threads)
+     - Buffers below the macro row
+     - Buffers beside the pins
+   * - macro clock pin slew at SS / FF
+     - 166 to 168 ps / 159 to 161 ps
+     - 25 to 27 ps / 16 to 18 ps
+   * - placement: setup at SS / hold at FF
+     - +11.6 ps / +10.1 ps
+     - +10.8 ps / +9.9 ps
+   * - clock tree: macro pins from the mean register arrival (first pass)
+     - up to +41.6 ps
+     - -2.4 to +11.7 ps
+   * - clock tree repair: setup at SS / hold at FF
+     - +3.4 ps / +11.7 ps
+     - +5.1 ps / +12.0 ps
+   * - cells after the clock tree
+     - 86,614
+     - 84,417
+
+Fewer macro arrivals far from the mean left 2,200 fewer hold buffers. Routing
+was not run in the side folder. The release build was restarted from this
+commit.

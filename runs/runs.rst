@@ -140,3 +140,11 @@ Runs
      - not run
      - not run
      - 86,614 cells
+   * - `Rows in every coefficient channel <channel_rows.rst>`_, macro clock buffers beside their pins (4 threads)
+     - clock tree
+     - +10.8 (SS, placement), +5.1 (SS, tree)
+     - not read
+     - +9.9 (FF, placement), +12.0 (FF, tree)
+     - not run
+     - not run
+     - 84,417 cells
