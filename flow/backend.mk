@@ -100,10 +100,12 @@ $(VIEWS)/tile_decoder_%.lib: $(BUILD)/eco.done $(VIEWS)/view.tcl $(VIEWS)/func_u
 
 # Sign-off
 # The command runs on the final build, then the project's own checks, which
-# check_all.sh runs in one pass. Both run even when the first fails.
-signoff: views
+# check_all.sh runs in one pass. A failed ECO or view step fails the target,
+# but sign-off still runs on the final database that the finish stage wrote.
+signoff: finish
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views || { status=1; echo "signoff: the ECO or the views failed, so sign-off judges the database of the finish stage"; }; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	echo "signoff: running the project's checks on $(BUILD)"; \
 	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \
 	exit $$status
