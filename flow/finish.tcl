@@ -16,9 +16,12 @@ set_max_delay 5000 -from [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Fill the rows
-# The decaps and fillers are the platform's, in LVT like the taps.
+# The placer fills a gap with cells of its neighbours' threshold voltage, so
+# both flavours are given (DPL-0050 otherwise).
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
@@ -50,6 +53,7 @@ write_verilog -remove_cells $physical $build/6_final.v
 puts "finish: wrote 6_final.odb, 6_final.def and 6_final.v"
 
 # Stream the GDS
+# The layer map is the one in the platform's KLayout technology file.
 # KLayout finds the technology's LEF files relative to the DEF's folder, and a
 # DEF read from any other folder loses its signal vias with a warning only. The
 # DEF is therefore named by its real path, the one the .lyt was written for.
