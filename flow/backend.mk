@@ -19,7 +19,7 @@ ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(BUILD)/6_cts.odb
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/7_route.odb
 # The ECO rewrites the final database, so it follows the finish stamp rather
 # than the database itself.
-ECO_INPUTS := flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/finish.sum
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/finish.sum
 
 $(BUILD)/cts.sum: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS))

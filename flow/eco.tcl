@@ -16,13 +16,9 @@ foreach corner {slow fast} name {SS FF} {
   if {[file exists $spef] && [file mtime $spef] >= [file mtime $build/6_final.odb]} { dict set spefs $corner $spef }
 }
 if {[dict size $spefs] != 2} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  file mkdir $build/eco
-  write_spef $build/eco/6_final.spef
+  # The extraction runs in a session of its own, because extract_parasitics
+  # drops the router's patches from the database that is written here.
+  exec openroad -no_init -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
   set spefs [dict create slow $build/eco/6_final.spef fast $build/eco/6_final.spef]
 }
 dict for {corner spef} $spefs {
