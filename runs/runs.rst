@@ -148,3 +148,11 @@ Runs
      - not run
      - not run
      - 84,417 cells
+   * - `Layer reserve at global route <route_layer_reserve.rst>`_ (4 threads)
+     - global route
+     - +4.3 (SS, after repair)
+     - not read
+     - +11.9 (FF, after repair)
+     - 0
+     - not run
+     - 85,080 cells
