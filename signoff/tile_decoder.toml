@@ -54,6 +54,11 @@ what = "unread_input"
 names = ["csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "no register of the map has a writable bit above bit 2, so the upper write data bits are not read"
 
+[[allow]]
+what = "constant_output"
+names = ["px_tdata[24]", "px_tdata[25]", "px_tdata[26]", "px_tdata[27]", "px_tdata[28]", "px_tdata[29]", "px_tdata[30]", "px_tdata[31]", "px_tdata[56]", "px_tdata[57]", "px_tdata[58]", "px_tdata[59]", "px_tdata[60]", "px_tdata[61]", "px_tdata[62]", "px_tdata[63]", "px_tdata[88]", "px_tdata[89]", "px_tdata[90]", "px_tdata[91]", "px_tdata[92]", "px_tdata[93]", "px_tdata[94]", "px_tdata[95]", "px_tdata[120]", "px_tdata[121]", "px_tdata[122]", "px_tdata[123]", "px_tdata[124]", "px_tdata[125]", "px_tdata[126]", "px_tdata[127]"]
+reason = "bits 31:24 of each 32-bit pixel are zero by the pixel format of the specification (Color conversion and pixel format)"
+
 [[rebuilt]]
 committed = "views/south_edge_pins.txt"
 built = "build/flow/south_edge_pins.txt"
