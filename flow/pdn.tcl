@@ -20,8 +20,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 # The default cut arrays of the stacks break the V6 and V8 spacing rules of the
-# kit's deck, so the cuts are spread.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# kit's deck, so the cuts are spread. Four columns keep each stack's M7 pad
+# under the deck's 0.64 um width limit for M7 (M7.W.2), which fourteen broke.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 # Reach the SRAM supply pins
 # Their VDD and VSS pins run across the macro on M4, and the M9 pitch puts a
@@ -31,7 +32,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # macros.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen

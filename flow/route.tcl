@@ -23,11 +23,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve capacity by layer
 # M2 loses tracks to pin access and the rails' vias, and M3 to the stacks that
-# reach the pins. M4 to M7 keep no reserve, because the read data that leaves
-# the component 2 pair for the rows east of it crosses the east macro on M6
-# alone, and 5% there left the router overflowing.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.15
+# reach the pins. With 30% and 15% reserved there, the detailed router's first
+# pass left 16,000 shorts on M3 while M7 stayed nearly empty, so the longer
+# vertical wires are pushed up. M4 to M7 keep no reserve, because the read data
+# that leaves the component 2 pair for the rows east of it crosses the east
+# macro on M6 alone, and 5% there left the router overflowing.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.0
 
 # Route globally
