@@ -156,3 +156,19 @@ Runs
      - 0
      - not run
      - 85,080 cells
+   * - `Sign-off checks on an unrouted copy <signoff_unrouted.rst>`_
+     - finish on a copy of the clock tree database
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - ``M7.W.2`` (2,154 markers), none with four-column stacks
+     - 76,288 cells at synthesis
+   * - `Release build <release_build.rst>`_
+     - detailed routing, stopped after six passes
+     - +4.1 (SS, global route)
+     - not read
+     - +11.9 (FF, global route)
+     - 0
+     - 3,731 router markers
+     - 85,089 cells
