@@ -20,27 +20,33 @@ register port, clocks, resets and scan on the west edge.
 ## Targets and results
 
 The figures come from the runs named in the last column, on the RTL of commit
-39a3685 (frozen) and the flow of commit 9c76832. Nothing is signed off yet: the design
-has not been routed, and `signoff` has not made a full run.
+39a3685 (frozen). The back-end figures come from the release build
+(`runs/release_build.rst`), `make signoff` on a clean checkout of the flow of
+commit 05bb83a, which was stopped in detailed routing. Nothing is signed off
+yet: the design has no routed database, and `signoff` has not made a full
+run. The grid and routing changes of commit abf1ec3 that followed it have not
+yet been through a full build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lanes | 4 to 8, nearest 48,000 cells | 4 (80,274 cells; 105,748 at 8) | `runs/lane_count.rst` |
-| Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 | `runs/adder_rows.rst` |
+| Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 (76,288 as `signoff` counts them) | `runs/adder_rows.rst` |
 | Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes; 8,576 at 8 | bench `workload` |
 | Testbench, at 4 and 8 lanes | every run passes | 9 of 9 runs pass at both | `make function`, `make bench-l8` |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | `runs/rtl_freeze.rst` |
-| Gate-level bench | every run from random starts, synthesized and final netlists | synthesized: pass; final: no layout yet | `signoff --only gatesim` |
+| Gate-level bench | every run from random starts, synthesized and final netlists | pass on both, the final netlist taken from the clock tree database (18 of 18 items) | `runs/signoff_unrouted.rst` |
+| Equivalence and RTL match of the netlist | proved | pass, on the clock tree netlist | `runs/signoff_unrouted.rst` |
 | Lane decode loop at synthesis | 100 ps of slack | about 269 ps with scan-flop setup | `runs/adder_rows.rst` |
-| Setup at SS after placement | within 47 ps of the period | +11.6 ps (side run, 4 threads) | `runs/channel_rows.rst` |
-| Hold at FF after placement | no violation | +10.1 ps (side run, 4 threads) | `runs/channel_rows.rst` |
-| Setup and hold after the clock tree | no violation | setup +3.4 ps at SS, hold +11.7 ps at FF (side run, 4 threads) | `runs/channel_rows.rst` |
-| Macro clock pins against the mean register arrival | within 47.2 ps | within 27.3 ps at SS and FF | `runs/clock_tree_adder_rows.rst` |
-| Global route overflow | none | 0, on an older placement | `runs/clock_tree_second_pass.rst` |
-| SLVT share of cells | at most 25% | 6.4% after placement | `runs/adder_rows.rst` |
+| Setup at SS | no violation | +10.8 ps after placement, +5.1 ps after the clock tree, +4.1 ps at global route (estimates) | `runs/release_build.rst` |
+| Hold at FF | no violation | +9.9 ps after placement, +12.0 ps after the clock tree, +11.9 ps at global route (estimates) | `runs/release_build.rst` |
+| Macro clock pins against the mean register arrival | within 47.2 ps | -2.4 to +11.7 ps, placement estimates (side run, 4 threads) | `runs/channel_rows.rst` |
+| Global route overflow | none | 0 | `runs/release_build.rst` |
+| Detailed routing | no marker | 3,731 markers after six passes, then stopped | `runs/release_build.rst` |
+| SLVT share of cells | at most 25% | 6.2% at global route | `runs/release_build.rst` |
 | Outline | 1.6 : 1, long side south, 54% | frozen: die 245.808 x 154.440 um, core 243.648 x 152.280 um at 54.1% | `runs/rtl_freeze.rst` |
-| Routed timing, DRC, LVS, IR drop, power | clean, 2% per rail | not run | |
+| DRC | no class of error beyond a stock block's | `M7.W.2` on the grid's via stacks in the release build; none with the four-column stacks (unrouted copy, 80 of 400 windows) | `runs/signoff_unrouted.rst` |
+| Routed timing, LVS, IR drop, power | clean, 2% per rail | not run | |
 
 ## Status
 
@@ -53,13 +59,21 @@ Closed: the specification, the interface and the review table (with the
 second reading's two cases and the adder-row change); the reference model and
 its generated cases; the full RTL at four lanes, its testbench at four and
 eight lanes, mutants and coverage, all in CI; the constraints by mode; the
-flow through the clock tree, with the floorplan, scan chains and power grid;
-setup and hold met after the clock tree in a side run; CI (`make test`).
+flow through global routing, with the floorplan, scan chains, power grid and
+clock tree; the finish stage (fill in both threshold flavours, DEF, netlist,
+GDS with the platform's layer map, drop analysis), tried on an unrouted copy;
+setup and hold met at global route in the release build; CI (`make test`).
 
-Open: routing, GDS, the ECO and views, and the full `signoff` run in both
-modes, on the release build now being made by `make signoff`. The open items
-are listed in `signoff/pending`. The locked goal on the tile time holds the
-eight-lane figure, while the design runs at four lanes (`runs/lane_count.rst`).
+Open: detailed routing, which the release build stopped after six passes
+with 3,731 markers, nearly all M3 shorts under the grid's via stacks. The
+stacks have since been narrowed from fourteen cut columns to four and the
+global router's M2 and M3 reserves raised (commit abf1ec3), and the next
+`make signoff` has to show whether the router then converges. After it come
+the ECO and views on a routed database, the full `signoff` run in both modes,
+the record figures and the project's checks on the final database. The open
+items are listed in `signoff/pending`. The locked goal on the tile time holds
+the eight-lane figure, while the design runs at four lanes
+(`runs/lane_count.rst`).
 
 ## Using it
 
