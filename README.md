@@ -11,8 +11,9 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 
 ![Placed design](doc/placement.png)
 
-The picture is the placed design of the run *Select registers and adder rows*
-(`runs/adder_rows.rst`, made by `make image`): the eight SRAM macros in one row
+The picture is the clock tree database of the release build
+(`runs/release_build.rst`, made by `make image` with `PLACED` set to it),
+the latest stage that build finished: the eight SRAM macros in one row
 along the north edge with the pairs facing across their channels, the
 bitstream pins at the south-west and the pixel pins at the south-east, and the
 register port, clocks, resets and scan on the west edge.
