@@ -99,9 +99,71 @@ The stacks now have four columns (0.37 um pads), and the global router keeps
 45% of M2 and 35% of M3 in reserve (*Layer reserve at global route*). Both
 changes are in commit abf1ec3, whose build was started next.
 
+Second build
+------------
+
+``make signoff`` then ran on a fresh clone of commit abf1ec3. Up to the
+clock tree every figure equals the first build's, since the grid does not
+enter placement timing. With the same reserves on the old grid (*Layer
+reserve at global route*) the global router gave M3 a capacity of 587,464;
+with the narrower pads it gives 739,968, and the router left M3 about as full
+as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - First build (05bb83a)
+     - Second build (abf1ec3)
+   * - M3 capacity / demand
+     - 769,252 / 335,972
+     - 739,968 / 320,406
+   * - M7 demand
+     - 10,497
+     - 6,530
+   * - wire length
+     - 752,149 um
+     - 726,337 um
+   * - setup at SS / hold at FF before repair
+     - -78.4 ps / -12.6 ps
+     - -66.7 ps / -0.9 ps
+   * - setup at SS / hold at FF after repair
+     - +4.1 ps / +11.9 ps
+     - +5.3 ps / +12.0 ps
+   * - cells, SLVT share
+     - 85,089, 6.2%
+     - 84,949, 6.1%
+   * - stage time to the end of the repair
+     - 1,233 s
+     - 908 s
+
+The detailed router's first pass then ended with a third of the markers,
+and a tenth of the M3 shorts, in two thirds of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, pass 0
+     - First build (05bb83a)
+     - Second build (abf1ec3)
+   * - markers
+     - 49,437
+     - 17,646
+   * - M3 shorts
+     - 16,105
+     - 1,568
+   * - time / peak memory
+     - 32 min / 29.3 GB
+     - 22 min / 27.4 GB
+
+The first pass of the first build shared the machine with a CI run for part
+of its time, so the times compare only roughly. The second build was still
+routing, in its second pass, when the work stopped, and it ended with the
+stop. It has to be run again from a clean checkout.
+
 Not run
 -------
 
-Detailed routing did not finish, so the finish, ECO and view stages, the
-full sign-off run and the project's checks on a final database did not run
-on this build.
+Detailed routing finished on neither build, so the finish, ECO and view
+stages, the full sign-off run and the project's checks on a final database
+have not run on a routed design.

@@ -172,3 +172,11 @@ Runs
      - 0
      - 3,731 router markers
      - 85,089 cells
+   * - `Release build <release_build.rst>`_, second build
+     - detailed routing, first pass
+     - +5.3 (SS, global route)
+     - not read
+     - +12.0 (FF, global route)
+     - 0
+     - 17,646 router markers after the first pass
+     - 84,949 cells

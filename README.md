@@ -43,7 +43,7 @@ yet been through a full build.
 | Hold at FF | no violation | +9.9 ps after placement, +12.0 ps after the clock tree, +11.9 ps at global route (estimates) | `runs/release_build.rst` |
 | Macro clock pins against the mean register arrival | within 47.2 ps | -2.4 to +11.7 ps, placement estimates (side run, 4 threads) | `runs/channel_rows.rst` |
 | Global route overflow | none | 0 | `runs/release_build.rst` |
-| Detailed routing | no marker | 3,731 markers after six passes, then stopped | `runs/release_build.rst` |
+| Detailed routing | no marker | 3,731 markers after six passes, then stopped; 17,646 after the first pass with the narrower stacks (abf1ec3), against 49,437 before | `runs/release_build.rst` |
 | SLVT share of cells | at most 25% | 6.2% at global route | `runs/release_build.rst` |
 | Outline | 1.6 : 1, long side south, 54% | frozen: die 245.808 x 154.440 um, core 243.648 x 152.280 um at 54.1% | `runs/rtl_freeze.rst` |
 | DRC | no class of error beyond a stock block's | `M7.W.2` on the grid's via stacks in the release build; none with the four-column stacks (unrouted copy, 80 of 400 windows) | `runs/signoff_unrouted.rst` |
@@ -68,8 +68,10 @@ setup and hold met at global route in the release build; CI (`make test`).
 Open: detailed routing, which the release build stopped after six passes
 with 3,731 markers, nearly all M3 shorts under the grid's via stacks. The
 stacks have since been narrowed from fourteen cut columns to four and the
-global router's M2 and M3 reserves raised (commit abf1ec3), and the next
-`make signoff` has to show whether the router then converges. After it come
+global router's M2 and M3 reserves raised (commit abf1ec3). A build of that
+commit ended its first routing pass with 17,646 markers against 49,437, and
+1,568 M3 shorts against 16,105, but it stopped with the session in its second
+pass. The next `make signoff` has to show that the router converges. After it come
 the ECO and views on a routed database, the full `signoff` run in both modes,
 the record figures and the project's checks on the final database. The open
 items are listed in `signoff/pending`. The locked goal on the tile time holds
