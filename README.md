@@ -23,10 +23,11 @@ register port, clocks, resets and scan on the west edge.
 The figures come from the runs named in the last column, on the RTL of commit
 39a3685 (frozen). The back-end figures come from the release build
 (`runs/release_build.rst`), `make signoff` on a clean checkout of the flow of
-commit 05bb83a, which was stopped in detailed routing. Nothing is signed off
+commit 05bb83a, which was stopped in detailed routing, and where marked from
+a second build of commit abf1ec3, with the grid and routing changes, which
+ended with the session in its second routing pass. Nothing is signed off
 yet: the design has no routed database, and `signoff` has not made a full
-run. The grid and routing changes of commit abf1ec3 that followed it have not
-yet been through a full build.
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
