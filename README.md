@@ -25,7 +25,7 @@ The figures come from the runs named in the last column, on the RTL of commit
 (`runs/release_build.rst`), `make signoff` on a clean checkout of the flow of
 commit 05bb83a, which was stopped in detailed routing, and where marked from
 a second build of commit abf1ec3, with the grid and routing changes, which
-ended with the session in its second routing pass. Nothing is signed off
+was stopped in its second routing pass. Nothing is signed off
 yet: the design has no routed database, and `signoff` has not made a full
 run.
 
@@ -71,7 +71,7 @@ with 3,731 markers, nearly all M3 shorts under the grid's via stacks. The
 stacks have since been narrowed from fourteen cut columns to four and the
 global router's M2 and M3 reserves raised (commit abf1ec3). A build of that
 commit ended its first routing pass with 17,646 markers against 49,437, and
-1,568 M3 shorts against 16,105, but it stopped with the session in its second
+1,568 M3 shorts against 16,105, but it was stopped in its second
 pass. The next `make signoff` has to show that the router converges. After it come
 the ECO and views on a routed database, the full `signoff` run in both modes,
 the record figures and the project's checks on the final database. The open
