@@ -41,10 +41,11 @@ report_figures "eco start"
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Stop here when nothing fails
-set setup_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
-set hold_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
-set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 0}]
-set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 0}]
+# Each search frees the paths of the one before, so a slack is read at once.
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
+set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]
+set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
+set hold [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco: nothing to repair, the database is left as it is"
