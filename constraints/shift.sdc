@@ -58,3 +58,26 @@ set_input_delay {*}$registers -min 0 [get_ports reg_rst_n]
 set reset_pins [get_ports {rst_n reg_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+
+# Functional crossings
+# With scan_en high every scan flop takes its scan input, so a functional path
+# from one clock to the other ends on a D pin that captures nothing in shift.
+# Such paths keep a bound of one shift period and have no hold check. The
+# chains cross between the clocks through lockup latches to scan inputs, and
+# those paths stay timed.
+set core_data {}
+foreach pin [all_registers -clock clk -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend core_data $pin
+  }
+}
+set register_data {}
+foreach pin [all_registers -clock reg_clk -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_data $pin
+  }
+}
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_data
+set_false_path -hold -from [get_clocks reg_clk] -to $core_data
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $register_data
+set_false_path -hold -from [get_clocks clk] -to $register_data
