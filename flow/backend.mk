@@ -1,6 +1,8 @@
 # Tile decoder back end
 
 SIGNOFF_OUT ?= build/signoff_final
+# Set to --record to renew the record check's figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 VIEWS ?= $(BUILD)/views
 
 .PHONY: cts route finish eco views signoff
@@ -105,7 +107,7 @@ $(VIEWS)/tile_decoder_%.lib: $(BUILD)/eco.done $(VIEWS)/view.tcl $(VIEWS)/func_u
 signoff: finish
 	@status=0; \
 	$(MAKE) --no-print-directory views || { status=1; echo "signoff: the ECO or the views failed, so sign-off judges the database of the finish stage"; }; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	echo "signoff: running the project's checks on $(BUILD)"; \
 	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \
 	exit $$status
