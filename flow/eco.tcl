@@ -104,6 +104,37 @@ dict for {name record} $before {
   foreach net [lindex $record 2] { dict set touched $net 1 }
 }
 
+# Add the neighbours of new and moved cells
+# A cell beside a new or moved one can lose its pin access, and the router then
+# stops on a net that was not touched (DRT-1231). The nets of every cell within
+# a micron of a changed one are routed again too.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set touched [$net getName] 1 }
+    }
+    incr neighbours
+    break
+  }
+}
+puts "eco: [llength $changed] cells new or moved, $neighbours cells beside them"
+
 # Clear their wires and route them again
 set cleared 0
 dict for {name flag} $touched {
@@ -116,22 +147,33 @@ puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
 # Route in detail
-# The router can stop on a pin without an access point (DRT-1231) on a net that
-# was not touched. That net's wires and its instance's are cleared too, and the
-# routing is run again.
+# If the router still stops on a pin without an access point (DRT-1231), the
+# wires of that pin's instance are cleared and the routing is run again. The
+# error names the pin only in the log, so the log is read back.
+set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build/logs/8_eco.log"}]
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
   if {!$failed} break
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} { error $message }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} { error $message }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set pins {}
+  if {[file exists $log]} {
+    set channel [open $log]
+    set pins [lsort -unique [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]]
+    close $channel
   }
-  puts "eco: no access to $pin, its instance's wires cleared, routing again"
+  set pins [lsearch -all -inline -not -glob $pins Pin*]
+  if {$attempt == 3 || ![llength $pins]} { error "eco: detailed routing failed ($message)" }
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for $pin ($message)" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: no access to $pin, its instance's wires cleared"
+  }
+  puts "eco: routing again, attempt [expr {$attempt + 1}]"
 }
 check_antennas -report_file $build/eco_antenna.rpt
 
