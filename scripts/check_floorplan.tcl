@@ -217,6 +217,9 @@ verdict scan_chains [expr {![llength $faults] && $longest - $shortest <= 1 && $s
 
 # Layers
 set faults {}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set segment [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -228,9 +231,16 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { lappend faults "[$net getName] is routed above M7" }
+    # Walk the routed paths, since a wire has no list of its shapes here
+    set top 0
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      set top [expr {max($top, [[$path cget -layer] getRoutingLevel])}]
+      while {[$iterator getNextShape $segment]} {
+        set top [expr {max($top, [[$segment cget -layer] getRoutingLevel])}]
+      }
     }
+    if {$top > 7} { lappend faults "[$net getName] is routed above M7" }
   }
 }
 if {[info exists strap_layers]} { lappend faults "supply straps on [dict keys $strap_layers]" }
