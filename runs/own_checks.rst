@@ -169,6 +169,42 @@ Banks 2 to 5 arrive 53 to 78 ps after the mean register arrival at SS and
 bank 1 50 ps before it. Utilization is 58.89% of the core with the macros
 (41.31% of the core outside them), against 56.44% at placement.
 
+Results on the final database
+-----------------------------
+
+``make signoff`` ran the checks on the final database of the third release
+build (*Release build*, commit d2e253b), the finish stage's database, since
+that build's ECO stopped. The clock tree check read sign-off's extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan chain trace
+     - PASS: 12 chains of 793 to 794 flops, 9526 of 9526 scan flops, 1 lockup
+       latch
+   * - scan shift
+     - PASS: all 12 chains shift 1654 pattern bits exactly (288 s)
+   * - four-state reset
+     - PASS: no control output unknown after reset, both reads answered
+   * - SLVT share
+     - PASS: 5193 of 84,949 cells SLVT, 6.11% against 25%
+   * - clock tree
+     - PASS: every macro clock pin within 47.2 ps of the mean register
+       arrival at both corners (FF: +1.4 to +15.3 ps; register skew 55.3 ps)
+   * - south-edge pins
+     - PASS: 264 south pins in the committed order
+   * - floorplan
+     - every item PASS up to ``scan_chains``, then the script stopped on the
+       ``layers`` item (``dbWire getShapes`` does not exist in this OpenROAD),
+       so ``check_all`` counted it as failed
+
+The ``layers`` item now walks each wire's paths with ``dbWirePathItr``. On
+the same database it passes (signals on M7 and below, 86,132 nets in 13 s),
+and on a copy made by ``tests/faults/signal_above_m7.tcl`` it fails.
+
 Failing inputs
 --------------
 
@@ -212,6 +248,11 @@ buffers removed.
      - south-edge pins
      - ``position 5 holds 'bs_tdata[6]' in place of 'bs_tdata[5]'``,
        ``FAIL check_south_pins: 264 south pins, 128 positions differ``
+   * - ``signal_above_m7.tcl``: a new net with a 10 um wire on M8, made
+       from the third release build's final database
+     - floorplan, ``layers``
+     - ``FAIL layers: fault_above_m7 is routed above M7``,
+       ``check_floorplan: 1 failed``
 
 Not covered
 -----------
@@ -227,4 +268,6 @@ Not covered
   show an unknown that the silicon would not have.
 * The clock tree check uses placement estimates unless SPEF is given, and
   judges only the macro clock pins. Register skew is printed but not judged.
-* No check has yet run on a routed or final database.
+* The scan and four-state checks ran on the final netlist of the finish
+  stage. The netlist after the ECO is checked by the run that
+  *Release build* reports last.

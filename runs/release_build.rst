@@ -1,13 +1,18 @@
 Release build
 =============
 
-``make signoff`` ran on a fresh clone of commit 6e49954 in an empty build
-folder, with the flow's 8 threads. It was advanced during routing to commit
-05bb83a, whose changes touch only the finish and ECO stages and the sign-off
-configuration (*Sign-off checks on an unrouted copy*), so the stages that
-ran are those of 05bb83a. The build was stopped in detailed routing after
-six passes, because the router was no longer converging. No routed
-database, GDS or full sign-off report came from it.
+``make signoff`` ran three times on a fresh clone in an empty build folder,
+with the flow's 8 threads. The first two builds were stopped in detailed
+routing. The third, on commit d2e253b, is the first to reach GDS and a full
+sign-off report in both modes (*Third build*). Its ECO stopped on a script
+fault, and the ECO and sign-off were then run again on its database
+(*ECO and sign-off on the third build*).
+
+The first build ran on commit 6e49954 and was advanced during routing to
+commit 05bb83a, whose changes touch only the finish and ECO stages and the
+sign-off configuration (*Sign-off checks on an unrouted copy*), so the stages
+that ran are those of 05bb83a. It was stopped after six routing passes,
+because the router was no longer converging.
 
 Stages
 ------
@@ -159,11 +164,147 @@ and a tenth of the M3 shorts, in two thirds of the time:
 The first pass of the first build shared the machine with a CI run for part
 of its time, so the times compare only roughly. The second build was still
 routing, in its second pass, when the work stopped, and it ended with the
-stop. It has to be run again from a clean checkout.
+stop.
 
-Not run
--------
+Third build
+-----------
 
-Detailed routing finished on neither build, so the finish, ECO and view
-stages, the full sign-off run and the project's checks on a final database
-have not run on a routed design.
+``make signoff`` ran on a fresh clone of commit d2e253b, whose flow equals
+that of abf1ec3. Every figure up to the first routing pass equals the second
+build's. It ran from 02:58 to 06:27 on the build machine's clock, and then
+ran the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Result
+   * - synthesis to placement
+     - 19
+     - setup +10.8 ps at SS, hold +9.9 ps at FF
+   * - clock tree
+     - 9
+     - +5.1 ps, +12.0 ps, 84,417 cells
+   * - global route and repair
+     - 17
+     - no overflow, +5.3 ps, +12.0 ps, 84,949 cells, 6.1% SLVT
+   * - detailed route
+     - 100
+     - 0 markers after 34 passes, 585,497 um of wire, 824,013 vias
+   * - finish
+     - 6
+     - fill, DEF, netlist, GDS, the flow's drop analysis
+   * - ECO
+     - 5
+     - stopped (signal 11), see below
+   * - sign-off (``-j 8``)
+     - 40
+     - 25 checks pass; ``slack``, ``electrical`` and ``record`` fail, and
+       ``goals`` is open
+
+The detailed router converged where the first build's had not. The figures
+are each pass's own count (``DRT-0199``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it
+     - Time (min)
+   * - 0
+     - 17,646
+     - 24
+   * - 1
+     - 2,467
+     - 31
+   * - 2
+     - 1,920
+     - 19
+   * - 3
+     - 80
+     - 9
+   * - 4 to 6
+     - 22, 20, 20
+     - 1
+   * - 7 (stubborn tiles)
+     - 2
+     - 9
+   * - 8 to 32
+     - 2, then 1 from pass 17
+     - 8
+   * - 33
+     - 0
+     - 0
+
+The peak was 40.9 GB, in the stubborn-tile passes, against 29.4 GB in the
+first passes. Nothing else ran beside them.
+
+The finish stage's own drop analysis read 6.4% on VDD and 7.3% on VSS. It
+uses OpenSTA's default activity, which gives single XOR cells of the adder
+rows up to 76 uW, and its worst node sits among them. Sign-off's analysis,
+with the workload's activity, reads 1.57% (below).
+
+The ECO read its own extraction and found setup +11.9 ps at SS and hold
+-1.7 ps at FF, then stopped with signal 11 in ``get_property``: the script
+read the setup path's slack after the hold search had freed that path. The
+views were therefore not written, and ``signoff`` judged the finish stage's
+database. Its result::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 73 pins over; worst place9059/A 0.3664 ns (at most 0.32)
+          fail slew/func/FF: 77 pins over; worst _109810_/B 0.3595 ns (at most 0.32)
+    FAIL  slack        38 of 42 items passed
+          fail hold/func/FF: -0.001741 ns (at least 0), ... 3 of 20169 endpoints miss
+          fail hold/shift/SS: -0.20397 ns (at least 0), u_register_port.request$_SDFFE_PP0P_/QN
+               to u_core_registers.u_request_sync.meta$_SDFF_PP0_/D; 144 of 20171 endpoints miss
+    PASS  lvs, routing, drc, ir, power, gatesim, rtl, equiv, clocks, sdc, ...
+    OPEN  goals        bench_tile_cycles: 13239 (at most 11000)
+    ERROR record       runs/signoff.csv has no row for tile_decoder
+    SIGNOFF FAIL tile_decoder (not signed off): 25 passed; failed: slack, electrical, record; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third build, finish stage database
+   * - setup at SS, func
+     - +11.9 ps
+   * - hold at FF, func
+     - -1.7 ps (3 endpoints)
+   * - hold in shift at SS, TT, FF
+     - -204, -163, -144 ps (144 to 173 endpoints)
+   * - slew over 320 ps at SS, TT, FF
+     - 73, 58, 77 pins
+   * - clock latency, skew, clock-pin slew
+     - 303 ps, 72.9 ps, 36.8 ps
+   * - static drop (limit 2%)
+     - 1.57% (9.9 mV)
+   * - power, workload
+     - 54.0 mW in all, 40.0 mW of it in the eight macros
+   * - DRC
+     - no marker outside the stock classes (80 of 400 windows)
+   * - router markers, LVS
+     - 0, pass
+
+The slew misses lie on a few high-fanout nets, such as a ``BUFx10`` driving
+74 pins of the lane slot decode, which the repair at global route left just
+under the limit on its estimates. The func hold misses are 1.7 ps at three
+SRAM write data pins. Both are left to the ECO.
+
+Every shift hold miss ends on the D pin of a scan flop in the core clock's
+domain and starts at the register port's request flops (the functional
+crossing). In shift both clocks come from the tester clock, so the crossing
+was timed as one clock, with the register clock's 60 ps insertion against the
+core clock's 303 ps. While ``scan_en`` is high every scan flop takes its scan
+input, so these D pins capture nothing. ``constraints/shift.sdc`` now gives
+the functional crossings in shift the crossing bound and no hold check, to
+the D pins of scan flops only, so the chains' own crossings through the
+lockup latches stay timed. An OpenSTA session with sign-off's SS parasitics
+and libraries then read the worst shift hold as +9.4 ps, on a scan input, and
+``check_setup`` was clean.
+
+The project's checks then ran on the finish stage's database
+(*Project checks*): scan trace, scan shift, four-state reset, SLVT share,
+clock tree and south pins passed. The floorplan check stopped on a script
+fault in its last item and counted as failed.
