@@ -84,7 +84,7 @@ check-floorplan: $(PLACED)
 	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 image: $(PLACED)
 	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -gui scripts/placement_image.tcl
-	convert $(BUILD)/placement.png -resize 800x -colors 64 doc/placement.png
+	convert $(BUILD)/placement.png -resize 800x -colors 64 doc/layout.png
 
 model:
 	python3 model/check_model.py

@@ -9,46 +9,47 @@ dequantized deltas in six SRAM coefficient banks, runs a three-level inverse
 cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 (943 ps), and a register port runs on its own 100 MHz clock.
 
-![Placed design](doc/placement.png)
+![Routed layout](doc/layout.png)
 
-The picture is the clock tree database of the release build
-(`runs/release_build.rst`, made by `make image` with `PLACED` set to it),
-the latest stage that build finished: the eight SRAM macros in one row
-along the north edge with the pairs facing across their channels, the
-bitstream pins at the south-west and the pixel pins at the south-east, and the
-register port, clocks, resets and scan on the west edge.
+The picture is the routed final database of the third release build
+(`runs/release_build.rst`), made by `make image` with `PLACED` set to it: the
+eight SRAM macros in one row along the north edge with the pairs facing
+across their channels, the bitstream pins at the south-west and the pixel
+pins at the south-east, and the register port, clocks, resets and scan on the
+west edge. Colours are routing layers.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, on the RTL of commit
-39a3685 (frozen). The back-end figures come from the release build
-(`runs/release_build.rst`), `make signoff` on a clean checkout of the flow of
-commit 05bb83a, which was stopped in detailed routing, and where marked from
-a second build of commit abf1ec3, with the grid and routing changes, which
-was stopped in its second routing pass. Nothing is signed off
-yet: the design has no routed database, and `signoff` has not made a full
-run.
+The design is not signed off. The RTL figures come from the runs named in the
+last column, on the RTL of commit 39a3685 (frozen). The layout and sign-off
+figures come from the third release build: `make signoff` on a clean checkout
+of commit d2e253b, which reached GDS and a full `signoff` report in both
+modes (`runs/release_build.rst`). Its ECO stopped on a script fault, so
+`signoff` judged the finish stage's database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lanes | 4 to 8, nearest 48,000 cells | 4 (80,274 cells; 105,748 at 8) | `runs/lane_count.rst` |
 | Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 (76,288 as `signoff` counts them) | `runs/adder_rows.rst` |
-| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes; 8,576 at 8 | bench `workload` |
+| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes; 8,576 at 8 | bench `workload`, release build |
 | Testbench, at 4 and 8 lanes | every run passes | 9 of 9 runs pass at both | `make function`, `make bench-l8` |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `runs/mutants.rst` |
-| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | `runs/rtl_freeze.rst` |
-| Gate-level bench | every run from random starts, synthesized and final netlists | pass on both, the final netlist taken from the clock tree database (18 of 18 items) | `runs/signoff_unrouted.rst` |
-| Equivalence and RTL match of the netlist | proved | pass, on the clock tree netlist | `runs/signoff_unrouted.rst` |
-| Lane decode loop at synthesis | 100 ps of slack | about 269 ps with scan-flop setup | `runs/adder_rows.rst` |
-| Setup at SS | no violation | +10.8 ps after placement, +5.1 ps after the clock tree, +4.1 ps at global route (estimates) | `runs/release_build.rst` |
-| Hold at FF | no violation | +9.9 ps after placement, +12.0 ps after the clock tree, +11.9 ps at global route (estimates) | `runs/release_build.rst` |
-| Macro clock pins against the mean register arrival | within 47.2 ps | -2.4 to +11.7 ps, placement estimates (side run, 4 threads) | `runs/channel_rows.rst` |
-| Global route overflow | none | 0 | `runs/release_build.rst` |
-| Detailed routing | no marker | 3,731 markers after six passes, then stopped; 17,646 after the first pass with the narrower stacks (abf1ec3), against 49,437 before | `runs/release_build.rst` |
-| SLVT share of cells | at most 25% | 6.2% at global route | `runs/release_build.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | release build |
+| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | release build |
+| Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | release build |
+| Setup at SS | no violation | +11.9 ps (func), +4.31 ns (shift) | release build |
+| Hold at FF and in shift | no violation | -1.7 ps at FF (3 endpoints); -204 ps in shift at SS (144 endpoints, functional crossings, now excepted) | release build |
+| Slew, capacitance, fanout | within Liberty and the SDC | 73 pins over 320 ps at SS, 77 at FF | release build |
+| Clock tree | built, clock-pin slew at most 60 ps | latency 303 ps, skew 72.9 ps, clock-pin slew 36.8 ps, pass | release build |
+| Macro clock pins against the mean register arrival | within 47.2 ps | +1.4 to +15.3 ps at FF, pass | release build, `check_clock_tree` |
+| Global route overflow | none | 0 | release build |
+| Detailed routing | no marker | 0 after 34 passes; router check and trace pass | release build |
+| SLVT share of cells | at most 25% | 6.11% | release build, `check_slvt_share` |
 | Outline | 1.6 : 1, long side south, 54% | frozen: die 245.808 x 154.440 um, core 243.648 x 152.280 um at 54.1% | `runs/rtl_freeze.rst` |
-| DRC | no class of error beyond a stock block's | `M7.W.2` on the grid's via stacks in the release build; none with the four-column stacks (unrouted copy, 80 of 400 windows) | `runs/signoff_unrouted.rst` |
-| Routed timing, LVS, IR drop, power | clean, 2% per rail | not run | |
+| DRC | no class of error beyond a stock block's | pass (80 of 400 windows; 44,746 markers in 16 stock classes) | release build |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no device deck) | release build |
+| Static IR drop | 2% per rail at SS, SRAMs at 2.0 mW | 1.57% (9.9 mV) | release build |
+| Power, workload at SS | reported | 54.0 mW (40.0 mW in the macros) | release build |
+| Scan shift, four-state reset, south pins | pass | pass on the final netlist and database | release build |
 
 ## Status
 
@@ -57,27 +58,35 @@ cells at synthesis, and a die of 245.808 x 154.440 um (core 243.648 x
 152.280 um, the outline that 54% utilization gives). Later RTL changes need a
 reason from a report, a review or a failing test (`runs/rtl_freeze.rst`).
 
-Closed: the specification, the interface and the review table (with the
-second reading's two cases and the adder-row change); the reference model and
-its generated cases; the full RTL at four lanes, its testbench at four and
-eight lanes, mutants and coverage, all in CI; the constraints by mode; the
-flow through global routing, with the floorplan, scan chains, power grid and
-clock tree; the finish stage (fill in both threshold flavours, DEF, netlist,
-GDS with the platform's layer map, drop analysis), tried on an unrouted copy;
-setup and hold met at global route in the release build; CI (`make test`).
+Closed: the specification, the interface and the review table; the reference
+model and its generated cases; the full RTL at four lanes, its testbench at
+four and eight lanes, mutants and coverage, all in CI; the constraints by
+mode; the whole flow from a clean checkout to GDS (synthesis, floorplan,
+scan, power grid, placement, clock tree, global and detailed routing with no
+marker, fill, GDS with the platform's layer map); a full `signoff` run in
+both modes, with LVS, DRC, routing, grid, IR drop, power, clocks and the
+benches passing; the project's checks on the final database; CI
+(`make test`).
 
-Open: detailed routing, which the release build stopped after six passes
-with 3,731 markers, nearly all M3 shorts under the grid's via stacks. The
-stacks have since been narrowed from fourteen cut columns to four and the
-global router's M2 and M3 reserves raised (commit abf1ec3). A build of that
-commit ended its first routing pass with 17,646 markers against 49,437, and
-1,568 M3 shorts against 16,105, but it was stopped in its second
-pass. The next `make signoff` has to show that the router converges. After it come
-the ECO and views on a routed database, the full `signoff` run in both modes,
-the record figures and the project's checks on the final database. The open
-items are listed in `signoff/pending`. The locked goal on the tile time holds
-the eight-lane figure, while the design runs at four lanes
-(`runs/lane_count.rst`).
+Open, each listed in `signoff/pending`:
+
+- The ECO stage stopped on two script faults on the routed database, first a
+  read of a freed timing path and then a router stop on a pin beside a new
+  buffer (DRT-1231). Both are fixed (commits a668fe5 and 6d108c3), and the
+  ECO, views and sign-off are being run again on the third build's database.
+- Hold at FF misses by 1.7 ps at three SRAM write data pins, and 73 to 77
+  pins exceed the 320 ps slew limit on a few high-fanout nets. The ECO
+  repairs both.
+- Hold in shift missed by up to 204 ps on the functional crossings from the
+  register port into the core clock's scan flops. Those D pins capture
+  nothing while `scan_en` is high, and the shift constraints now give them
+  the crossing bound and no hold check (commit 1ca05d3). A full run has not
+  yet confirmed it.
+- The record figures (`runs/signoff.csv`) are not made yet.
+- The floorplan check stopped on a script fault in `make signoff`. It is
+  fixed and passes on the same database by hand.
+- The locked goal on the tile time holds the eight-lane figure, while the
+  design runs at four lanes (`runs/lane_count.rst`).
 
 ## Using it
 
