@@ -80,6 +80,18 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 4
+# Keep a site free on each side of a new cell
+# A new cell that abuts a placed one can leave that cell's pins without an
+# access point: twice the router stopped (DRT-1231) on the SE pin of a scan
+# flop beside the repair's cells, with its nets cleared.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { lappend new_cells [$inst getName] }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
+
 # New buffers on wires across the macro row can land up to 90 um from a row.
 detailed_placement -max_displacement {120 120}
 foreach inst $locked {
