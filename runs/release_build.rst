@@ -308,3 +308,54 @@ The project's checks then ran on the finish stage's database
 (*Project checks*): scan trace, scan shift, four-state reset, SLVT share,
 clock tree and south pins passed. The floorplan check stopped on a script
 fault in its last item and counted as failed.
+
+ECO and sign-off on the third build
+-----------------------------------
+
+The ECO was then run again on a copy of the third build's folder, where
+the content stamps leave every stage before it as built. Each attempt read
+its own extraction (setup +11.9 ps at SS, hold -1.7 ps at FF, 82 slew, load
+and fanout misses), and the repair inserted 6 buffers on 5 nets for slew and
+18 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Nets rerouted
+     - Result
+   * - a668fe5 (slack read fixed)
+     - 47 touched, 23 wires cleared
+     - stopped after 18 min of routing: DRT-1231, no access point on
+       ``g_lane[3].u_lane.chunk_slot[66]$_DFFE_PP_/SE``, a net the repair
+       did not touch. The retry never ran, since the Tcl error carries only
+       the message code.
+   * - 6d108c3 (nets of the 642 cells within a micron of the 24 new cells
+       cleared too, pin names read back from the log)
+     - 1,135 touched, 1,111 wires cleared
+     - stopped on the same pin. The log had not been written out when the
+       retry read it, so no pin was found.
+   * - 7d0a913 (a free site on each side of every new cell)
+     - 1,133 touched, 1,109 wires cleared
+     - see below
+
+Clearing the neighbours' wires did not restore the pin, so its access is
+blocked by the placement beside it, and the new cells are now kept a site
+apart from their neighbours.
+
+The shift constraint change was checked with ``signoff run --only
+slack,constrained,exceptions,sdc`` on the third build's database (commit
+6506a86)::
+
+    OPEN  slack        40 of 42 items passed, 323 s
+          fail hold/func/FF: -0.001741 ns ... 3 of 20169 endpoints miss
+          fail hold/shift/FF: -0.003741 ns (at least 0), u_input.write_data[124]$_SDFFE_PP0P_/QN
+               to u_chunks.u_ram0.u_macro/wd_in[124]; 6 of 20171 endpoints miss
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+
+Shift hold now passes at SS and TT. At FF it misses by 3.7 ps at the same
+SRAM write data pins as in ``func``, where the shift constraints' 10 ps of
+hold uncertainty is 2 ps more than the core clock's 8 ps. The ECO's hold
+margin of 4 ps covers both.

@@ -70,23 +70,30 @@ benches passing; the project's checks on the final database; CI
 
 Open, each listed in `signoff/pending`:
 
-- The ECO stage stopped on two script faults on the routed database, first a
-  read of a freed timing path and then a router stop on a pin beside a new
-  buffer (DRT-1231). Both are fixed (commits a668fe5 and 6d108c3), and the
-  ECO, views and sign-off are being run again on the third build's database.
-- Hold at FF misses by 1.7 ps at three SRAM write data pins, and 73 to 77
-  pins exceed the 320 ps slew limit on a few high-fanout nets. The ECO
-  repairs both.
+- The ECO stage has not yet completed on the routed database. Its first run
+  stopped on a read of a freed timing path (fixed in a668fe5). The next two
+  stopped in detailed routing on a scan flop's pin that a new cell beside it
+  left without an access point (DRT-1231). New cells now keep a free site on
+  each side (7d0a913), and that ECO is running (`runs/release_build.rst`).
+- Hold at FF misses by 1.7 ps at three SRAM write data pins in `func`, and by
+  3.7 ps at six in `shift`, and 73 to 77 pins exceed the 320 ps slew limit on
+  a few high-fanout nets. The ECO's repair covers all three.
 - Hold in shift missed by up to 204 ps on the functional crossings from the
   register port into the core clock's scan flops. Those D pins capture
   nothing while `scan_en` is high, and the shift constraints now give them
-  the crossing bound and no hold check (commit 1ca05d3). A full run has not
-  yet confirmed it.
-- The record figures (`runs/signoff.csv`) are not made yet.
+  the crossing bound and no hold check (commit 1ca05d3). A sign-off run of
+  the timing checks on the same database then passed shift hold at SS and
+  TT, and the constraint checks.
+- The record figures (`runs/signoff.csv`) are not made yet, because timing
+  is not yet clean. `make signoff SIGNOFF_FLAGS=--record` makes them.
 - The floorplan check stopped on a script fault in `make signoff`. It is
   fixed and passes on the same database by hand.
 - The locked goal on the tile time holds the eight-lane figure, while the
   design runs at four lanes (`runs/lane_count.rst`).
+
+CI (`.ci/run` with an empty `HOME`) passed on a clean clone of commit
+b342bd5 in 30 minutes, 11 of 11 steps. Later commits change only the ECO
+script, the documents, `signoff/pending` and the picture target.
 
 ## Using it
 
