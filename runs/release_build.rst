@@ -337,11 +337,21 @@ and fanout misses), and the repair inserted 6 buffers on 5 nets for slew and
        retry read it, so no pin was found.
    * - 7d0a913 (a free site on each side of every new cell)
      - 1,133 touched, 1,109 wires cleared
-     - see below
+     - stopped on the same pin after 21 min of routing, and was ended there
 
-Clearing the neighbours' wires did not restore the pin, so its access is
-blocked by the placement beside it, and the new cells are now kept a site
-apart from their neighbours.
+The pin loses its access point whether or not its neighbours' wires are
+cleared and whether or not a new cell abuts it, so neither change reaches
+the cause. Its net is most likely one that the repair changed, since the
+first attempt, which rerouted only the 47 touched nets, stopped on it too;
+the incremental run then needs that pin's access again and does not find
+it, although the full routing did. The next attempt runs ``pin_access``
+before the incremental routing, and names the net of the failing pin first.
+The retry that reads the log cannot work as written: when the error was
+printed, the stage's log held 288 lines and not the error, which is written
+out only when the session ends.
+
+The ECO stage therefore has not completed, and the views and a sign-off run
+after an ECO have not been made.
 
 The shift constraint change was checked with ``signoff run --only
 slack,constrained,exceptions,sdc`` on the third build's database (commit

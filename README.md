@@ -70,11 +70,14 @@ benches passing; the project's checks on the final database; CI
 
 Open, each listed in `signoff/pending`:
 
-- The ECO stage has not yet completed on the routed database. Its first run
-  stopped on a read of a freed timing path (fixed in a668fe5). The next two
-  stopped in detailed routing on a scan flop's pin that a new cell beside it
-  left without an access point (DRT-1231). New cells now keep a free site on
-  each side (7d0a913), and that ECO is running (`runs/release_build.rst`).
+- The ECO stage has not completed on the routed database. Its first run
+  stopped on a read of a freed timing path (fixed in a668fe5). The next three
+  stopped 18 to 21 minutes into detailed routing on the same scan flop's
+  `SE` pin, which had no access point (DRT-1231), with and without its
+  neighbours' wires cleared and with new cells kept a site apart. The cause
+  is not found yet, and the retry in the script cannot read the pin's name,
+  because the log is written out only at the end (`runs/release_build.rst`).
+  The hand-off views were therefore not written in the release build.
 - Hold at FF misses by 1.7 ps at three SRAM write data pins in `func`, and by
   3.7 ps at six in `shift`, and 73 to 77 pins exceed the 320 ps slew limit on
   a few high-fanout nets. The ECO's repair covers all three.
