@@ -341,11 +341,16 @@ and fanout misses), and the repair inserted 6 buffers on 5 nets for slew and
 
 The pin loses its access point whether or not its neighbours' wires are
 cleared and whether or not a new cell abuts it, so neither change reaches
-the cause. Its net is most likely one that the repair changed, since the
-first attempt, which rerouted only the 47 touched nets, stopped on it too;
-the incremental run then needs that pin's access again and does not find
-it, although the full routing did. The next attempt runs ``pin_access``
-before the incremental routing, and names the net of the failing pin first.
+the cause. In the final database the pin is on ``net2386``, a ``scan_en``
+branch of 34 flops driven by ``load_slew2387`` (``BUFx24``), which the
+repair at global route inserted. The flop is flipped (``MX``) and abuts
+another ``SDFHx1`` on its west side. The first attempt, which rerouted only
+the 47 touched nets, stopped on it too, so the ECO's slew repair most likely
+changed this branch, and the incremental router then needs the pin's access
+again and does not find it, although the full routing did. Whether the
+branch changed, and whether ``pin_access`` ahead of the incremental routing
+or keeping the ``scan_en`` tree out of the repair avoids the stop, has not
+been tried.
 The retry that reads the log cannot work as written: when the error was
 printed, the stage's log held 288 lines and not the error, which is written
 out only when the session ends.
