@@ -179,19 +179,16 @@ puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
 # Route in detail
-# If the router still stops on a pin without an access point (DRT-1231), the
-# wires of that pin's instance are cleared and the routing is run again. The
-# error names the pin only in the log, so the log is read back.
-set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build/logs/8_eco.log"}]
+# If the router stops on a pin without an access point (DRT-1231), the wires
+# of that pin's instance are cleared and the routing is run again. The error
+# names the pin only in the router's messages, which tee keeps in a file.
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  set messages $build/eco_route_$attempt.log
+  set failed [catch {tee -file $messages [list detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]} message]
   if {!$failed} break
-  set pins {}
-  if {[file exists $log]} {
-    set channel [open $log]
-    set pins [lsort -unique [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]]
-    close $channel
-  }
+  set channel [open $messages]
+  set pins [lsort -unique [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]]
+  close $channel
   set pins [lsearch -all -inline -not -glob $pins Pin*]
   if {$attempt == 3 || ![llength $pins]} { error "eco: detailed routing failed ($message)" }
   foreach pin $pins {
