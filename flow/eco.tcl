@@ -74,26 +74,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep the scan enable tree as routed
-# Its branches have no slew miss and a 5 ns bound, and a rerouted branch
-# stopped the router three times on a flop's SE pin without an access point
-# (DRT-1231).
-set enable_nets [list [[$block findBTerm scan_en] getNet]]
-set enable_cells {}
-for {set index 0} {$index < [llength $enable_nets]} {incr index} {
-  foreach iterm [[lindex $enable_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-    lappend enable_cells [$inst getName]
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend enable_nets [$output getNet] }
-    }
-  }
-}
-set_dont_touch [get_nets [lmap net $enable_nets { $net getName }]]
-if {[llength $enable_cells]} { set_dont_touch [get_cells $enable_cells] }
-puts "eco: scan_en tree of [llength $enable_nets] nets and [llength $enable_cells] buffers kept"
-
 # Repair
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
