@@ -338,22 +338,34 @@ and fanout misses), and the repair inserted 6 buffers on 5 nets for slew and
    * - 7d0a913 (a free site on each side of every new cell)
      - 1,133 touched, 1,109 wires cleared
      - stopped on the same pin after 21 min of routing, and was ended there
+   * - 137f43a (the ``scan_en`` tree kept out of the repair)
+     - 1,133 touched, 1,109 wires cleared
+     - ended before routing reached the pin: the same nets were touched as
+       without it, so the repair had never changed the tree, and the change
+       was taken out again (2dbeba6)
+   * - 2dbeba6 (the router's messages kept by ``tee -file``, so the retry
+       finds the pin and clears its instance's wires)
+     - 1,133 touched, 1,109 wires cleared
+     - started at the end of the session, so it ends with the session
 
 The pin loses its access point whether or not its neighbours' wires are
 cleared and whether or not a new cell abuts it, so neither change reaches
 the cause. In the final database the pin is on ``net2386``, a ``scan_en``
 branch of 34 flops driven by ``load_slew2387`` (``BUFx24``), which the
 repair at global route inserted. The flop is flipped (``MX``) and abuts
-another ``SDFHx1`` on its west side. The first attempt, which rerouted only
-the 47 touched nets, stopped on it too, so the ECO's slew repair most likely
-changed this branch, and the incremental router then needs the pin's access
-again and does not find it, although the full routing did. Whether the
-branch changed, and whether ``pin_access`` ahead of the incremental routing
-or keeping the ``scan_en`` tree out of the repair avoids the stop, has not
-been tried.
-The retry that reads the log cannot work as written: when the error was
-printed, the stage's log held 288 lines and not the error, which is written
-out only when the session ends.
+another ``SDFHx1`` on its west side. The fourth attempt touched the same
+nets with the whole ``scan_en`` tree kept out of the repair, so the repair
+itself does not change that branch. Whether the branch was among the nets
+rerouted in any attempt was not read out. The stop matches the case that the
+sign-off notes describe for ASAP7, a pin without an access point on a net
+that was not touched, for which clearing that net's wires and routing again
+is the remedy, and that is what the retry does.
+
+The retry of 6d108c3 could not work: when the error was printed, the
+stage's log held 288 lines and not the error, which is written out only when
+the session ends. The retry now runs ``detailed_route`` under ``tee -file``,
+whose file holds the error as soon as it is raised (tried with a DRT-1231
+raised by ``utl::error``), but it has not yet run on the routed database.
 
 The ECO stage therefore has not completed, and the views and a sign-off run
 after an ECO have not been made.

@@ -74,10 +74,12 @@ Open, each listed in `signoff/pending`:
   stopped on a read of a freed timing path (fixed in a668fe5). The next three
   stopped 18 to 21 minutes into detailed routing on the same scan flop's
   `SE` pin, which had no access point (DRT-1231), with and without its
-  neighbours' wires cleared and with new cells kept a site apart. The cause
-  is not found yet, and the retry in the script cannot read the pin's name,
-  because the log is written out only at the end (`runs/release_build.rst`).
-  The hand-off views were therefore not written in the release build.
+  neighbours' wires cleared and with new cells kept a site apart. The
+  script's retry, which clears the named pin's nets and routes again, could
+  not read the pin's name from the log. It now keeps the router's messages
+  with `tee -file`, and that version has not yet run on the routed database
+  (`runs/release_build.rst`). The hand-off views were therefore not written
+  in the release build.
 - Hold at FF misses by 1.7 ps at three SRAM write data pins in `func`, and by
   3.7 ps at six in `shift`, and 73 to 77 pins exceed the 320 ps slew limit on
   a few high-fanout nets. The ECO's repair covers all three.
@@ -96,7 +98,8 @@ Open, each listed in `signoff/pending`:
 
 CI (`.ci/run` with an empty `HOME`) passed on a clean clone of commit
 b342bd5 in 30 minutes, 11 of 11 steps. Later commits change only the ECO
-script, the documents, `signoff/pending` and the picture target.
+script, the documents, `signoff/pending` and the picture target, and CI is
+run again on the last of them.
 
 ## Using it
 
