@@ -37,7 +37,7 @@ modes (`runs/release_build.rst`). Its ECO stopped on a script fault, so
 | Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | release build |
 | Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | release build |
 | Setup at SS | no violation | +11.9 ps (func), +4.31 ns (shift) | release build |
-| Hold at FF and in shift | no violation | -1.7 ps at FF (3 endpoints); -204 ps in shift at SS (144 endpoints, functional crossings, now excepted) | release build |
+| Hold at FF and in shift | no violation | -1.7 ps at FF (3 endpoints); in shift -204 ps at SS (144 endpoints on the functional crossings), and with the crossings bound in shift -3.7 ps at FF only (6 SRAM write pins, timing checks alone on the same database) | release build |
 | Slew, capacitance, fanout | within Liberty and the SDC | 73 pins over 320 ps at SS, 77 at FF | release build |
 | Clock tree | built, clock-pin slew at most 60 ps | latency 303 ps, skew 72.9 ps, clock-pin slew 36.8 ps, pass | release build |
 | Macro clock pins against the mean register arrival | within 47.2 ps | +1.4 to +15.3 ps at FF, pass | release build, `check_clock_tree` |
@@ -115,6 +115,8 @@ which is the project's sign-off and is needed for `make test` and
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
 | `make signoff` | every stage to GDS, the ECO, the views, `signoff` and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
+| `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, renewing the record figures in `runs/signoff.csv` |
+| `make image PLACED=build/flow/6_final.odb` | the layout picture in `doc/layout.png` |
 
 The documents are in `doc/`: the specification, the interface, the
 integration notes and the design review table. Run records are in `runs/`.
