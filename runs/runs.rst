@@ -180,3 +180,19 @@ Runs
      - 0
      - 17,646 router markers after the first pass
      - 84,949 cells
+   * - `Release build <release_build.rst>`_, third build
+     - GDS and full sign-off (ECO stopped)
+     - +11.9 (SS, sign-off)
+     - not read
+     - -1.7 (FF); -204 (shift, SS)
+     - 0
+     - pass, 0 router markers
+     - 10,862 (84,949 cells)
+   * - `Release build <release_build.rst>`_, timing checks after the shift change
+     - sign-off of slack, constrained, exceptions and sdc
+     - +11.9 (SS)
+     - not read
+     - -1.7 (FF); -3.7 (shift, FF)
+     - 0
+     - not run
+     - 10,862
