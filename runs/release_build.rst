@@ -346,7 +346,10 @@ and fanout misses), and the repair inserted 6 buffers on 5 nets for slew and
    * - 2dbeba6 (the router's messages kept by ``tee -file``, so the retry
        finds the pin and clears its instance's wires)
      - 1,133 touched, 1,109 wires cleared
-     - started at the end of the session, so it ends with the session
+     - stopped on the same pin after 30 min of routing (CI shared the
+       machine); the retry then found the pin in tee's file, cleared the
+       flop's wires and started routing again, which was still running at
+       the end of the session and ended with it
 
 The pin loses its access point whether or not its neighbours' wires are
 cleared and whether or not a new cell abuts it, so neither change reaches
@@ -364,8 +367,8 @@ is the remedy, and that is what the retry does.
 The retry of 6d108c3 could not work: when the error was printed, the
 stage's log held 288 lines and not the error, which is written out only when
 the session ends. The retry now runs ``detailed_route`` under ``tee -file``,
-whose file holds the error as soon as it is raised (tried with a DRT-1231
-raised by ``utl::error``), but it has not yet run on the routed database.
+whose file holds the error as soon as it is raised. On the routed database
+it found the pin and started the second routing, whose outcome is not known.
 
 The ECO stage therefore has not completed, and the views and a sign-off run
 after an ECO have not been made.

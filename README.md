@@ -77,8 +77,9 @@ Open, each listed in `signoff/pending`:
   neighbours' wires cleared and with new cells kept a site apart. The
   script's retry, which clears the named pin's nets and routes again, could
   not read the pin's name from the log. It now keeps the router's messages
-  with `tee -file`, and that version has not yet run on the routed database
-  (`runs/release_build.rst`). The hand-off views were therefore not written
+  with `tee -file`. On the routed database that version found the pin,
+  cleared its wires and started routing again, and that routing ended
+  unfinished with the session (`runs/release_build.rst`). The hand-off views were therefore not written
   in the release build.
 - Hold at FF misses by 1.7 ps at three SRAM write data pins in `func`, and by
   3.7 ps at six in `shift`, and 73 to 77 pins exceed the 320 ps slew limit on
@@ -98,8 +99,9 @@ Open, each listed in `signoff/pending`:
 
 CI (`.ci/run` with an empty `HOME`) passed on a clean clone of commit
 b342bd5 in 30 minutes, 11 of 11 steps. Later commits change only the ECO
-script, the documents, `signoff/pending` and the picture target, and CI is
-run again on the last of them.
+script, the documents, `signoff/pending` and the picture target. CI passed
+again on a clean clone of 2dbeba6, the last commit that touches a script, in
+33 minutes, 11 of 11 steps.
 
 ## Using it
 
