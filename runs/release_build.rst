@@ -348,8 +348,8 @@ and fanout misses), and the repair inserted 6 buffers on 5 nets for slew and
      - 1,133 touched, 1,109 wires cleared
      - stopped on the same pin after 30 min of routing (CI shared the
        machine); the retry then found the pin in tee's file, cleared the
-       flop's wires and started routing again, which was still running at
-       the end of the session and ended with it
+       flop's wires and started routing again, which was still running
+       when the work stopped, and ended unfinished
 
 The pin loses its access point whether or not its neighbours' wires are
 cleared and whether or not a new cell abuts it, so neither change reaches

@@ -79,7 +79,7 @@ Open, each listed in `signoff/pending`:
   not read the pin's name from the log. It now keeps the router's messages
   with `tee -file`. On the routed database that version found the pin,
   cleared its wires and started routing again, and that routing ended
-  unfinished with the session (`runs/release_build.rst`). The hand-off views were therefore not written
+  unfinished when the work stopped (`runs/release_build.rst`). The hand-off views were therefore not written
   in the release build.
 - Hold at FF misses by 1.7 ps at three SRAM write data pins in `func`, and by
   3.7 ps at six in `shift`, and 73 to 77 pins exceed the 320 ps slew limit on
