@@ -82,7 +82,27 @@ top_supply_layer = "M9"
 corner = "SS"
 macro_mw.fakeram_256x128 = 2.0
 
-# three-layer tile at eight lanes, from the sustained workload run
+# three-layer tile at four lanes, the count that trial synthesis set, from the
+# sustained workload run
 [[goal]]
 figure = "bench_tile_cycles"
-max = 11000
+max = 16000
+
+# outline frozen with the RTL: 54% utilization at 1.6 : 1, long side south
+[[goal]]
+figure = "die_area_um2"
+max = 37963
+
+[[goal]]
+figure = "die_width_um"
+max = 245.81
+
+[[goal]]
+figure = "die_height_um"
+max = 154.45
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
