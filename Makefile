@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl $(BUILD)/1_synth.odb
 SCAN_INPUTS := flow/scan.tcl flow/setup.tcl $(BUILD)/2_floorplan.odb
 PDN_INPUTS := flow/pdn.tcl flow/setup.tcl $(BUILD)/3_scan.odb
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/4_pdn.odb
-PLACE_INPUTS := flow/place.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/5_1_global_place.odb
+PLACE_INPUTS := flow/place.tcl flow/setup.tcl constraints/flow.sdc constraints/flow_repair.sdc $(BUILD)/5_1_global_place.odb
 
 define stamp
 	@mkdir -p $(@D)

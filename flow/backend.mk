@@ -5,53 +5,55 @@ SIGNOFF_OUT ?= build/signoff_final
 SIGNOFF_FLAGS ?=
 VIEWS ?= $(BUILD)/views
 
-.PHONY: cts route finish eco views signoff
+.PHONY: cts global-route route eco finish finish-unrepaired views signoff
 cts: $(BUILD)/6_cts.odb
+global-route: $(BUILD)/7_1_global_route.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/6_final.odb
-eco:
-	rm -f $(BUILD)/eco.done
-	$(MAKE) --no-print-directory $(BUILD)/eco.done
 views: $(VIEWS)/tile_decoder_SS.lib $(VIEWS)/tile_decoder_FF.lib
 
 # Content stamps
-BACKEND_COMMON := flow/setup.tcl constraints/flow.sdc
+BACKEND_COMMON := flow/setup.tcl constraints/flow.sdc constraints/flow_repair.sdc
 CTS_INPUTS := flow/cts.tcl $(BACKEND_COMMON) $(BUILD)/5_place.odb
-ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(BUILD)/6_cts.odb
-FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/7_route.odb
-# The ECO rewrites the final database, so it follows the finish stamp rather
-# than the database itself.
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/finish.sum
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_COMMON) $(BUILD)/6_cts.odb
+ROUTE_INPUTS := flow/route.tcl flow/setup.tcl $(BUILD)/7_1_global_route.odb
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) $(BUILD)/7_route.odb
+FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/8_eco.odb
 
 $(BUILD)/cts.sum: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS))
-$(BUILD)/route.sum: $(BUILD)/6_cts.odb FORCE
+$(BUILD)/global_route.sum: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS))
+$(BUILD)/route.sum: $(BUILD)/7_1_global_route.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
-$(BUILD)/finish.sum: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(FINISH_INPUTS))
-$(BUILD)/eco.sum: $(BUILD)/6_final.odb FORCE
+$(BUILD)/eco.sum: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/finish.sum: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(FINISH_INPUTS))
 
-# Clock tree, routing and final layout
+# Clock tree, routing, ECO and final layout
+# The ECO repairs the routed database on its own extraction and writes
+# 8_eco.odb, unchanged when nothing fails, so that the final files are written
+# once, from the repaired routing.
 $(BUILD)/6_cts.odb: $(BUILD)/cts.sum
 	@mkdir -p $(BUILD)/logs
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
+$(BUILD)/7_1_global_route.odb: $(BUILD)/global_route.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/7_1_global_route.log flow/global_route.tcl
 $(BUILD)/7_route.odb: $(BUILD)/route.sum
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
+$(BUILD)/8_eco.odb: $(BUILD)/eco.sum
+	rm -f $@
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
 $(BUILD)/6_final.odb: $(BUILD)/finish.sum
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
 
-# ECO
-# The script writes 8_eco.odb only when it repaired something, and the final
-# files are then written again from it. Sign-off's parasitics are used when
-# they are newer than the final database.
-$(BUILD)/eco.done: $(BUILD)/eco.sum
-	rm -f $(BUILD)/8_eco.odb
-	BUILD_DIR=$(BUILD) ECO_PARASITICS=$(SIGNOFF_OUT)/parasitics $(OPENROAD) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
-	if [ -f $(BUILD)/8_eco.odb ]; then \
-	  BUILD_DIR=$(BUILD) FINISH_SOURCE=$(BUILD)/8_eco.odb $(OPENROAD) -log $(BUILD)/logs/8_eco_final.log flow/finish.tcl; \
-	fi
-	touch $@
+# Write the final files from the routing without the ECO
+# Only for sign-off after a failed ECO, so that its misses are still reported.
+finish-unrepaired: $(BUILD)/7_route.odb
+	rm -f $(BUILD)/finish.sum
+	BUILD_DIR=$(BUILD) FINISH_SOURCE=$(BUILD)/7_route.odb $(OPENROAD) -log $(BUILD)/logs/6_final_unrepaired.log flow/finish.tcl
 
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, because
@@ -95,18 +97,24 @@ $(VIEWS)/view.tcl: flow/backend.mk | $(VIEWS)
 	$(file > $@,$(VIEW_TCL))
 $(VIEWS)/func_undriven.sdc: constraints/func.sdc constraints/flow.sdc | $(VIEWS)
 	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell' constraints/flow.sdc; } > $@
-$(VIEWS)/tile_decoder_%.lib: $(BUILD)/eco.done $(VIEWS)/view.tcl $(VIEWS)/func_undriven.sdc
+$(VIEWS)/tile_decoder_%.lib: $(BUILD)/6_final.odb $(VIEWS)/view.tcl $(VIEWS)/func_undriven.sdc
 	BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log $(VIEWS)/view.tcl
 	cp $(BUILD)/6_final.v $(BUILD)/6_final.gds $(VIEWS)/
 	cp $(BUILD)/south_edge_pins.txt $(VIEWS)/
 
 # Sign-off
 # The command runs on the final build, then the project's own checks, which
-# check_all.sh runs in one pass. A failed ECO or view step fails the target,
-# but sign-off still runs on the final database that the finish stage wrote.
-signoff: finish
+# check_all.sh runs in one pass. A failed ECO fails the target, but the final
+# files are then written from the unrepaired routing and judged all the same.
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory views || { status=1; echo "signoff: the ECO or the views failed, so sign-off judges the database of the finish stage"; }; \
+	if ! $(MAKE) --no-print-directory views; then \
+	  status=1; \
+	  if [ ! -f $(BUILD)/8_eco.odb ]; then \
+	    echo "signoff: the ECO failed, so sign-off judges the routing without it"; \
+	    $(MAKE) --no-print-directory finish-unrepaired || exit 1; \
+	  fi; \
+	fi; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	echo "signoff: running the project's checks on $(BUILD)"; \
 	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \

@@ -5,11 +5,7 @@ read_db $build/5_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::stage_start [clock seconds]
 read_sdc constraints/flow.sdc
-
-# Bound scan_en as in shift
-# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
-# half the shift period, as in the shift constraints. Its hold check stays.
-set_max_delay 5000 -from [get_ports scan_en]
+read_sdc constraints/flow_repair.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -145,11 +141,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
 # the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-
-# Bound scan_en as in shift
-# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
-# half the shift period, as in the shift constraints. Its hold check stays.
-set_max_delay 5000 -from [get_ports scan_en]
+read_sdc constraints/flow_repair.sdc
 
 detailed_placement
 estimate_parasitics -placement
@@ -198,7 +190,19 @@ balance_macros $macros
 report_figures "clock tree"
 report_tree
 
-# Repair setup and hold at both corners
+# Widen the hold margin at the macros
+# Extracted, the macro clock branches arrive later and the register leaves
+# earlier than estimated, and write data pins lost up to 15.6 ps of hold
+# against 11.3 ps elsewhere. Their hold uncertainty is raised by 10 ps in the
+# flow only.
+set macro_clock_pins {}
+foreach inst $macros { lappend macro_clock_pins "[$inst getName]/clk" }
+set_clock_uncertainty -hold 18 [get_pins $macro_clock_pins]
+
+# Repair slew, load, setup and hold at both corners
+repair_design -slew_margin 25 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement

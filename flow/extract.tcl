@@ -1,7 +1,8 @@
 # Tile decoder extraction
 
-set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
-read_db $build/6_final.odb
+set source $::env(EXTRACT_SOURCE)
+set output $::env(EXTRACT_OUTPUT)
+read_db $source
 source [file join [file dirname [info script]] setup.tcl]
 
 # Set the cut resistances
@@ -13,6 +14,6 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 # Extract
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-file mkdir $build/eco
-write_spef $build/eco/6_final.spef
-puts "extract: wrote $build/eco/6_final.spef"
+file mkdir [file dirname $output]
+write_spef $output
+puts "extract: wrote $output from $source"

@@ -1,7 +1,7 @@
 # Tile decoder final layout
 
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
-set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "$build/7_route.odb"}]
+set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "$build/8_eco.odb"}]
 puts "finish: reading $source"
 read_db $source
 source [file join [file dirname [info script]] setup.tcl]

@@ -4,11 +4,7 @@ set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flo
 read_db $build/5_1_global_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 read_sdc constraints/flow.sdc
-
-# Bound scan_en as in shift
-# scan_en changes only in shift, at 100 MHz, so its setup is bounded here to
-# half the shift period, as in the shift constraints. Its hold check stays.
-set_max_delay 5000 -from [get_ports scan_en]
+read_sdc constraints/flow_repair.sdc
 
 set stage_start [clock seconds]
 
@@ -16,7 +12,9 @@ set stage_start [clock seconds]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+# The slew margin covers the gap to extraction: nets at 302 ps on global-route
+# estimates read 360 to 366 ps extracted.
+repair_design -slew_margin 25 -cap_margin 10
 # Widen the legalizer's search, as in global placement, for repair buffers that
 # land in the channels without rows.
 set search {60 30}
