@@ -40,6 +40,12 @@ prints how many passed and failed. Work files go to ``$BUILD_DIR/checks``.
      - ``DATABASE=build/flow/6_final.odb openroad -no_init -exit scripts/check_south_pins.tcl``
      - the south pins, west to east, differ from ``views/south_edge_pins.txt``,
        or a stream pin is off the south edge
+   * - shift crossings
+     - ``DATABASE=build/flow/6_final.odb openroad -no_init -exit scripts/check_shift_crossings.tcl``
+     - no path from one clock ends on an ``SDFH`` D pin of the other in
+       ``shift``, the ``next_state`` of such a flop's Liberty cell cannot be
+       read or depends on D with SE at 1, or its SE pin is driven from
+       anything but ``scan_en`` through buffers
 
 The shift simulation drives both clocks from one 10 ns tester clock with
 ``scan_en`` high. The pattern is a walking one, then alternating bits, then 64
@@ -59,6 +65,20 @@ notes give for port registers with macros on ASAP7, because the specification
 (*Clocking*) balances the macro clock pins to the flops. Utilization is
 printed and not judged. Without ``SPEF_SLOW`` and ``SPEF_FAST`` the wires are
 estimated from placement.
+
+The shift constraints give every functional path from one clock to the other
+that ends on the D pin of an ``SDFH`` scan flop a bound of one shift period and
+no hold check. Both clock pins carry the one tester clock in ``shift``, so this
+is a false path inside one clock, and the shift crossings check proves it. It
+reads the libraries through ``flow/setup.tcl`` and then
+``constraints/shift.sdc``, lists the D pins by the rule of the constraints,
+and keeps those that a timed path from the other clock reaches. For every
+Liberty cell of those flops' masters, at both corners, it reads ``next_state``
+from the cell's own ``ff`` group and evaluates it with SE at 1 and D at 0 and
+1, for every value of the other inputs. It then follows each flop's SE pin
+back through the single driver of each net and accepts only ``BUF`` and
+``HB`` cells up to the ``scan_en`` port. With ``scan_en`` held at 1, such a
+flop loads SI, so a value that reaches its D pin in shift is not captured.
 
 Results on the clock tree database
 ----------------------------------
@@ -205,6 +225,81 @@ The ``layers`` item now walks each wire's paths with ``dbWirePathItr``. On
 the same database it passes (signals on M7 and below, 86,132 nets in 13 s),
 and on a copy made by ``tests/faults/signal_above_m7.tcl`` it fails.
 
+Shift crossings on the final database
+-------------------------------------
+
+The shift crossings check was run by hand on the final database of the third
+release build (commit d2e253b, finish stage), with the shift constraints of
+commit 1ca05d3, which bound the crossings. It took about 25 s with 4 threads::
+
+    TD_THREADS=4 DATABASE=build/flow/6_final.odb openroad -no_init -exit scripts/check_shift_crossings.tcl
+
+It printed::
+
+    check_shift_crossings: 167 of 9475 SDFH D pins on clk are reached from reg_clk
+    check_shift_crossings: 1 of 51 SDFH D pins on reg_clk are reached from clk
+    check_shift_crossings: SDFHx1_ASAP7_75t_L in asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib: next_state "(!D * !SE) + (!D * !SI) + (SE * !SI)", with SE = 1 D = 0/1 gives 1/1 at SI=0, 0/0 at SI=1
+    check_shift_crossings: SDFHx1_ASAP7_75t_L in asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib: next_state "(!D * !SE) + (!D * !SI) + (SE * !SI)", with SE = 1 D = 0/1 gives 1/1 at SI=0, 0/0 at SI=1
+    check_shift_crossings: 2 of 2 Liberty cells of SDFHx1_ASAP7_75t_L hide D with SE = 1
+    check_shift_crossings: 168 of 168 SE pins reach scan_en through buffers only (15 through 13, 38 through 14, 86 through 15, 28 through 16, 1 through 20)
+
+The crossing endpoints are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Registers
+     - D pins
+   * - ``reg_clk`` to ``clk``
+     - ``u_core_registers.error_count``
+     - 96
+   * - ``reg_clk`` to ``clk``
+     - ``u_core_registers.read_data``
+     - 32
+   * - ``reg_clk`` to ``clk``
+     - ``u_core_registers.tile_count``
+     - 32
+   * - ``reg_clk`` to ``clk``
+     - ``u_core_registers.control``
+     - 3
+   * - ``reg_clk`` to ``clk``
+     - ``u_core_registers.irq_status``
+     - 2
+   * - ``reg_clk`` to ``clk``
+     - ``u_core_registers.u_request_sync.meta``
+     - 1
+   * - ``reg_clk`` to ``clk``
+     - ``u_input.bs_tready``
+     - 1
+   * - ``clk`` to ``reg_clk``
+     - ``u_register_port.u_acknowledge_sync.meta``
+     - 1
+
+Every endpoint is an ``SDFHx1_ASAP7_75t_L``. The SE paths are 13 to 20
+buffers long. The one traced by hand passes five ``BUFx2`` hold buffers
+(``hold*``) and the input buffer before nine slew buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Result
+   * - final database as built
+     - ``PASS check_shift_crossings: 168 crossing endpoints on
+       SDFHx1_ASAP7_75t_L, D hidden by SE in 2 of 2 Liberty cells, 168 SE pins
+       on scan_en through buffers; with scan_en high none of them captures D``
+   * - copy made by ``scan_enable_tied_low.tcl``
+     - ``FAIL check_shift_crossings: 1 fault; 168 crossing endpoints on
+       SDFHx1_ASAP7_75t_L, D hidden by SE in 2 of 2 Liberty cells, 167 SE pins
+       on scan_en through buffers``
+
+A scratch copy with one endpoint's SE pin left open and another's behind a
+new ``INVx2`` also failed, and named both pins. ``scripts/check_all.sh`` now
+runs the check last. It was run on these two databases with the other checks
+left out, and gave ``1 passed, 0 failed`` and ``0 passed, 1 failed``. The
+whole of ``check_all.sh`` has not been run with the new check.
+
 Failing inputs
 --------------
 
@@ -253,6 +348,14 @@ buffers removed.
      - floorplan, ``layers``
      - ``FAIL layers: fault_above_m7 is routed above M7``,
        ``check_floorplan: 1 failed``
+   * - ``scan_enable_tied_low.tcl``: the SE pin of the worst crossing
+       endpoint from ``reg_clk`` moved to a new ``TIELOx1``, made from the
+       third release build's final database
+     - shift crossings
+     - ``u_core_registers.error_count\[3\]\[15\]$_SDFFCE_PN0P_/SE is
+       driven by fault_tie (TIELOx1_ASAP7_75t_L) on net fault_low``,
+       ``FAIL check_shift_crossings: 1 fault; ... 167 SE pins on scan_en
+       through buffers``
 
 Not covered
 -----------
@@ -266,6 +369,10 @@ Not covered
 * The four-state run keeps the inputs idle apart from two register reads, and
   it does not judge ``px_tdata`` or ``scan_out``. Gate-level X pessimism can
   show an unknown that the silicon would not have.
+* The shift crossings check proves only that a crossing's D pin is not
+  captured while ``scan_en`` is high. It takes the cell's function from
+  Liberty, knows buffers by name (``BUF``, ``HB``), and lists only the
+  crossings that the timer finds in ``shift``.
 * The clock tree check uses placement estimates unless SPEF is given, and
   judges only the macro clock pins. Register skew is printed but not judged.
 * The scan and four-state checks ran on the final netlist of the finish

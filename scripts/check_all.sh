@@ -60,6 +60,7 @@ check check_slvt_share openroad -no_init -exit scripts/check_slvt_share.tcl
 check check_clock_tree openroad -no_init -exit scripts/check_clock_tree.tcl
 check check_south_pins openroad -no_init -exit scripts/check_south_pins.tcl
 check check_floorplan openroad -no_init -exit scripts/check_floorplan.tcl
+check check_shift_crossings openroad -no_init -exit scripts/check_shift_crossings.tcl
 
 echo "check_all: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
