@@ -5,6 +5,8 @@ TD_LANES ?= 4
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit
 SIGNOFF_CONFIG := signoff/tile_decoder.toml
+SIGNOFF_JOBS ?= 8
+CHECK_THREADS ?= 8
 
 # ORFS runs synthesis only, into the build folder. The platform sets
 # DONT_USE_CELLS itself, so DFFHQx4, which has no scan twin, is added here.
@@ -78,10 +80,13 @@ $(BUILD)/5_place.odb: $(BUILD)/place.sum
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
 
 # Checks
+# The checks write no database, so they can run at a thread count other than
+# the flow's. setup.tcl takes it from TD_THREADS.
+CHECK_OPENROAD = TD_THREADS=$(CHECK_THREADS) openroad -no_init -threads $(CHECK_THREADS) -exit
 check-flow: $(PLACED)
-	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(OPENROAD) -log $(BUILD)/logs/check_flow.log scripts/check_flow.tcl
+	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(CHECK_OPENROAD) -log $(BUILD)/logs/check_flow.log scripts/check_flow.tcl
 check-floorplan: $(PLACED)
-	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(CHECK_OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 image: $(PLACED)
 	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -gui scripts/placement_image.tcl
 	convert $(BUILD)/placement.png -resize 800x -colors 64 doc/layout.png
@@ -90,16 +95,16 @@ model:
 	python3 model/check_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_function
 
 bench-l8:
-	signoff run $(SIGNOFF_CONFIG) -D design=designs/tile_decoder_l8.json -j 8 --only lock,design,bench --out build/signoff_bench_l8
+	signoff run $(SIGNOFF_CONFIG) -D design=designs/tile_decoder_l8.json -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench_l8
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff_bench
 
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED) --out build/signoff_early
 
 test:
 	bash scripts/ci_checks.sh

@@ -97,11 +97,22 @@ Open, each listed in `signoff/pending`:
 - The locked goal on the tile time holds the eight-lane figure, while the
   design runs at four lanes (`runs/lane_count.rst`).
 
-CI (`.ci/run` with an empty `HOME`) passed on a clean clone of commit
-b342bd5 in 30 minutes, 11 of 11 steps. Later commits change only the ECO
-script, the documents, `signoff/pending` and the picture target. CI passed
-again on a clean clone of 2dbeba6, the last commit that touches a script, in
-33 minutes, 11 of 11 steps.
+CI (`.ci/run`, which runs `make test`) runs the flow from synthesis through
+global placement on 8 cores. The model's checks, `make function` and
+`make bench-l8` run beside it on 4 cores. When both are done, the flow check,
+the early sign-off and the floorplan check run side by side on the placed
+database. Every step keeps its log in `build/ci`, and a step that fails or
+leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of
+`make function`, `make bench-l8` and `make early`, and `CHECK_THREADS` those
+of `make check-flow` and `make check-floorplan` (8 unless given).
+
+On 2026-12-23 CI passed with an empty `HOME` on a clone of commit d0e2328
+with the present `scripts/ci_checks.sh` and `Makefile`, in 19 minutes
+(1139 s), 11 of 11 steps, while other flow runs shared the machine. Its
+databases were identical to those of the last run with the steps one after
+another (a clone of 2dbeba6, 33 minutes). Global placement takes 697 s of
+it, most of that in the placer's two timing-driven repairs. The flow check
+spends most of its time in `check_power_grid` (75 s of 106 s when run alone).
 
 ## Using it
 
