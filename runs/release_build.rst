@@ -1,8 +1,10 @@
 Release build
 =============
 
-``make signoff`` ran three times on a fresh clone in an empty build folder,
-with the flow's 8 threads. The first two builds were stopped in detailed
+``make signoff`` ran four times on a fresh clone, with the flow's 8 threads.
+The first three began in an empty build folder, and the fourth took the
+stages up to global placement from the third by their content stamps
+(*Fourth build*). The first two builds were stopped in detailed
 routing. The third, on commit d2e253b, is the first to reach GDS and a full
 sign-off report in both modes (*Third build*). Its ECO stopped on a script
 fault, and the ECO and sign-off were then run again on its database
@@ -240,6 +242,19 @@ are each pass's own count (``DRT-0199``):
 The peak was 40.9 GB, in the stubborn-tile passes, against 29.4 GB in the
 first passes. Nothing else ran beside them.
 
+The router's reports at passes 10, 20 and 30 (``7_route_drc.rpt-10`` and so
+on) show where the last markers were. Both are M3 metal spacing between a
+signal wire and a VSS via stack, at (229.79, 96.09) and (143.32, 101.49) um,
+and from pass 17 only the first is left (``net2306`` against VSS). A script
+that lists the supply shapes within 0.6 um of it shows the stack under the
+M9 strap at x = 229.08 to 230.68 um: its M3 landing pads (``VIA23`` and
+``VIA34``, 0.37 by 0.03 um, four cuts) lie on every rail, and the signal wire
+ends 14 nm below the pad on the rail at y = 96.12 um. The cause is the same
+pads that crowd M3 (*Detailed routing* above), now on one line end. Fewer
+columns in the M2 to M9 stacks would narrow each pad, but they feed the
+grid's drop and change every stage from the power grid on, so this was not
+changed in the fourth build.
+
 The finish stage's own drop analysis read 6.4% on VDD and 7.3% on VSS. It
 uses OpenSTA's default activity, which gives single XOR cells of the adder
 rows up to 76 uW, and its worst node sits among them. Sign-off's analysis,
@@ -389,3 +404,114 @@ Shift hold now passes at SS and TT. At FF it misses by 3.7 ps at the same
 SRAM write data pins as in ``func``, where the shift constraints' 10 ps of
 hold uncertainty is 2 ps more than the core clock's 8 ps. The ECO's hold
 margin of 4 ps covers both.
+
+Fourth build
+------------
+
+The fourth build ran ``make global-route`` and then
+``make signoff SIGNOFF_FLAGS=--record`` on a clone of commit 5e03942, advanced
+before detailed routing to a6cc881, whose changes touch no stage's inputs.
+The build folder held the third build's synthesis, floorplan, scan, power
+grid and global placement, whose inputs are unchanged, so the content stamps
+kept them, and every stage from placement on ran afresh. The floorplan's
+``south_edge_pins.txt`` was not among the copied files, so sign-off's
+``rebuilt`` check stopped on its absence. With the third build's file, which
+equals the committed view, ``signoff run --only rebuilt`` passed.
+
+The flow changes are those of *Global-route estimates against extraction*:
+a 25% slew margin, a fanout bound of 24, 14 ps of hold margin at global route
+and 10 ps more hold uncertainty on the macro clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Figures
+   * - placement
+     - 4
+     - 853 fanout and 53 slew misses repaired (1,420 buffers); setup +10.3 ps,
+       hold +9.9 ps; 77,544 cells
+   * - clock tree
+     - 14
+     - setup +1.3 ps, hold +12.0 ps; 85,693 cells
+   * - global route and repair
+     - 30
+     - no overflow; 94 slew misses (183 buffers), 1,481 hold buffers; setup
+       +4.4 ps, hold +11.8 ps; 87,421 cells, 6.0% SLVT
+   * - detailed route
+     - 76
+     - 0 markers after 17 passes (17,167, 2,603, 2,069, 108, 14, 9, 9, then
+       1 from pass 7); peak 28.0 GB
+   * - ECO
+     - 96
+     - stopped, see below
+   * - finish (from the routing without the ECO)
+     - 6
+     - fill, checks, GDS
+   * - sign-off (``-j 8``)
+     - 31
+     - 25 checks pass; ``slack`` fails, ``electrical`` and ``record`` fail only
+       on pending rows under which nothing fails, ``rebuilt`` as above
+   * - project checks
+     - 8
+     - 7 of 7 pass, the floorplan and shift crossing checks among them
+
+Detailed routing took 76 minutes and 28.0 GB against 100 minutes and
+40.9 GB in the third build, and no pass found the stubborn tiles that had
+raised the memory. The last marker was again an M3 spacing against a VSS
+stack pad, at (143.35, 101.49) um, on ``net2217``.
+
+Sign-off on the routing without the ECO::
+
+    FAIL  electrical   13 of 14 items passed
+          fail pending/slew/*: nothing fails under the pending row
+    FAIL  slack        40 of 43 items passed
+          fail setup/func/SS: -0.006026 ns, u_coef.g_slice[0].u_slice.word[67]$_DFF_P_/QN
+               to u_coef.g_slice[0].u_slice.even_back[12]$_DFF_P_/D; 1 of 20171 endpoints miss
+          fail hold/shift/FF: -0.001548 ns, g_lane[2].u_dequantizer.product[10]$_DFF_P_/QN
+               to u_coef.g_slice[0].u_slice.predict_vertical$_DFF_P_/SI; 3 of 20171 endpoints miss
+          fail pending/hold/func/FF: nothing fails under the pending row
+    PASS  goals        6 of 6 items passed
+    FAIL  record       0 of 1 items passed
+          fail pending/*: nothing fails under the pending row tile_decoder:record
+    SIGNOFF FAIL tile_decoder (not signed off): 25 passed; failed: slack, electrical, rebuilt, record
+
+Every slew, capacitance and fanout item passes at SS, TT and FF, against 73
+to 82 slew misses in the third build, and hold in ``func`` passes at FF. The
+run wrote ``runs/signoff.csv`` (``--record``), which is committed as written.
+IR drop read 1.57% on VDD and 1.45% on VSS, power 54.1 mW at SS.
+
+The remaining misses are small and local. The setup miss is one path inside
+the component 0 lifting slice, at +4.4 ps on global-route estimates. The
+shift hold miss is a scan chain hop from a dequantizer flop straight to a
+slice flop's scan input, with the capture flop behind the slice's clock gate:
+with the functional constraints it reads +0.5 ps, under the ECO's 4 ps, and
+shift's 2 ps of extra uncertainty takes it below zero.
+
+ECO on the fourth build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO read its own extraction of ``7_route.odb``: setup -6.0 ps at SS, hold
++0.5 ps at FF, no slew or load miss and 2 fanout misses of the flow's bound.
+The repair added 7 cells and resized 4, and 27 nets were touched (20 wires
+cleared). Seven minutes into detailed routing the router stopped on DRT-1231
+at ``g_lane[3].u_lane.chunk_slot[66]$_DFFE_PP_/SE``, the same pin as in all
+five attempts on the third build, although the placement and the repair
+differ. The retry found the pin in the router's file, cleared that flop's
+wires and routed again in the same session. That second round ran all 64
+passes and ended with 172 markers, most of them shorts and spacing between
+clock nets (``clk``, ``clknet_0_*``, ``delaynet_7_clk``,
+``u_core_registers.register_clk``) and the rails on M1 and M2, nets that
+neither the repair nor the retry cleared. The stage then failed as it
+should, naming the marker count, and ``make signoff`` wrote the final files
+from the routing without the ECO and judged those.
+
+The clock nets' markers point at the second routing in the same session,
+after the first had stopped during its setup, rather than at the cleared
+wires. Two remedies are not yet tried: routing the second round in a new
+session from a database written after the wires are cleared, and, since the
+pin fails on every database, giving that flop's ``SE`` pin access before the
+ECO (for example by clearing its wires and routing it at the end of the
+routing stage). The run record of the ECO is in ``8_eco.log`` and
+``eco_route_1.log`` and ``eco_route_2.log`` of the build folder.

@@ -181,7 +181,8 @@ Runs
      - 17,646 router markers after the first pass
      - 84,949 cells
    * - `Release build <release_build.rst>`_, third build
-     - GDS and full sign-off (ECO stopped)
+     - GDS and full sign-off (ECO stopped); detailed route 100 min, peak
+       40.9 GB
      - +11.9 (SS, sign-off)
      - not read
      - -1.7 (FF); -204 (shift, SS)
@@ -196,3 +197,20 @@ Runs
      - 0
      - not run
      - 10,862
+   * - `Global-route estimates against extraction <extraction_gap.rst>`_
+     - timing of the third build's database, estimated and extracted
+     - not read
+     - not read
+     - gap up to 15.9 (SRAM pins), 11.8 (registers)
+     - 0
+     - not run
+     - 10,862
+   * - `Release build <release_build.rst>`_, fourth build
+     - GDS and full sign-off (ECO stopped with 172 markers); detailed route
+       76 min, peak 28.0 GB; ECO routing 84 min, peak 30.9 GB
+     - -6.0 (SS, sign-off)
+     - -6.0
+     - +0.5 (FF, func); -1.5 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 11,094 (87,421 cells)
