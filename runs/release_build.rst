@@ -515,3 +515,17 @@ pin fails on every database, giving that flop's ``SE`` pin access before the
 ECO (for example by clearing its wires and routing it at the end of the
 routing stage). The run record of the ECO is in ``8_eco.log`` and
 ``eco_route_1.log`` and ``eco_route_2.log`` of the build folder.
+
+With the pending list brought up to date (commit 6397708), a run of
+``signoff run --only slack,electrical,record,rebuilt`` on the same build
+folder gave::
+
+    PASS  rebuilt      1 of 1 items passed
+    PASS  electrical   13 of 13 items passed
+          fail setup/func/SS: -0.006026 ns ... [open: -6.0 ps a...]
+          fail hold/shift/FF: -0.001548 ns ... [open: -1.5 ...]
+    PASS  record       4 of 4 items passed
+    SIGNOFF PARTIAL tile_decoder (not signed off): 3 passed; open: slack
+
+So ``slack`` is open on exactly the two listed misses, and the record, the
+electrical limits and the rebuilt view pass.
