@@ -513,8 +513,8 @@ wires. Two remedies are not yet tried: routing the second round in a new
 session from a database written after the wires are cleared, and, since the
 pin fails on every database, giving that flop's ``SE`` pin access before the
 ECO (for example by clearing its wires and routing it at the end of the
-routing stage). The run record of the ECO is in ``8_eco.log`` and
-``eco_route_1.log`` and ``eco_route_2.log`` of the build folder.
+routing stage). The ECO's lines above are quoted from the output of
+``make signoff``.
 
 With the pending list brought up to date (commit 6397708), a run of
 ``signoff run --only slack,electrical,record,rebuilt`` on the same build

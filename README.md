@@ -12,7 +12,8 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 ![Routed layout](doc/layout.png)
 
 The picture is the routed final database of the fourth release build
-(`runs/release_build.rst`), made by `make image` with `PLACED` set to it: the
+(`runs/release_build.rst`), made by `scripts/placement_image.tcl` on it, as
+`make image` runs it: the
 eight SRAM macros in one row along the north edge with the pairs facing
 across their channels, the bitstream pins at the south-west and the pixel
 pins at the south-east, and the register port, clocks, resets and scan on the
@@ -128,7 +129,7 @@ which is the project's sign-off and is needed for `make test` and
 | `make signoff` | every stage to GDS (routing, the ECO on the routed database, then the final files), the views, `signoff` and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 | `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, renewing the record figures in `runs/signoff.csv` |
-| `make image PLACED=build/flow/6_final.odb` | the layout picture in `doc/layout.png` |
+| `make image PLACED=build/flow/6_final.odb` | the layout picture in `doc/layout.png` (after a failed ECO this rebuilds the final database through its stamps, so run the script directly) |
 
 The documents are in `doc/`: the specification, the interface, the
 integration notes and the design review table. Run records are in `runs/`.
