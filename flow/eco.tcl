@@ -74,12 +74,13 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Shift has 2 ps more hold uncertainty than the functional constraints read
-# here, so hold is repaired to 4 ps.
+# here. The detailed routing below starts again from the guides, which moved
+# slack by up to 7 ps elsewhere, so setup is repaired to 5 ps and hold to 6 ps.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 4
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 6
 
 # Keep a site free on each side of a new cell
 set new_cells {}
@@ -126,22 +127,28 @@ dict for {name record} $before {
 }
 puts "eco: [llength $new_cells] cells added, $resized resized, $moved moved, $removed removed"
 
-# Clear their wires and route them again
+# Give the touched nets new guides
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+puts "eco: [dict size $touched] nets touched and routed again globally"
+
+# Clear every signal wire and route in detail again from the guides
+# Detailed routing over the routed database, with only the touched nets
+# cleared, left 172 markers on clock nets against the rails at M1 and M2 that
+# no pass removed, and stopped on a pin without an access point (DRT-1231) at
+# a flop that no repair touched (fourth release build, runs/release_build.rst).
+# From the guides alone, the same router reached 0 markers at the routing stage.
 set cleared 0
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr cleared
 }
-puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+puts "eco: $cleared signal wires cleared, guides kept"
 
-# Route in detail
-# The router can stop on a pin without an access point (DRT-1231) that no
-# repair touched. The wires of that pin's instance are then cleared and the
-# routing is run again, three rounds at most. The error names the pin only in
-# the router's messages, which tee keeps in a file.
+# The router can still stop on a pin without an access point (DRT-1231). The
+# wires of that pin's net are then cleared and the routing is run again, three
+# rounds at most. The error names the pin only in the router's messages, which
+# tee keeps in a file. Names in the database keep their escapes.
 set route_start [clock seconds]
 for {set round 1} {1} {incr round} {
   set messages $build/eco_route_$round.log
@@ -154,15 +161,14 @@ for {set round 1} {1} {incr round} {
   if {![llength $pins]} { error "eco: detailed routing failed in round $round ($message)" }
   if {$round == 3} { error "eco: detailed routing failed in round 3 on [join $pins {, }] without an access point" }
   foreach pin $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
     if {$inst eq "NULL"} { error "eco: no instance for $pin ($message)" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: no access to $pin in round $round, its instance's wires cleared"
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} { error "eco: no pin $pin ($message)" }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: no access to $pin in round $round, its net's wires cleared"
   }
 }
 set markers 0
