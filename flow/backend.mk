@@ -57,50 +57,132 @@ finish-unrepaired: $(BUILD)/7_route.odb
 
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, because
-# with both loaded the fast view takes the slow clock-to-output. The inputs
-# have no driving cell, which would otherwise be counted into every arc.
+# with both loaded the fast view takes the slow clock-to-output. The model
+# constraints have no driving cell, which would otherwise be counted into
+# every arc, and no output load, which write_timing_model would count twice
+# (once in the arrival and again on the table's load axis, 12 ps at SS).
+# write_timing_model also sets the derates aside, so the views carry no OCV.
 define VIEW_TCL
 set build $$::env(BUILD_DIR)
 set views $$::env(VIEWS_DIR)
-set tag $$::env(VIEW_CORNER)
+set view $$::env(VIEW)
 set lib_dir $$::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 read_db $$build/6_final.odb
+
+# Write the abstract
+# The block's only M9 shapes are its supply straps, which the abstract gives
+# as the VDD and VSS pins. Its M9 obstruction is dropped, because it covers
+# the straps and would keep the chip's grid off them.
+if {$$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $$views/tile_decoder.lef.full
+  set file [open $$views/tile_decoder.lef.full]
+  set kept {}
+  set layer ""
+  set obstruction 0
+  foreach line [split [string trimright [read $$file] "\n"] "\n"] {
+    if {[regexp {^\s*OBS\s*$$} $$line]} { set obstruction 1 }
+    if {$$obstruction && [regexp {^\s*END\s*$$} $$line]} { set obstruction 0 }
+    if {$$obstruction} { regexp {^\s*LAYER\s+(\S+)} $$line -> layer }
+    if {$$obstruction && $$layer eq "M9"} continue
+    lappend kept $$line
+  }
+  close $$file
+  set file [open $$views/tile_decoder.lef w]
+  puts $$file [join $$kept "\n"]
+  close $$file
+  file delete $$views/tile_decoder.lef.full
+  puts "views: wrote tile_decoder.lef without its M9 obstruction"
+  exit
+}
+
+# Read one corner
+set corner [expr {$$view in {SS FF} ? $$view : "SS"}]
 source $$::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty {*}[glob $$lib_dir/asap7sc7p5t_$${group}_$${vt}_$${tag}_nldm_*.lib.gz]
+    read_liberty {*}[glob $$lib_dir/asap7sc7p5t_$${group}_$${vt}_$${corner}_nldm_*.lib.gz]
   }
-  read_liberty {*}[glob $$lib_dir/asap7sc7p5t_SEQ_$${vt}_$${tag}_nldm_*.lib]
+  read_liberty {*}[glob $$lib_dir/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_*.lib]
 }
 read_liberty $$lib_dir/fakeram_256x128.lib
+set ::clock_tree_built 1
+
+# Write the mode constraints
+# Each mode is read from the project's constraints on the slow corner's
+# parasitics and written out whole, so the chip gets plain SDC with the port
+# budgets' reference pins resolved.
+if {$$view in {func shift}} {
+  read_spef $$views/tile_decoder_SS.spef
+  read_sdc constraints/$$view.sdc
+  write_sdc -no_timestamp $$views/tile_decoder_$$view.sdc
+  puts "views: wrote tile_decoder_$$view.sdc"
+  exit
+}
+
+# Extract
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $$layer] setResistance $$ohms
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $$::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $$views/tile_decoder_$$tag.spef
-read_spef $$views/tile_decoder_$$tag.spef
-set ::clock_tree_built 1
-read_sdc $$views/func_undriven.sdc
-write_timing_model -library_name tile_decoder_$$tag -cell_name tile_decoder $$views/tile_decoder_$$tag.lib
-puts "views: wrote tile_decoder_$$tag.lib and tile_decoder_$$tag.spef"
-if {$$tag eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $$views/tile_decoder.lef
-  write_sdc $$views/tile_decoder.sdc
-  puts "views: wrote tile_decoder.lef and tile_decoder.sdc"
+write_spef $$views/tile_decoder_$$corner.spef
+read_spef $$views/tile_decoder_$$corner.spef
+
+# Write the timing model
+read_sdc $$views/func_model.sdc
+write_timing_model -library_name tile_decoder_$$corner -cell_name tile_decoder $$views/tile_decoder_$$corner.lib.full
+
+# Give the supplies as power pins
+# write_timing_model lists VDD and VSS as plain inputs. They are rewritten as
+# the kit's cells give them, as power and ground pins at the corner's voltage.
+set file [open $$views/tile_decoder_$$corner.lib.full]
+set text [read $$file]
+close $$file
+regexp {nom_voltage\s*:\s*([0-9.]+)} $$text -> voltage
+set found [regsub {(\n\s*nom_voltage\s*:[^\n]*)} $$text "\\1\n  voltage_map (VDD, $$voltage);\n  voltage_map (VSS, 0);" text]
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  incr found [regsub "pin\\(\"$$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}" $$text \
+    "pg_pin($$net) {\n      pg_type : $$type;\n      voltage_name : \"$$net\";\n    }" text]
 }
+if {$$found != 3} { error "views: tile_decoder_$$corner.lib has no nominal voltage or no plain VDD and VSS pins" }
+set file [open $$views/tile_decoder_$$corner.lib w]
+puts -nonewline $$file $$text
+close $$file
+file delete $$views/tile_decoder_$$corner.lib.full
+puts "views: wrote tile_decoder_$$corner.lib and tile_decoder_$$corner.spef"
 endef
+
+VIEW_FILES := tile_decoder.gds tile_decoder.lef tile_decoder_SS.lib tile_decoder_FF.lib \
+	tile_decoder.v tile_decoder_SS.spef tile_decoder_FF.spef tile_decoder_func.sdc \
+	tile_decoder_shift.sdc south_edge_pins.txt
+VIEW_SESSION = BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=$(1) $(OPENROAD) -log $(BUILD)/logs/views_$(1).log $(VIEWS)/view.tcl
+
+.PHONY: check-views
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 $(VIEWS):
 	mkdir -p $@
-$(VIEWS)/view.tcl: flow/backend.mk | $(VIEWS)
-	$(file > $@,$(VIEW_TCL))
-$(VIEWS)/func_undriven.sdc: constraints/func.sdc constraints/flow.sdc | $(VIEWS)
-	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell' constraints/flow.sdc; } > $@
-$(VIEWS)/tile_decoder_%.lib: $(BUILD)/6_final.odb $(VIEWS)/view.tcl $(VIEWS)/func_undriven.sdc
-	BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log $(VIEWS)/view.tcl
-	cp $(BUILD)/6_final.v $(BUILD)/6_final.gds $(VIEWS)/
-	cp $(BUILD)/south_edge_pins.txt $(VIEWS)/
+$(VIEWS)/view.tcl: FORCE | $(VIEWS)
+	$(file > $@.new,$(VIEW_TCL))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: view.tcl changed"; fi
+$(VIEWS)/func_model.sdc: constraints/func.sdc constraints/flow.sdc | $(VIEWS)
+	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell\|^set_load' constraints/flow.sdc; } > $@
+$(VIEWS)/tile_decoder_%.lib $(VIEWS)/tile_decoder_%.spef: $(BUILD)/6_final.odb $(VIEWS)/view.tcl $(VIEWS)/func_model.sdc
+	$(call VIEW_SESSION,$*)
+$(VIEWS)/tile_decoder_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/view.tcl constraints/%.sdc constraints/flow.sdc $(VIEWS)/tile_decoder_SS.spef
+	$(call VIEW_SESSION,$*)
+$(VIEWS)/tile_decoder.lef: $(BUILD)/6_final.odb $(VIEWS)/view.tcl
+	$(call VIEW_SESSION,lef)
+$(VIEWS)/tile_decoder.gds: $(BUILD)/6_final.odb | $(VIEWS)
+	cp $(BUILD)/6_final.gds $@
+$(VIEWS)/tile_decoder.v: $(BUILD)/6_final.odb | $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+$(VIEWS)/south_edge_pins.txt: $(BUILD)/6_final.odb | $(VIEWS)
+	cp $(BUILD)/south_edge_pins.txt $@
+
+# Read the views back
+check-views:
+	BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) scripts/check_views.sh
 
 # Sign-off
 # The command runs on the final build, then the project's own checks, which

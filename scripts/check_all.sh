@@ -61,6 +61,7 @@ check check_clock_tree openroad -no_init -exit scripts/check_clock_tree.tcl
 check check_south_pins openroad -no_init -exit scripts/check_south_pins.tcl
 check check_floorplan openroad -no_init -exit scripts/check_floorplan.tcl
 check check_shift_crossings openroad -no_init -exit scripts/check_shift_crossings.tcl
+check check_views scripts/check_views.sh
 
 echo "check_all: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
