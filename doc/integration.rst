@@ -1,15 +1,26 @@
 Integration notes
 =================
 
-The tile decoder is delivered as a flat hard macro for the thin-client SoC. This
-document tells you what the hand-off views are, how to place and connect the
-block, and what the block expects from the chip around it. The ports and their
-behaviour are in the interface document (*Tile decoder interface*).
+The tile decoder is a flat hard macro on ASAP7 for the thin-client SoC, a
+rectangle of 245.808 x 154.440 um with its long side south. It takes layered
+tiles on one AXI4-Stream and sends pixels on another, both on its south edge,
+and it is controlled through a register port on the west edge. This document gives what
+you need to place the block, feed it, clock it and test it. The ports and
+their behaviour are in the interface document (*Tile decoder interface*).
+
+The figures below come from the fourth release build, whose final database
+is its detailed routing without the ECO, because the ECO stage stopped (run
+record *Release build*, section *Fourth build*). Each table of measured
+figures names the run that made it, so that a later build's figures can
+replace it whole.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout, after the layout stages.
+``make views`` builds every view from a clean checkout, after the layout
+stages. The fourth release build wrote none of them, because they are made
+after the ECO stage. Its final database, netlist and GDS are those of the
+routing without the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -28,35 +39,109 @@ Hand-off views
    * - SPEF
      - the extracted parasitics, one file a corner
    * - SDC
-     - the functional and shift constraints (``constraints/func.sdc``,
-       ``constraints/shift.sdc``)
+     - the functional constraints as the tool read them, and
+       ``constraints/shift.sdc`` for scan shift
    * - south-edge pin order
      - ``views/south_edge_pins.txt``, for the owner of the display-path switch
-
-The SRAM macros have a typical Liberty view only. Every figure that depends on
-them is an estimate, and the block's Liberty views carry that estimate.
 
 Placement
 ---------
 
-The block is a rectangle 1.6 : 1 with its long side south. Both streams are on
-the south edge, in the order of ``views/south_edge_pins.txt``, for the
-display-path switch to abut. The register port, clocks, resets, scan and
-interrupt are on the west edge. Nothing is on the north or east edge, so you can
-route over and beside those edges freely above M7.
+Place the block with its long side south, so that the streams face the
+display-path switch. The register port, clocks, resets, scan and interrupt
+are on the west edge, on M4. Nothing is on the north or east edge.
 
-Signals inside the block use M1 to M7. The supply grid is on M8 and M9, and the
-block's supply pins are its M9 straps. Connect the chip's grid to those straps
-from above.
+Signals inside the block use M1 to M7. The supply grid is on M8 and M9, with
+M9 straps across the whole block and M8 straps over the macro row, and the
+via stacks of the grid pass through M3 to M8 everywhere. Keep the chip's
+routing off the block below the pad layer.
+
+South-edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+``views/south_edge_pins.txt`` gives the order of the 264 south-edge pins for
+the owner of the display-path switch. Its first line is a comment that starts
+with ``#``. Every other line holds one port name, in the netlist's spelling
+with the bit index in brackets (``bs_tdata[0]``), from west to east. Skip the
+comment lines and count the rest from 1. The order follows the two stream
+definitions, as the specification gives it (*Tile decoder specification*,
+section *South-edge pin order*).
+
+Every south pin is on M5, 0.024 um wide and 0.240 um deep from the south
+edge, and the pins of a stream are 0.720 um apart (15 M5 tracks). The pin on
+line n has its centre at x = 3.132 + 0.720 (n - 1) um for n up to 131, and at
+x = 147.660 + 0.720 (n - 132) um from n = 132 on, counted from the block's
+west edge.
+
+.. list-table:: South-edge pins, fourth release build, final database
+   :header-rows: 1
+
+   * - Lines
+     - Ports
+     - Pin centres, x (um)
+   * - 1 to 131
+     - ``bs_tdata[0]`` to ``bs_tdata[127]``, ``bs_tvalid``, ``bs_tlast``,
+       ``bs_tready``
+     - 3.132 to 96.732
+   * - 132 to 264
+     - ``px_tdata[0]`` to ``px_tdata[127]``, ``px_tvalid``, ``px_tlast``,
+       ``px_tuser[0]``, ``px_tuser[1]``, ``px_tready``
+     - 147.660 to 242.700
+
+The floorplan places these pins by rule and writes the file in the same
+stage, and sign-off compares the rebuilt file with the committed one.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its static drop is held to
-2% of the supply on each rail at the slow corner, with each SRAM counted at
-2.0 mW and the block fed at its M9 straps. The chip's grid drop up to those
-straps adds to the block's own drop, so the chip must keep its share within what
-is left of the chip's total budget.
+The block has one supply, VDD, and one ground, VSS. Its supply pins are its
+M9 straps. Connect the chip's grid to every strap from above, through V9
+from the pad layer. The block's own drop was computed with every strap held
+at the supply along its whole length, so a strap that is left unconnected
+raises the drop inside the block.
+
+The straps run north to south, 1.600 um wide, with 3.800 um between a VDD and
+a VSS strap, so each net repeats every 10.800 um. They run the height of the
+core, from y = 1.04 um (VSS) or 1.07 um (VDD) to y = 153.37 um.
+
+.. list-table:: M9 supply straps, fourth release build, final database
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Strap centres, x (um)
+   * - VSS
+     - 23
+     - 3.080 + 10.800 k, k = 0 to 22 (3.080 to 240.680)
+   * - VDD
+     - 22
+     - 8.480 + 10.800 k, k = 0 to 21 (8.480 to 235.280)
+
+The requirements allow a static drop of 2% of the supply on each rail at SS
+(0.63 V), which is 12.6 mV. The block's drop and the chip's drop up to the
+straps add, so the chip's grid may take only what the block leaves on each
+rail. Measure the chip's share as the largest difference between the chip's
+supply and any point of a strap, with the block drawing its current.
+
+.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, fourth release build, sign-off ``ir``
+   :header-rows: 1
+
+   * - Rail
+     - Budget
+     - Block's drop from its straps
+     - Left for the chip's grid
+   * - VDD
+     - 12.6 mV (2%)
+     - 9.87 mV (1.57%), at ``u_coef.u_banks.g_bank[3].u_sram.u_macro``
+     - 2.73 mV (0.43%)
+   * - VSS
+     - 12.6 mV (2%)
+     - 9.13 mV (1.45%), at ``u_coef.u_banks.g_bank[1].u_sram.u_macro``
+     - 3.47 mV (0.55%)
+
+The block drew 54.1 mW in the sustained workload at SS (sign-off ``power``),
+about 86 mA at 0.63 V. Both the drop and the power are estimates, as
+*Estimates* explains.
 
 Clocks and resets
 -----------------
@@ -71,22 +156,196 @@ domains only. The block synchronizes both, so you can drive them from any reset
 source. The block takes effect at the third clock edge after a pin falls, and
 the interface document gives the exact edges and what each reset alone does.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Balance the chip's clock tree to each clock pin of the block with that
+clock's mean insertion delay below, since the port budgets count from it
+(*Port timing*). The insertion delay of a clock pin inside the block is the
+arrival of the rising edge from the block's clock port, midway between its
+early and late arrival, so that the early and late 5% derates cancel. The
+registers are every flop of the clock, and the single lockup latch is left
+out. SS and FF use the same extraction, because ASAP7 has one set of wire
+models.
+
+.. list-table:: Insertion delay from the clock port (ps), fourth release build, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Pins
+     - SS min
+     - SS mean
+     - SS max
+     - FF min
+     - FF mean
+     - FF max
+   * - ``clk``
+     - registers
+     - 9478
+     - 266.5
+     - 302.3
+     - 336.9
+     - 166.3
+     - 191.1
+     - 228.4
+   * - ``clk``
+     - SRAM clock pins (estimate)
+     - 8
+     - 299.7
+     - 305.1
+     - 313.1
+     - 189.7
+     - 197.7
+     - 206.6
+   * - ``reg_clk``
+     - registers
+     - 54
+     - 58.5
+     - 60.2
+     - 62.3
+     - 35.9
+     - 37.4
+     - 39.2
+
+The run record *Clock insertion delay* gives the commands and the printed
+lines.
+
 Port timing
 -----------
 
-The budgets outside the block, in functional mode, are 377 ps on ``bs_*``,
-425 ps on ``px_*``, 5 ns on ``csr_*`` and 470 ps on ``irq``, each way, counted from
-the mean clock arrival at the block's registers. Every stream, register-port
-and interrupt signal is registered next to its pin inside the block. The
-Liberty views give the block's side of each budget.
+Every stream, register-port and interrupt signal is registered next to its
+pin inside the block. The budgets below are the time left outside the block,
+in functional mode. Each is counted from the clock edge at the block's
+registers on average, that is the clock at the block's pin plus the mean
+insertion delay. The constraints take that edge from the register whose
+arrival is nearest the mean at each corner, as the reference pin of every
+port delay.
+
+An input must reach its pin at most its budget after that edge and must not
+change before it. An output leaves its pin in time for the chip to have its
+budget before the next edge, and holds until that edge. If the chip's flops
+see the clock at the block's mean, the budget holds the chip's own
+clock-to-output and wire, or its wire and setup, less the skew between them
+and the block's mean.
+
+.. list-table:: Budgets outside the block, each way
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Latest
+     - Earliest
+   * - ``bs_tdata``, ``bs_tvalid``, ``bs_tlast`` in, ``bs_tready`` out
+     - ``clk``
+     - 377 ps
+     - 0
+   * - ``px_tdata``, ``px_tvalid``, ``px_tlast``, ``px_tuser`` out,
+       ``px_tready`` in
+     - ``clk``
+     - 425 ps
+     - 0
+   * - ``irq`` out
+     - ``clk``
+     - 470 ps
+     - 0
+   * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in, ``csr_ack``,
+       ``csr_rdata`` out
+     - ``reg_clk``
+     - 5 ns
+     - 0
+   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out, in shift mode
+     - tester clock
+     - 5 ns
+     - 0
+
+The port registers sit close to the mean, and sign-off holds them within 5%
+of the period (47.2 ps) on ``clk``.
+
+.. list-table:: Port registers and reference registers, fourth release build, sign-off ``clocks`` and ``scripts/report_clock_insertion.tcl``
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Farthest port register from the mean
+     - Reference register
+   * - ``clk``
+     - SS
+     - 30.5 ps
+     - ``u_coef.u_color_converter.px_tdata[86]``
+   * - ``clk``
+     - FF
+     - 33.0 ps
+     - ``u_input.slot_length[1][58]``
+   * - ``reg_clk``
+     - SS
+     - 2.1 ps
+     - ``u_register_port.request_pin``
+   * - ``reg_clk``
+     - FF
+     - 1.7 ps
+     - ``u_register_port.csr_rdata[6]``
 
 Scan
 ----
 
-Full scan runs in twelve chains balanced to within one flop, from
-``scan_in[11:0]`` to ``scan_out[11:0]``. Hold ``scan_en`` at 0 in functional mode.
-In shift mode both ``clk`` and ``reg_clk`` must come from one tester clock with
-the same waveform at up to 100 MHz, and every scan port has a budget of 5 ns
-each way. A chain that passes from one clock domain to the other does so
-through a lockup latch. The reset synchronizers are not in the chains, so hold
-both reset pins high while you shift.
+Full scan runs in twelve chains, from ``scan_in[11:0]`` to
+``scan_out[11:0]``. Hold ``scan_en`` at 0 in functional mode.
+
+To shift, raise ``scan_en``. It selects the scan input of every flop and
+forces every clock gate open, so every flop shifts. Drive ``clk`` and
+``reg_clk`` from one tester clock at up to 100 MHz, with the same edge at both
+pins, because the shift constraints time both pins as one clock and the
+chains cross from one domain to the other through a lockup latch. Every scan
+port has 5 ns outside the block each way. The reset synchronizers are not in
+the chains, so hold both reset pins high while you shift.
+
+Shift 794 cycles to load or unload every chain. Each scan flop passes its bit
+on inverted, so a chain with an odd number of flops delivers its bits
+inverted at ``scan_out``.
+
+.. list-table:: Scan chains, fourth release build, final netlist, ``scripts/check_scan_chains.py``
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - At ``scan_out``
+   * - 0 to 9
+     - 794 (chain 0 also holds the lockup latch)
+     - as shifted in
+   * - 10 and 11
+     - 793
+     - inverted
+
+In the fourth release build shift met setup by 4.29 ns at SS and missed hold
+by 1.5 ps at FF on three scan inputs (sign-off ``slack``). The ECO is meant
+to repair that miss.
+
+Estimates
+---------
+
+The SRAM macros have a typical Liberty view only, which the constraints use
+at both corners under a 10% derate. Every figure that depends on that view
+is an estimate. Every port is registered next to its pin, so no port path
+passes through an SRAM, and the port budgets, the register insertion delays,
+the pin positions and the straps do not depend on it. The timing of paths
+that start or end at an SRAM, such as the accumulator's fixed cycle, is an
+estimate as well. The worst setup path of the fourth release build (-6.0 ps
+at SS) runs between two flops of a lifting slice and passes no SRAM.
+
+.. list-table:: Figures that rest on the SRAM's typical view, fourth release build
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Why it is an estimate
+   * - insertion delay to the SRAM clock pins
+     - 305.1 ps mean at SS, 197.7 ps at FF
+     - the last stage of the tree drives the clock pin's load from the typical
+       view
+   * - power in the sustained workload at SS
+     - 54.1 mW, of which 40.0 mW in the SRAMs (sign-off ``power``)
+     - the SRAMs' power is only what their typical view states
+   * - static IR drop at SS
+     - 1.57% on VDD, 1.45% on VSS (sign-off ``ir``)
+     - each SRAM is taken as 2.0 mW, as the requirements state
