@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=8
 
-.PHONY: test function bench-l8 all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image ci clean FORCE
+.PHONY: test function bench-l8 all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image unit-size unit-size-report ci clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.odb
@@ -90,6 +90,23 @@ check-floorplan: $(PLACED)
 image: $(PLACED)
 	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -gui scripts/placement_image.tcl
 	convert $(BUILD)/placement.png -resize 800x -colors 64 doc/layout.png
+
+# Unit size
+# A second synthesis with the flow's settings keeps every module, so that the
+# cells and area of each unit can be read. It runs in a folder of its own,
+# because ORFS would otherwise replace the flat netlist.
+UNIT_BUILD ?= build/unit_size
+UNIT_THREADS ?= 4
+FLAT_NETLIST ?= build/flow/1_2_yosys.v
+UNIT_SYNTH := SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 NUM_CORES=$(UNIT_THREADS)
+unit-size:
+	$(MAKE) --no-print-directory BUILD=$(UNIT_BUILD) unit-size-report
+unit-size-report:
+	@test "$(abspath $(BUILD))" = "$(abspath $(UNIT_BUILD))" || { echo "unit-size: run make unit-size"; exit 1; }
+	$(ORFS) $(UNIT_SYNTH) clean_synth
+	YOSYS_MAX_THREADS=$(UNIT_THREADS) $(ORFS) $(UNIT_SYNTH) $(abspath $(BUILD))/1_2_yosys.v
+	FLAT_NETLIST=$(abspath $(FLAT_NETLIST)) $(ORFS) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/scripts/unit_size.tcl"
+	@cat $(BUILD)/reports/unit_size.txt
 
 model:
 	python3 model/check_model.py

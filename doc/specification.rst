@@ -537,6 +537,83 @@ edge. The eight macros take 8 x 16.72 x 84.0 = 11,236 um2. The core is sized at
 the first synthesis to 54% utilization of cells and macros, with the width 1.6
 times the height.
 
+The requirements estimate the block at about 48,000 cells for the planned eight
+lanes. As built at four lanes, flat synthesis of the frozen RTL gives 76,296
+cells (8 of them macros) and 9,161 um2 of standard cells, and the routed
+database has 87,421 cells (*Unit size at synthesis*). A synthesis that keeps
+every module splits the cells by unit as below. It counts 85,375 cells, 11.9%
+more than the flat netlist, because ABC then maps each module alone, so you
+should read the shares rather than the counts.
+
+.. list-table:: Cells by unit at synthesis, every module kept, four lanes
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+     - Flops
+   * - bitstream input
+     - 8,090
+     - 9.5%
+     - 1,370
+   * - chunk buffer, 2 macros
+     - 2,867
+     - 3.4%
+     - 203
+   * - RLGR lanes, four
+     - 19,776
+     - 23.2%
+     - 1,812
+   * - dequantizers, four
+     - 4,292
+     - 5.0%
+     - 144
+   * - accumulator
+     - 4,545
+     - 5.3%
+     - 68
+   * - coefficient banks, 6 macros
+     - 2,297
+     - 2.7%
+     - 48
+   * - lifting engine
+     - 29,870
+     - 35.0%
+     - 4,371
+   * - color converter
+     - 9,823
+     - 11.5%
+     - 1,107
+   * - tile sequencer
+     - 2,251
+     - 2.6%
+     - 174
+   * - register block
+     - 1,535
+     - 1.8%
+     - 237
+   * - reset synchronizers and top level
+     - 29
+     - 0.0%
+     - 6
+   * - total
+     - 85,375
+     - 100%
+     - 9,540
+
+The estimate did not foresee the size of the lifting engine, which is the
+largest unit. Each of its three slices holds 1,394 flops of line and pipeline
+registers, so the engine has 46% of the flops and more cells than the four
+lanes with their dequantizers. The Booth multipliers are small (1,073 cells a
+lane), clock gating adds ten cells, and buffers and inverters make up a fifth
+of the flat netlist. After synthesis the flow swaps the flops for larger scan
+flops, which adds about 690 um2 but no cells. In the fourth release build it
+then added 9,198 hold buffers, about 750 clock buffers and about 5,600 other
+buffers for the ports, slew, fanout and setup (*Unit size at synthesis*). The
+lane count moves the size most. At eight lanes the
+lanes and dequantizers double, and flat synthesis gave 105,748 cells on an
+earlier RTL (*Lane count at the first synthesis*).
+
 The fixed cycle of the accumulator carries the macro's read output, the bank
 select, the 16-bit adds and the write-data select to the macro's data pins in
 one cycle. Of 943 ps, 28 ps go to uncertainty, about 240 ps to the derated read

@@ -214,3 +214,19 @@ Runs
      - 0
      - pass, 0 router markers
      - 11,094 (87,421 cells)
+   * - `Clock insertion delay <clock_insertion.rst>`_
+     - insertion delay at SS and FF on the fourth build's final database
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 11,094 (87,421 cells)
+   * - `Unit size at synthesis <unit_size.rst>`_
+     - synthesis with every module kept, frozen RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 10,209 (85,375 cells), flat 9,161 (76,296 cells)

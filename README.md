@@ -129,6 +129,7 @@ which is the project's sign-off and is needed for `make test` and
 | `make signoff` | every stage to GDS (routing, the ECO on the routed database, then the final files), the views, `signoff` and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 | `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, renewing the record figures in `runs/signoff.csv` |
+| `make unit-size` | a second synthesis with every module kept, into `build/unit_size`, and a report of the cells, flops and area of each unit (*Unit size at synthesis*) |
 | `make image PLACED=build/flow/6_final.odb` | the layout picture in `doc/layout.png` (after a failed ECO this rebuilds the final database through its stamps, so run the script directly) |
 
 The documents are in `doc/`: the specification, the interface, the
