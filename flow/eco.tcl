@@ -4,6 +4,7 @@ set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flo
 set script_dir [file dirname [info script]]
 read_db $build/7_route.odb
 source [file join $script_dir setup.tcl]
+source [file join $script_dir rvt.tcl]
 set ::stage_start [clock seconds]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -44,150 +45,125 @@ set before_figures [eco_figures]
 lassign $before_figures setup hold slew load fanout
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew, %d load and %d fanout misses" $setup $hold $slew $load $fanout]
 
+# Set the targets
+# Shift has 2 ps more hold uncertainty than the functional constraints read
+# here, so hold is repaired to 4 ps. The fanout bound is the flow's own and
+# stricter than sign-off's, so it is reported only.
+set setup_target 5.0
+set hold_target 4.0
+
 # Stop here when nothing fails
-if {$setup >= 0 && $hold >= 2 && $slew + $load + $fanout == 0} {
+if {$setup >= $setup_target && $hold >= $hold_target && $slew + $load == 0} {
   puts "eco: nothing to repair, the routed database is written unchanged"
   write_db $build/8_eco.odb
   exit 0
 }
 
-# Note every instance before the repair
-set before {}
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getNet] getName] }
+# Swap threshold voltages only
+# A cell and its twins of the other flavours share footprint and pins, so a
+# swap moves no wire and the extracted parasitics stay exact. Buffering
+# instead needs detailed routing again, which on this block took longer than
+# the routing stage and ran out of memory (runs/release_build.rst).
+proc twin {inst side} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavor]} { return "" }
+  set next [dict get [expr {$side eq "max" ? {R L L SL SL {}} : {SL L L R R {}}}] $flavor]
+  if {$next eq "" || ![llength [get_lib_cells -quiet */$base$next]]} { return "" }
+  return $base$next
+}
+
+proc swap {inst cell} {
+  replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+}
+
+proc worst {side args} {
+  set scene [expr {$side eq "max" ? "slow" : "fast"}]
+  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack {*}$args]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+}
+
+# List the cells of a path, longest delay first
+# The clock tree does not count, and ports and macros have no twin. The path
+# begins at the launch register's output, so its clock-to-output is not known
+# here, and the register is tried first.
+proc path_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output"} {
+      set delay [expr {$previous eq "" ? 1e6 : $arrival - $previous}]
+      lappend cells [list [get_cells -of_objects $pin] $delay]
+    }
+    set previous $arrival
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  return [lsort -real -decreasing -index 1 $cells]
 }
 
-# Lock the cells in place
-# Only new and resized cells may move, so the routes of the others hold.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Repair
-# Shift has 2 ps more hold uncertainty than the functional constraints read
-# here. The detailed routing below starts again from the guides, which moved
-# slack by up to 7 ps elsewhere, so setup is repaired to 5 ps and hold to 6 ps.
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 6
-
-# Keep a site free on each side of a new cell
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend new_cells [$inst getName] }
-}
-if {[llength $new_cells]} {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
-
-# Place the new cells
-# New buffers on wires across the macro row can land up to 90 um from a row.
-detailed_placement -max_displacement {120 120}
-foreach inst $locked {
-  if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
-}
-
-# Find the nets whose pins changed or moved
-set touched {}
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {$location ne [$inst getLocation]} {
-      incr moved
-    } else {
-      continue
+# Repair the endpoints of one side
+# Each endpoint takes swaps on its worst path, longest cell first. A swap that
+# takes the other side of any path through the cell under its target is undone.
+proc repair {side target other_target} {
+  set scene [expr {$side eq "max" ? "slow" : "fast"}]
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set swaps 0
+  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+  set ends [lmap path $paths { get_property $path endpoint }]
+  foreach end $ends {
+    set tried {}
+    while {1} {
+      set path [lindex [find_timing_paths -to $end -path_delay $side -scenes $scene -group_path_count 1] 0]
+      set slack [get_property $path slack]
+      if {$slack >= $target} break
+      set chosen ""
+      foreach cell [path_cells $path] {
+        set inst [lindex $cell 0]
+        set name [get_full_name $inst]
+        if {$name in $tried || [twin $inst $side] eq ""} continue
+        set chosen $inst
+        break
+      }
+      if {$chosen eq ""} {
+        puts [format "eco: %s %s left at %.1f ps, no cell on its path to swap" [expr {$side eq "max" ? "setup" : "hold"}] [get_full_name $end] $slack]
+        break
+      }
+      set name [get_full_name $chosen]
+      lappend tried $name
+      set outputs [get_pins -of_objects $chosen -filter "direction == output"]
+      set other_before [worst $other -through $outputs]
+      set master [get_property $chosen ref_name]
+      set cell [twin $chosen $side]
+      swap $chosen $cell
+      set other_after [worst $other -through $outputs]
+      set after [get_property [lindex [find_timing_paths -to $end -path_delay $side -scenes $scene -group_path_count 1] 0] slack]
+      if {$after <= $slack || ($other_after < $other_target && $other_after < $other_before)} {
+        swap $chosen $master
+        puts [format "eco: %s to %s undone (%.1f to %.1f ps here, %.1f to %.1f ps on the other side)" $name $cell $slack $after $other_before $other_after]
+        continue
+      }
+      incr swaps
+      puts [format "eco: %s from %s to %s, %.1f to %.1f ps at %s" $name $master $cell $slack $after [get_full_name $end]]
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-  }
+  return $swaps
 }
-set removed 0
-dict for {name record} $before {
-  if {[$block findInst $name] ne "NULL"} continue
-  incr removed
-  foreach net [lindex $record 2] { dict set touched $net 1 }
-}
-puts "eco: [llength $new_cells] cells added, $resized resized, $moved moved, $removed removed"
 
-# Give the touched nets new guides
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-puts "eco: [dict size $touched] nets touched and routed again globally"
-
-# Clear every signal wire and route in detail again from the guides
-# Detailed routing over the routed database, with only the touched nets
-# cleared, left 172 markers on clock nets against the rails at M1 and M2 that
-# no pass removed, and stopped on a pin without an access point (DRT-1231) at
-# a flop that no repair touched (fourth release build, runs/release_build.rst).
-# From the guides alone, the same router reached 0 markers at the routing stage.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
-puts "eco: $cleared signal wires cleared, guides kept"
-
-# The router can still stop on a pin without an access point (DRT-1231). The
-# wires of that pin's net are then cleared and the routing is run again, three
-# rounds at most. The error names the pin only in the router's messages, which
-# tee keeps in a file. Names in the database keep their escapes.
-set route_start [clock seconds]
-for {set round 1} {1} {incr round} {
-  set messages $build/eco_route_$round.log
-  set failed [catch {tee -file $messages [list detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]} message]
-  if {!$failed} break
-  set channel [open $messages]
-  set pins [lsort -unique [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]]
-  close $channel
-  set pins [lsearch -all -inline -not -glob $pins Pin*]
-  if {![llength $pins]} { error "eco: detailed routing failed in round $round ($message)" }
-  if {$round == 3} { error "eco: detailed routing failed in round 3 on [join $pins {, }] without an access point" }
-  foreach pin $pins {
-    set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no instance for $pin ($message)" }
-    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-    if {$iterm eq "NULL"} { error "eco: no pin $pin ($message)" }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco: no access to $pin in round $round, its net's wires cleared"
-  }
-}
-set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-  set report [open $build/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
-puts "eco: routed in $round rounds, [expr {[clock seconds] - $route_start}] s, $markers router markers left"
-if {$markers} { error "eco: $markers router markers left, see $build/eco_drc.rpt" }
-check_antennas -report_file $build/eco_antenna.rpt
+# Repair setup, then hold
+set setup_swaps [repair max $setup_target $hold_target]
+set hold_swaps [repair min $hold_target $setup_target]
+puts "eco: $setup_swaps swaps for setup and $hold_swaps for hold"
 global_connect
 write_db $build/8_eco.odb
 
-# Time the repaired routing
+# Time the repaired database
+# The extraction is run again on the written database, so that the figures
+# after the repair come from what the next stage reads.
 read_extracted $build/8_eco.odb $build/eco/8_eco.spef
 report_figures "eco end"
 report_check_types -max_slew -max_capacitance -max_fanout
 lassign [eco_figures] setup_after hold_after slew_after load_after fanout_after
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew, %d load and %d fanout misses" {*}$before_figures]
 puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew, %d load and %d fanout misses" $setup_after $hold_after $slew_after $load_after $fanout_after]
+if {$setup_after < 0 || $hold_after < 2} { puts "eco: timing is still open after the swaps" }
 puts "eco: [expr {[clock seconds] - $::stage_start}] s in the stage"

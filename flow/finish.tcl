@@ -5,6 +5,7 @@ set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "
 puts "finish: reading $source"
 read_db $source
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
@@ -17,11 +18,13 @@ set block [ord::get_db_block]
 
 # Fill the rows
 # The placer fills a gap with cells of its neighbours' threshold voltage, so
-# both flavours are given (DPL-0050 otherwise).
+# every flavour is given (DPL-0050 otherwise).
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
-  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 
@@ -64,10 +67,12 @@ file mkdir [file dirname $lyt]
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $lyt --reference-dir [file dirname $def] \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x128.lef
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/fakeram_256x128.lef
 # The SRAM has no layout in the kit, so its cell stays an empty instance.
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-set gds_files "$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+set gds_files "$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_R_220121a.gds"
 exec klayout -zz -rd design_name=tile_decoder -rd in_def=$def -rd in_files=$gds_files -rd seal_file= \
   -rd out_file=[file normalize $build/6_final.gds] -rd tech_file=$lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

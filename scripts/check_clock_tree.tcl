@@ -77,9 +77,9 @@ set tag [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 read_db $database
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
   }
   read_liberty {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
 }

@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 
 # Read the libraries and the shift constraints
 if {[catch {source $root/flow/setup.tcl} message]} { stop "flow/setup.tcl: $message" }
+if {[catch {source $root/flow/rvt.tcl} message]} { stop "flow/rvt.tcl: $message" }
 if {[catch {read_sdc $root/constraints/shift.sdc} message]} { stop "constraints/shift.sdc: $message" }
 
 # List the scan flop D pins by clock

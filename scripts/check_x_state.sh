@@ -41,7 +41,7 @@ fi
 # Yosys leaves out the clock gate, whose model is written here, and the
 # physical cells, which get empty modules.
 libraries=""
-for vt in LVT SLVT; do
+for vt in RVT LVT SLVT; do
   for group in AO INVBUF OA SIMPLE SEQ; do
     libraries+="read_liberty -ignore_miss_func $(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* | head -n 1); "
   done

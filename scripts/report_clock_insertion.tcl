@@ -38,16 +38,16 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 puts "report_clock_insertion: reading $corner Liberty from $lib_dir"
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set libraries {}
-foreach vt {LVT SLVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    lappend libraries {*}[lrange [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0 0]
   }
   lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }
 # The SRAM has one typical view, used at both corners under its derate.
 lappend libraries $lib_dir/fakeram_256x128.lib
-if {[llength $libraries] != 11} {
-  fail "found [llength $libraries] of the 11 Liberty files for $corner in $lib_dir"
+if {[llength $libraries] != 16} {
+  fail "found [llength $libraries] of the 16 Liberty files for $corner in $lib_dir"
 }
 foreach library $libraries {
   if {[catch {read_liberty $library} message]} { fail "can't read $library: $message" }

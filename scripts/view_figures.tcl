@@ -49,9 +49,9 @@ foreach net {VDD VSS} {
 # Read the corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
   }
   read_liberty {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }
