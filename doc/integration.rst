@@ -8,19 +8,25 @@ and it is controlled through a register port on the west edge. This document giv
 you need to place the block, feed it, clock it and test it. The ports and
 their behaviour are in the interface document (*Tile decoder interface*).
 
-The figures below come from the fourth release build, whose final database
-is its detailed routing without the ECO, because the ECO stage stopped (run
-record *Release build*, section *Fourth build*). Each table of measured
-figures names the run that made it, so that a later build's figures can
-replace it whole.
+The figures below come from the fifth release build, which gave SIGNOFF
+PASS (run record *Release build*, section *Fifth build*). Its ECO swapped the
+threshold voltage of seven cells and moved no wire, so its clock tree, pins,
+straps and parasitics are those of the fourth build's routing. The pin and
+strap positions were read on the fourth build's final database, and the
+insertion delays were measured again on the fifth, with the same result. Each
+table of measured figures names the run that made it.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout, after the layout
-stages. The fourth release build wrote none of them, because they are made
-after the ECO stage. Its final database, netlist and GDS are those of the
-routing without the ECO.
+``make views`` builds every view from the final database, after the ECO, into
+``build/flow/views``. ``scripts/check_views.sh`` reads them back as you will,
+and ``make signoff`` runs it (run record *Hand-off views and their read-back
+check*). The Liberty views carry no OCV, because the tool that writes them
+sets the derates aside. Apply the chip's own derates to the block's arcs, and
+note that a cell-delay derate does not reach the block's setup and hold
+checks. A Liberty view gives one clock-to-output per edge, the late one, so
+the chip's hold check at the block's outputs is made on the late delay.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +79,7 @@ line n has its centre at x = 3.132 + 0.720 (n - 1) um for n up to 131, and at
 x = 147.660 + 0.720 (n - 132) um from n = 132 on, counted from the block's
 west edge.
 
-.. list-table:: South-edge pins, fourth release build, final database
+.. list-table:: South-edge pins, fifth release build, final database
    :header-rows: 1
 
    * - Lines
@@ -104,7 +110,7 @@ The straps run north to south, 1.600 um wide, with 3.800 um between a VDD and
 a VSS strap, so each net repeats every 10.800 um. They run the height of the
 core, from y = 1.04 um (VSS) or 1.07 um (VDD) to y = 153.37 um.
 
-.. list-table:: M9 supply straps, fourth release build, final database
+.. list-table:: M9 supply straps, fifth release build, final database
    :header-rows: 1
 
    * - Net
@@ -123,7 +129,7 @@ straps add, so the chip's grid may take only what the block leaves on each
 rail. Measure the chip's share as the largest difference between the chip's
 supply and any point of a strap, with the block drawing its current.
 
-.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, fourth release build, sign-off ``ir``
+.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, fifth release build, sign-off ``ir``
    :header-rows: 1
 
    * - Rail
@@ -168,7 +174,7 @@ registers are every flop of the clock, and the single lockup latch is left
 out. SS and FF use the same extraction, because ASAP7 has one set of wire
 models.
 
-.. list-table:: Insertion delay from the clock port (ps), fourth release build, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
+.. list-table:: Insertion delay from the clock port (ps), fifth release build, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
    :header-rows: 1
 
    * - Clock
@@ -262,7 +268,7 @@ and the block's mean.
 The port registers sit close to the mean, and sign-off holds them within 5%
 of the period (47.2 ps) on ``clk``.
 
-.. list-table:: Port registers and reference registers, fourth release build, sign-off ``clocks`` and ``scripts/report_clock_insertion.tcl``
+.. list-table:: Port registers and reference registers, fifth release build, sign-off ``clocks`` and ``scripts/report_clock_insertion.tcl``
    :header-rows: 1
 
    * - Clock
@@ -304,7 +310,7 @@ Shift 794 cycles to load or unload every chain. Each scan flop passes its bit
 on inverted, so a chain with an odd number of flops delivers its bits
 inverted at ``scan_out``.
 
-.. list-table:: Scan chains, fourth release build, final netlist, ``scripts/check_scan_chains.py``
+.. list-table:: Scan chains, fifth release build, final netlist, ``scripts/check_scan_chains.py``
    :header-rows: 1
 
    * - Chains
@@ -317,9 +323,8 @@ inverted at ``scan_out``.
      - 793
      - inverted
 
-In the fourth release build shift met setup by 4.29 ns at SS and missed hold
-by 1.5 ps at FF on three scan inputs (sign-off ``slack``). The ECO is meant
-to repair that miss.
+In the fifth release build shift met setup by 4.29 ns at SS and hold by
+1.3 ps at FF (sign-off ``slack``).
 
 Estimates
 ---------
@@ -330,10 +335,10 @@ is an estimate. Every port is registered next to its pin, so no port path
 passes through an SRAM, and the port budgets, the register insertion delays,
 the pin positions and the straps do not depend on it. The timing of paths
 that start or end at an SRAM, such as the accumulator's fixed cycle, is an
-estimate as well. The worst setup path of the fourth release build (-6.0 ps
+estimate as well. The worst setup path of the fifth release build (+10.5 ps
 at SS) runs between two flops of a lifting slice and passes no SRAM.
 
-.. list-table:: Figures that rest on the SRAM's typical view, fourth release build
+.. list-table:: Figures that rest on the SRAM's typical view, fifth release build
    :header-rows: 1
 
    * - Figure

@@ -149,3 +149,20 @@ The TT corner was not measured. The hand-off views of the fourth release
 build were not written, so the LEF's supply pins and the Liberty views'
 clock arcs were not compared with these figures. The build with the ECO was
 still running, and its figures will replace these.
+
+Fifth build
+-----------
+
+The script ran again at SS and FF on the fifth release build's final
+database, with that build's sign-off parasitics. The ECO of that build
+swapped seven data-path cells and no clock cell, and every figure came out as
+above::
+
+    corner clock    sinks       count      min     mean      max
+    SS     clk      registers    9478    266.5    302.3    336.9
+    SS     clk      macros          8    299.7    305.1    313.1
+    SS     reg_clk  registers      54     58.5     60.2     62.3
+    FF     clk      registers    9478    166.3    191.1    228.4
+    FF     clk      macros          8    189.7    197.7    206.6
+    FF     reg_clk  registers      54     35.9     37.4     39.2
+

@@ -1,10 +1,12 @@
 Release build
 =============
 
-``make signoff`` ran four times on a fresh clone, with the flow's 8 threads.
-The first three began in an empty build folder, and the fourth took the
+``make signoff`` ran five times on a fresh clone, with the flow's 8 threads.
+The first three began in an empty build folder, the fourth took the
 stages up to global placement from the third by their content stamps
-(*Fourth build*). The first two builds were stopped in detailed
+(*Fourth build*), and the fifth took every stage through detailed routing
+from the fourth (*Fifth build*). The fifth is the first to give SIGNOFF
+PASS. The first two builds were stopped in detailed
 routing. The third, on commit d2e253b, is the first to reach GDS and a full
 sign-off report in both modes (*Third build*). Its ECO stopped on a script
 fault, and the ECO and sign-off were then run again on its database
@@ -529,3 +531,155 @@ folder gave::
 
 So ``slack`` is open on exactly the two listed misses, and the record, the
 electrical limits and the rebuilt view pass.
+
+Fifth build
+-----------
+
+The fifth build ran ``make signoff SIGNOFF_FLAGS=--record`` in the fourth
+build's folder, so every stage through detailed routing was kept by its
+content stamp and only the ECO and the stages after it ran again. Two ECOs
+were tried.
+
+Buffering with detailed routing from the guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit 220572a the ECO repaired with buffers and sizing (setup to 5 ps,
+hold to 6 ps), cleared every signal wire and routed in detail again from the
+guides, because the routing over the kept wires had left clock markers that
+no pass removed. The repair added 15 cells and resized 21, and 80 nets got
+new guides. The router then followed the routing stage closely::
+
+    eco: 15 cells added, 21 resized, 0 moved, 0 removed
+    eco: 88539 signal wires cleared, guides kept
+    Number of violations = 17357, 2663, 2080, 73, 24, 22, 22
+
+The seventh pass is the first stubborn-tile pass. Its workers are larger, and
+memory rose from 28.6 GB to 43.1 GB at 80% of the pass, until the kernel
+stopped the router::
+
+    Out of memory: Killed process 27843 (openroad.bin) ... anon-rss:48989644kB
+    make[1]: *** [flow/backend.mk:48: build/flow/8_eco.odb] Error 137
+
+The routing had taken about 95 minutes by then, longer than the routing
+stage, with 22 markers left. A whole new detailed routing is no repair for
+four endpoints, so this form of the ECO was dropped.
+
+Threshold-voltage swaps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The misses were read on sign-off's parasitics with each mode's constraints
+and one corner loaded. Setup had one endpoint under 8 ps, and hold under
+4 ps had 13 endpoints in shift and 6 in ``func``. Each has a register or a
+buffer on its path whose twin of another threshold voltage is faster or
+slower by more than the miss. In ASAP7 the RVT, LVT and SLVT twins of a cell
+share footprint and pins, so a swap moves no wire and the extraction stays
+exact. The ECO (commit d8d52c5) therefore swaps cells only. For each endpoint
+under its target it takes the worst path, tries the launch register first and
+then the cells by delay, and keeps a swap only if the endpoint improves and no
+path through the cell on the other side falls under that side's target
+(5 ps of setup, 4 ps of hold, which leaves shift's 2 ps more uncertainty 2 ps
+of room). RVT is read for this in the ECO, the finish stage, the views and
+the project's checks. The requirements bound SLVT only.
+
+::
+
+    eco: before, setup -6.0 ps, hold 0.5 ps, 0 slew, 0 load and 2 fanout misses
+    eco: _081872_ from INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_SL, -6.0 to -5.8 ps at u_coef.g_slice[0].u_slice.even_back[12]$_DFF_P_/D
+    eco: u_coef.g_slice[0].u_slice.word[32]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, -5.8 to 10.5 ps at ...even_back[12]$_DFF_P_/D
+    eco: g_lane[2].u_dequantizer.product[10]$_DFF_P_ from SDFHx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_R, 0.5 to 12.0 ps at ...predict_vertical$_DFF_P_/SI
+    eco: g_lane[3].u_dequantizer.product[14]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, 1.4 to 14.0 ps at ...partial_back[8]$_DFF_P_/SI
+    eco: g_lane[3].u_dequantizer.delta_held[6]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, 3.8 to 14.1 ps at g_lane[0].u_lane.window[50]$_SDFF_PP0_/SI
+    eco: u_coef.u_accumulator.g_row[0].u_row.keep_select[13]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, 3.8 to 13.2 ps at ...word[14]$_DFF_P_/SI
+    eco: input9805 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, 4.0 to 7.9 ps at u_coef.g_slice[0].u_slice.even_front[4]$_DFF_P_/SI
+    eco: 2 swaps for setup and 5 for hold
+    eco: after, setup 10.5 ps, hold 4.1 ps, 0 slew, 0 load and 2 fanout misses
+    eco: 329 s in the stage
+
+The stage took 5.5 minutes, most of it in the two extractions. The first
+swap gained only 0.2 ps, because the path's launch register was already
+SLVT. The register is tried first because a path's points begin at its
+output, so its clock-to-output is not among the delays compared. The same
+stage on a copy of the routed database, run directly before the build, gave
+the same lines. On that copy the finish stage, ``check_scan_shift`` and
+``check_x_state`` also passed on the final netlist with the RVT cells in it.
+
+Sign-off of the fifth build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build ran on commit d8d52c5 and was advanced to commit bef5d62, which
+empties the pending list, before ``signoff`` started. Nothing that the flow
+reads differs between the two. The stages that ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Figures
+   * - ECO
+     - 5.5
+     - 2 swaps for setup, 5 for hold, 5 of them to RVT; setup +10.5 ps,
+       hold +4.1 ps on the stage's extraction
+   * - finish
+     - 6
+     - fill, checks, GDS
+   * - views
+     - 8
+     - LEF, Liberty and SPEF at SS and FF, SDC of both modes
+   * - sign-off (``-j 8``)
+     - 35
+     - SIGNOFF PASS, 28 checks pass, 6 not applicable
+   * - project checks
+     - see below
+     - the seven checks of the fourth build and ``check_views``
+
+::
+
+    PASS  electrical   13 of 13 items passed, 528 s
+    PASS  slack        42 of 42 items passed, 535 s
+    PASS  lvs          7 of 7 items passed, 594 s
+    PASS  ir           2 of 2 items passed, 1585 s
+    PASS  drc          3 of 3 items passed, 1848 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tile_decoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+.. list-table:: Worst slack by mode and corner (ps), fifth build, sign-off ``slack``
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +10.5
+     - +160.0
+     - +227.9
+     - +18.6
+     - +11.5
+     - +3.3
+   * - shift
+     - +4290
+     - +4433
+     - +4507
+     - +16.6
+     - +9.5
+     - +1.3
+
+The worst setup path ends where the ECO repaired it, now from ``word[69]``.
+The worst hold in both modes at FF is the port path from ``px_tready`` into
+``px_tvalid``, which the ECO's own timing read at 4.1 ps or more. Sign-off
+reads 3.3 ps in ``func``, and shift adds 2 ps of hold uncertainty, so 1.3 ps
+is left there. Why sign-off reads this port path lower than the ECO was not
+examined. This margin is thin, and a later change near the
+pixel port should be judged on it. Static drop is 1.57% on VDD and 1.45% on VSS, power 54.1 mW at SS
+in the workload, and every slew, capacitance and port skew item passes, as in
+the fourth build. The run wrote ``runs/signoff.csv`` (``--record``), which is
+committed as written.
+
+The fifth build did not start from an empty build folder. A build from an
+empty folder on the present commit takes about five hours on this machine
+and was not run.

@@ -230,3 +230,21 @@ Runs
      - not run
      - not run
      - 10,209 (85,375 cells), flat 9,161 (76,296 cells)
+   * - `Release build <release_build.rst>`_, fifth build, buffering ECO
+     - ECO with detailed routing from the guides, stopped by the kernel out of
+       memory in the first stubborn-tile pass (43 GB, 22 markers, 95 min)
+     - -6.0 (SS, before)
+     - -6.0
+     - +0.5 (FF, func, before)
+     - 0
+     - 22 router markers when stopped
+     - not written
+   * - `Release build <release_build.rst>`_, fifth build
+     - GDS, views and SIGNOFF PASS; ECO by 7 threshold-voltage swaps in
+       5.5 min, no routing
+     - +10.5 (SS, sign-off)
+     - 0
+     - +3.3 (FF, func); +1.3 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 11,094 (87,421 cells)

@@ -6,11 +6,11 @@ tile_decoder,die_area_um2,37962.6
 tile_decoder,die_aspect,1.59161
 tile_decoder,excepted_endpoints,812
 tile_decoder,exceptions,14
-tile_decoder,hold_slack_ns,-0.001548
+tile_decoder,hold_slack_ns,0.001326
 tile_decoder,max_delays_ns,10.943
 tile_decoder,period_ns,0.943
-tile_decoder,power_mw,54.1102
-tile_decoder,setup_slack_ns,-0.006026
+tile_decoder,power_mw,54.11
+tile_decoder,setup_slack_ns,0.010479
 tile_decoder,synth_cells,76288
 tile_decoder,timed_endpoints,40640
 tile_decoder,wire_length_um,600607

@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+Release 1.0 is the tile decoder as a flat hard macro on ASAP7 at 1.06 GHz,
+with four decode lanes, eight 256x128 SRAM macros and a die of 245.808 x
+154.440 um. It is signed off: ``make signoff SIGNOFF_FLAGS=--record`` on a
+clone of commit bef5d62 gave SIGNOFF PASS, and the project's checks passed on
+its final database (the fifth release build in the run record *Release
+build*). Later commits change only documents and run records.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, frozen at commit 39a3685 with ``LANES`` = 4
+     - ``rtl/``
+   * - testbench, reference model and cases
+     - ``tb/``, ``model/``, ``tests/``
+   * - constraints of the functional and scan shift modes
+     - ``constraints/``
+   * - synthesis, scan, floorplan, power grid, placement, clock tree, routing,
+       ECO and finish stages
+     - ``flow/``, ``Makefile``
+   * - sign-off configuration and the specification's limits
+     - ``signoff/``
+   * - the project's own checks
+     - ``scripts/``, run by ``scripts/check_all.sh``
+   * - specification, interface, integration notes, design review
+     - ``doc/``
+   * - run records and the table of runs
+     - ``runs/``
+
+The hand-off views are built, not committed. ``make views`` writes them into
+``build/flow/views`` from the final database: the GDS, the abstract LEF with
+its supply pins on the M9 straps, Liberty and SPEF at SS and at FF, the final
+netlist with scan, the SDC of the functional and the shift mode, and the
+south-edge pin order, which is also committed as ``views/south_edge_pins.txt``.
+
+Figures
+-------
+
+All figures are from the fifth release build, except the routing figures,
+which that build kept from the fourth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells at synthesis, in the final database
+     - 76,296, 87,421
+   * - tile time, three layers, sustained
+     - 13,239 cycles (at most 16,000)
+   * - worst setup at SS, func and shift
+     - +10.5 ps, +4.29 ns
+   * - worst hold at FF, func and shift
+     - +3.3 ps, +1.3 ps
+   * - slew, capacitance and fanout misses
+     - 0 at SS, TT and FF
+   * - port register skew, clk at FF
+     - 33.0 ps (at most 47.2)
+   * - static IR drop at SS, VDD and VSS
+     - 1.57%, 1.45% (at most 2%)
+   * - power in the workload at SS
+     - 54.1 mW (estimate)
+   * - SLVT share of cells
+     - 5.98% (at most 25%)
+   * - detailed routing
+     - 0 markers, 76 min, peak 28.0 GB
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+   * - line and branch coverage
+     - 99.9%, 99.75%
+
+Open items
+----------
+
+- ``make signoff`` has not run from an empty build folder on the release
+  commit. The fifth build kept the stages through detailed routing from the
+  fourth by content stamp, and the fourth kept those through global placement
+  from the third, which began in an empty folder on commit d2e253b with the
+  same RTL and synthesis inputs. Until that run is made and compared with the
+  README, the release figures rest on that chain of stamps.
+- Hold at FF in shift passes by 1.3 ps only, on the port path from
+  ``px_tready`` into ``px_tvalid``.
+- One lane mutant survives (``runs/mutants.rst``).
+- The power, the IR drop and every path through an SRAM are estimates,
+  because the SRAM has a typical Liberty view only.
+- The Liberty views carry no OCV (*Integration notes*, section
+  *Hand-off views*).
