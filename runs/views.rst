@@ -5,7 +5,8 @@ The hand-off views were written by ``make views`` from a copy of the fourth
 release build's final database, the one written from the routing without the
 ECO (``6_final.odb`` of 2026-12-23 18:14, as sign-off judged it). They were
 then read back by ``scripts/check_views.sh``, which ``scripts/check_all.sh``
-now runs. No view has yet been written from a database after a completed ECO.
+now runs. The fifth release build then wrote them from its final database
+after the ECO, within ``make signoff`` (*Fifth build* below).
 
 Commands
 --------
@@ -147,7 +148,6 @@ run above.
 What was not checked
 --------------------
 
-- The views of a database after a completed ECO, which no build has made yet.
 - Arcs other than the eight listed, the views' clock tree paths, and hold at
   the outputs. The model has only the late clock-to-output, so a chip times
   hold at the block's outputs on the late delay.
@@ -162,3 +162,17 @@ What was not checked
   for ``func``, a ``bs_tdata`` register for ``shift``).
 - Whether a chip router reaches the pins from outside. The abstract is read and
   its shapes are compared, but nothing was routed to it.
+
+Fifth build
+-----------
+
+``make signoff`` on the fifth release build wrote every view from the final
+database after its ECO, in 8 minutes, and ``check_all.sh`` read them back
+with the same six lines as above, in 227 s::
+
+    PASS check_views arcs: 24 of 24 port arcs at SS and FF within 1% or 0.5 ps of flat timing, worst 0.323 ps off
+    check_all: check_views took 227 s, log in build/flow/checks/logs/check_views.log
+    check_all: 8 passed, 0 failed
+
+The ECO changed no port path, so the arcs match those of the fourth build.
+
