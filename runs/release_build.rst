@@ -683,3 +683,19 @@ committed as written.
 The fifth build did not start from an empty build folder. A build from an
 empty folder on the present commit takes about five hours on this machine
 and was not run.
+
+After ``runs/signoff.csv`` was committed (commit ba82d99), a run of
+``signoff run --only record,slack,goals,rebuilt -j 4`` on the same build
+folder gave::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 608 s
+    ERROR goals        0 of 5 items passed, 0 s
+            error bench_tile_cycles: this run measured no figure bench_tile_cycles; ...
+    PASS  record       4 of 4 items passed, 0 s
+
+The record matches on the figures that this selection measures (period and
+the slacks). ``goals`` takes its figures from the bench and layout checks,
+which the selection left out, so it could not run. That is a fault of the
+selection, and the full run above passed ``goals`` 6 of 6.
+

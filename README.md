@@ -11,9 +11,8 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed final database of the fourth release build
-(`runs/release_build.rst`), made by `scripts/placement_image.tcl` on it, as
-`make image` runs it: the
+The picture is the final database of the fifth release build
+(`runs/release_build.rst`), made by `scripts/placement_image.tcl`: the
 eight SRAM macros in one row along the north edge with the pairs facing
 across their channels, the bitstream pins at the south-west and the pixel
 pins at the south-east, and the register port, clocks, resets and scan on the
@@ -21,37 +20,38 @@ west edge. Colours are routing layers.
 
 ## Targets and results
 
-The design is not signed off. The RTL figures come from the runs named in the
-last column, on the RTL of commit 39a3685 (frozen). The layout and sign-off
-figures come from the fourth release build: `make signoff
-SIGNOFF_FLAGS=--record` on a clone of commit a6cc881, with synthesis through
-global placement kept from the third build by their content stamps
-(`runs/release_build.rst`). Its ECO stopped with router markers, so `signoff`
-judged the routing without it. `runs/signoff.csv` holds that run's figures.
+The design is signed off: `signoff` gave SIGNOFF PASS on the fifth release
+build, and the project's eight checks passed on its final database. That
+build is `make signoff SIGNOFF_FLAGS=--record` on a clone of commit bef5d62
+(release 1.0, `doc/release.rst`), with every stage through detailed routing
+kept from the fourth build by content stamp. The RTL is that of commit
+39a3685 (frozen). The RTL figures come from the runs named in the last
+column. `runs/signoff.csv` holds the sign-off figures as the run wrote them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lanes | 4 to 8, nearest 48,000 cells | 4 (80,274 cells; 105,748 at 8) | `runs/lane_count.rst` |
-| Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 (76,288 as `signoff` counts them) | `runs/adder_rows.rst` |
-| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes, pass; 8,576 at 8 | bench `workload`, fourth build |
-| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, 37,962.6 um2, 1.592 : 1, pass | fourth build, `goals` |
-| Testbench, at 4 and 8 lanes | every run passes | 13 of 13 runs pass at 4 lanes, 9 of 9 at 8 | fourth build, `make bench-l8` |
-| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (`runs/mutants.rst` gives both survivors) | fourth build |
-| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | fourth build |
-| Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | fourth build |
-| Setup at SS | no violation | -6.0 ps at one endpoint (func); +4.29 ns (shift) | fourth build |
-| Hold at FF and in shift | no violation | +0.5 ps (func, FF); -1.5 ps in shift at FF (3 scan-input endpoints); SS and TT pass in both modes | fourth build |
-| Slew, capacitance, fanout | within Liberty and the SDC | 0 misses at SS, TT and FF | fourth build |
-| Clock tree | built, clock-pin slew at most 60 ps | clock-pin slew 36.4 ps, port skew 30.5 ps against 47.2, pass | fourth build |
-| Macro clock pins against the mean register arrival | within 47.2 ps | pass at both corners | fourth build, `check_clock_tree` |
-| Global route overflow | none | 0 | fourth build |
-| Detailed routing | no marker | 0 after 17 passes, 76 min, peak 28.0 GB | fourth build |
-| SLVT share of cells | at most 25% | 5.98% | fourth build, `check_slvt_share` |
-| DRC | no class of error beyond a stock block's | pass | fourth build |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no device deck) | fourth build |
-| Static IR drop | 2% per rail at SS, SRAMs at 2.0 mW | 1.57% on VDD (9.9 mV), 1.45% on VSS | fourth build |
-| Power, workload at SS | reported | 54.1 mW | fourth build |
-| Scan shift, four-state reset, south pins, floorplan, shift crossings | pass | pass on the final netlist and database (7 of 7) | fourth build, `scripts/check_all.sh` |
+| Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 (76,288 as `signoff` counts them); 87,421 in the final database | `runs/adder_rows.rst`, `runs/unit_size.rst` |
+| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes, pass; 8,576 at 8 | bench `workload`, fifth build |
+| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, 37,962.6 um2, 1.592 : 1, pass | fifth build, `goals` |
+| Testbench, at 4 and 8 lanes | every run passes | 13 of 13 runs pass at 4 lanes, 9 of 9 at 8 | fifth build, `make bench-l8` |
+| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (`runs/mutants.rst` gives both survivors) | fifth build |
+| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | fifth build |
+| Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | fifth build |
+| Setup at SS | no violation | +10.5 ps (func); +4.29 ns (shift) | fifth build |
+| Hold at FF and in shift | no violation | +3.3 ps (func, FF); +1.3 ps (shift, FF); SS and TT pass in both modes | fifth build |
+| Slew, capacitance, fanout | within Liberty and the SDC | 0 misses at SS, TT and FF | fifth build |
+| Clock tree | built, clock-pin slew at most 60 ps | clock-pin slew 36.4 ps, port skew 33.0 ps against 47.2 (FF), pass | fifth build |
+| Macro clock pins against the mean register arrival | within 47.2 ps | pass at both corners | fifth build, `check_clock_tree` |
+| Global route overflow | none | 0 | fourth build (kept in the fifth) |
+| Detailed routing | no marker | 0 after 17 passes, 76 min, peak 28.0 GB | fourth build (kept in the fifth) |
+| SLVT share of cells | at most 25% | 5.98% | fifth build, `check_slvt_share` |
+| DRC | no class of error beyond a stock block's | pass | fifth build |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no device deck) | fifth build |
+| Static IR drop | 2% per rail at SS, SRAMs at 2.0 mW | 1.57% on VDD (9.9 mV), 1.45% on VSS | fifth build |
+| Power, workload at SS | reported | 54.1 mW (estimate, SRAMs from their typical view) | fifth build |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all written by `make views`, read back by `check_views` | fifth build |
+| Scan shift, four-state reset, SLVT share, clock tree, south pins, floorplan, shift crossings, views | pass | pass on the final netlist, database and views (8 of 8) | fifth build, `scripts/check_all.sh` |
 
 ## Status
 
@@ -64,34 +64,43 @@ Closed: the specification, the interface and the review table; the reference
 model and its generated cases; the full RTL at four lanes, its testbench at
 four and eight lanes, mutants and coverage, all in CI; the constraints by
 mode, with the shift crossing exceptions proved by `check_shift_crossings`;
-the whole flow from a clean checkout to GDS; slew, capacitance and fanout,
-and hold in `func`, at sign-off after the repair margins were set from the
-measured gap to extraction (`runs/extraction_gap.rst`); the outline and
-tile-time goals; the record figures (`runs/signoff.csv`, written by
-`--record`); the project's checks on the final database; CI (`make test`).
+the whole flow to GDS; slew, capacitance and fanout, and hold, after the
+repair margins were set from the measured gap to extraction
+(`runs/extraction_gap.rst`); the ECO, which swaps the threshold voltage of
+cells with twins of the same footprint, so that no wire moves (seven swaps on
+the fifth build); the outline and tile-time goals; the record figures; the
+hand-off views and their read-back check (`runs/views.rst`); the integration
+notes (`doc/integration.rst`); sign-off (SIGNOFF PASS) and the project's
+checks on the final database; CI (`make test`). `signoff/pending` is empty.
 
-Open, each listed in `signoff/pending`:
+Open or not done:
 
-- Setup at SS misses by 6.0 ps at one endpoint inside the component 0
-  lifting slice, and hold in shift at FF by 1.5 ps at three scan inputs (a
-  chain hop with no cell between, whose capture flop sits behind the slice's
-  clock gate). The ECO would repair both.
-- The ECO stage does not complete. On the fourth build it repaired the
-  misses (7 cells added, 4 resized), then detailed routing stopped on
-  DRT-1231 at `g_lane[3].u_lane.chunk_slot[66]$_DFFE_PP_/SE`, the pin that
-  stopped every earlier attempt. The retry cleared that flop's wires and
-  routed again in the same session, which ended after 64 passes with 172
-  markers, most of them on clock nets that nobody cleared. The stage then
-  failed, so the hand-off views were not written and `signoff` judged the
-  routing without the ECO. A second round in a new session, and giving that
-  pin access before the ECO, are the next steps (`runs/release_build.rst`).
+- The release check from an empty build folder has not been run. The fifth
+  build kept every stage through detailed routing from the fourth, whose
+  upstream stages came from the third build (an empty folder on commit
+  d2e253b, with the same RTL and synthesis inputs). A build from an empty
+  folder takes about five hours here.
+- The record check was run once more after `runs/signoff.csv` was committed,
+  with `--only record,slack,goals,rebuilt`: `record` passed on the 4 figures
+  that such a run measures. `goals` could not run, because that selection
+  leaves out the checks that give its figures, so the record of the other
+  figures is compared only on the next full run.
+- Hold at FF in shift is +1.3 ps, on the port path from `px_tready` into
+  `px_tvalid`. It passes, but the margin is thin.
 - The lane mutant that raises `done` one cycle early survives: a lane check
   inside the design kills it, but the bench may not reach inside the design,
   and the specification gives no exact tile time to check at the ports
   (`runs/mutants.rst`).
+- The ECO that buffers and routes again in detail was tried on the fifth
+  build and ran out of memory in the router's stubborn-tile pass (43 GB, 22
+  markers). The ECO now swaps threshold voltages only, so a miss that no
+  swap can repair would need that routing again.
+- The Liberty views carry no OCV (`write_timing_model` sets the derates
+  aside). The chip applies its own derates to the block's arcs
+  (`runs/views.rst`).
 - The last router markers of every build are M3 spacing against the VSS via
-  stacks' landing pads. Narrower stacks would remove them but change the
-  grid and its drop, and were not tried.
+  stacks' landing pads. The router clears them, but narrower stacks would
+  remove the cause. They change the grid and its drop, and were not tried.
 
 CI (`.ci/run`, which runs `make test`) runs the flow from synthesis through
 global placement on 8 cores. The model's checks, `make function` and
@@ -102,16 +111,13 @@ leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of
 `make function`, `make bench-l8` and `make early`, and `CHECK_THREADS` those
 of `make check-flow` and `make check-floorplan` (8 unless given).
 
-On 2026-12-23 CI passed with an empty `HOME` on a clone of commit d0e2328
-with the present `scripts/ci_checks.sh` and `Makefile`, in 19 minutes
-(1139 s), 11 of 11 steps, while other flow runs shared the machine. Its
-databases were identical to those of the last run with the steps one after
-another (a clone of 2dbeba6, 33 minutes). It passed again on a clean clone
-of a6cc881 in 17 minutes (1038 s), 11 of 11 steps, at low priority beside a
-detailed routing run. Later commits change only `runs/`, `signoff/pending`,
-the README and the picture. Global placement takes 697 s of
-it, most of that in the placer's two timing-driven repairs. The flow check
-spends most of its time in `check_power_grid` (75 s of 106 s when run alone).
+On 2026-12-23 CI passed with an empty `HOME` on a clean clone of commit
+bef5d62, in 24 minutes (1434 s), 11 of 11 steps, while the fifth build's
+sign-off and project checks shared the machine. The same steps took 17
+minutes (1038 s) on a clone of a6cc881 beside a detailed routing run at low
+priority, and 30 to 33 minutes before they ran side by side. Later commits
+change only documents and run records. Global placement is most of the time,
+mostly in the placer's two timing-driven repairs.
 
 ## Using it
 
@@ -127,10 +133,11 @@ which is the project's sign-off and is needed for `make test` and
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
 | `make global-route` | every stage through global routing and its repair, to judge a change before detailed routing |
 | `make signoff` | every stage to GDS (routing, the ECO on the routed database, then the final files), the views, `signoff` and the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
+| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the south-edge pin order |
+| `make check-views` | reads the views back as their users will (`scripts/check_views.sh`, also run by `make signoff`) |
 | `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, renewing the record figures in `runs/signoff.csv` |
 | `make unit-size` | a second synthesis with every module kept, into `build/unit_size`, and a report of the cells, flops and area of each unit (*Unit size at synthesis*) |
-| `make image PLACED=build/flow/6_final.odb` | the layout picture in `doc/layout.png` (after a failed ECO this rebuilds the final database through its stamps, so run the script directly) |
+| `make image PLACED=build/flow/6_final.odb` | the layout picture in `doc/layout.png`. In a build folder taken over from another build, the stamps can start the flow again, so run `scripts/placement_image.tcl` directly there |
 
 The documents are in `doc/`: the specification, the interface, the
-integration notes and the design review table. Run records are in `runs/`.
+integration notes, the design review table and the release note. Run records are in `runs/`.
