@@ -46,11 +46,17 @@ lassign $before_figures setup hold slew load fanout
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew, %d load and %d fanout misses" $setup $hold $slew $load $fanout]
 
 # Set the targets
-# Shift has 2 ps more hold uncertainty than the functional constraints read
-# here, so hold is repaired to 4 ps. The fanout bound is the flow's own and
+# Sign-off times each corner in a session of its own, and this stage reads
+# both. A port's budget counts from the register nearest the mean clock
+# arrival at every corner loaded, so the two pick different registers. On
+# px_tready into px_tvalid, sign-off's register at FF is clocked 2.2 ps earlier
+# than this stage's, and shift has 2 ps more hold uncertainty than the
+# functional constraints read here. A target of 4 ps therefore left 1.3 ps in
+# shift at FF (runs/release_build.rst). Hold is repaired to 8 ps, which leaves
+# about 4 ps in shift on that port path. The fanout bound is the flow's own and
 # stricter than sign-off's, so it is reported only.
 set setup_target 5.0
-set hold_target 4.0
+set hold_target 8.0
 
 # Stop here when nothing fails
 if {$setup >= $setup_target && $hold >= $hold_target && $slew + $load == 0} {
