@@ -699,3 +699,121 @@ the slacks). ``goals`` takes its figures from the bench and layout checks,
 which the selection left out, so it could not run. That is a fault of the
 selection, and the full run above passed ``goals`` 6 of 6.
 
+
+Sixth build: the release check from an empty build folder
+---------------------------------------------------------
+
+The sixth build ran ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
+of commit 4025221 (the fifth build's flow and the documents that record it)
+in an empty build folder, with the flow's 8 threads, on 2026-12-23. The
+machine was a new one of the same kind (15 cores, 48 GB), and CI ran beside
+the first 8 minutes. The make ended with status 0 after 1 h 38 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Figures, each stage's own lines
+   * - synthesis
+     - 1.3
+     - 76,296 cells
+   * - floorplan, scan, power grid
+     - 1.1
+     -
+   * - global placement
+     - 4.9
+     - setup -45.5 ps, hold -12.8 ps; 75,491 cells
+   * - placement
+     - 1.8
+     - setup +10.3 ps, hold +9.9 ps; 77,544 cells
+   * - clock tree
+     - 5.5
+     - setup +1.3 ps, hold +12.0 ps; 85,693 cells
+   * - global route and repair
+     - 12.6
+     - no overflow, 742,643 um; setup +4.4 ps, hold +11.8 ps; 87,421 cells,
+       6.0% SLVT
+   * - detailed route
+     - 41 (router 37.8)
+     - 0 markers after 17 passes (17,167, 2,603, 2,069, 108, 14, 9, 9, then
+       1 from pass 7); router peak 27.8 GB
+   * - ECO
+     - 1.7 (166 s in the stage)
+     - the same 7 swaps as the fifth build; setup -6.0 to +10.5 ps, hold
+       +0.5 to +4.1 ps on the stage's extraction
+   * - finish
+     - 2.3
+     - fill, checks, GDS
+   * - views
+     - 3.4
+     - LEF, Liberty and SPEF at SS and FF, SDC of both modes
+   * - sign-off (``-j 8``)
+     - 16
+     - SIGNOFF PASS, 28 checks pass, 6 not applicable
+   * - project checks
+     - 5
+     - 8 of 8 pass
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 166 s
+    PASS  ir           2 of 2 items passed, 634 s
+    PASS  drc          3 of 3 items passed, 828 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tile_decoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    check_all: 8 passed, 0 failed
+
+Every stage line from global placement on equals the fourth build's, the
+router's marker counts equal them pass for pass, and the ECO made the same
+seven swaps. The ``runs/signoff.csv`` that the run wrote equals the committed
+file byte for byte (``git diff`` empty), and the sign-off figures in its
+``report.json`` were compared line by line with the README's table and
+*Sign-off of the fifth build*: setup +10.5, +160.0 and +227.9 ps and hold
++18.6, +11.5 and +3.3 ps in ``func`` at SS, TT and FF; setup +4.29 ns and
+hold +16.6, +9.5 and +1.3 ps in ``shift``; IR drop 1.57% (9.9 mV); power
+54.11 mW; port skew 33.0 ps; 87,421 placed cells; 0 router and DRC markers;
+tile time 13,239 cycles; coverage 99.9% of lines and 99.75% of branches;
+mutants 29 of 30 and 19 of 20; SLVT 5.98%. All are equal. The only figures
+that differ are times: detailed routing took 41 minutes against 76 and the
+whole build 1 h 38 min against the five hours estimated, because this
+machine is faster. The router's peak of 27.8 GB is its own line; the build's
+largest process was 28.5 GB by ``/usr/bin/time``.
+
+So the fifth build's figures, which took its routing from the fourth build
+and that build's upstream stages from the third, are those of a build from an
+empty folder.
+
+The thin shift hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst hold at FF in both modes is ``px_tready`` into
+``u_coef.u_color_converter.px_tvalid$_SDFFE_PP0P_/D``: +3.3 ps in ``func``
+and +1.3 ps in ``shift``, where the clock has 10 ps of hold uncertainty
+against 8. The ECO's own timing read the same path at +5.5 ps, and its worst
+hold endpoint at +4.1 ps, so the ECO's target of 4 ps did not reach it.
+
+The gap is the port budget's reference. The input delay counts from the
+register whose clock arrives nearest the mean at every corner loaded
+(``at_mean_arrival`` of sign-off's SDC helper). Sign-off times each corner in
+a session of its own, and at FF it picks
+``u_input.slot_length[1][58]$_DFFE_PP_``, clocked at 176.9 ps. The ECO loads
+the slow and fast corners in one session and picks
+``u_coef.u_color_converter.beat[5]$_SDFFE_PP0P_``, clocked at 179.1 ps at FF.
+A probe on the sixth build's ``8_eco.odb`` with the ECO's extraction gave the
+ECO's reference and the path at +5.5 ps; the data delays and the capture
+clock (213.25 ps against sign-off's 213.3 ps) agree with sign-off's report
+within 0.1 ps, so the extraction is not the cause. The 2.2 ps of the later
+reference is the gap.
+
+The fix is a larger margin in the ECO, not a change of the SDC helper, which
+belongs to sign-off. On a copy of the sixth build's ``7_route.odb``, the ECO
+with a hold target of 8 ps (``TD_THREADS=4``) made the same two setup swaps
+and 26 hold swaps, 24 of them launch registers from LVT to RVT, in 184 s.
+Setup stayed at +10.5 ps, worst hold read +7.9 ps (one scan hop that has no
+cell to swap), and ``px_tready`` into ``px_tvalid`` rose from +5.5 to +8.2 ps
+in the ECO's view, about +6 ps in ``func`` and +4 ps in ``shift`` at FF
+after the 2.2 ps gap. Commit 146744a sets that target, and the seventh build
+checks it from an empty build folder.

@@ -248,3 +248,21 @@ Runs
      - 0
      - pass, 0 router markers
      - 11,094 (87,421 cells)
+   * - `Release build <release_build.rst>`_, sixth build
+     - from an empty build folder on 4025221: GDS, views and SIGNOFF PASS in
+       1 h 38 min, every figure equal to the fifth build's
+     - +10.5 (SS, sign-off)
+     - 0
+     - +3.3 (FF, func); +1.3 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 11,094 (87,421 cells)
+   * - `Release build <release_build.rst>`_, sixth build, ECO at 8 ps hold
+     - the ECO alone with a hold target of 8 ps on a copy of the sixth
+       build's routing: 2 setup and 26 hold swaps in 184 s
+     - +10.5 (SS, the stage's extraction)
+     - 0
+     - +7.9 (FF, func, the stage's extraction)
+     - 0
+     - not run
+     - not written
