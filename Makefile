@@ -88,7 +88,7 @@ check-flow: $(PLACED)
 check-floorplan: $(PLACED)
 	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) $(CHECK_OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 image: $(PLACED)
-	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -gui scripts/placement_image.tcl
+	BUILD_DIR=$(BUILD) PLACED_DB=$(PLACED) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/placement_image.tcl
 	convert $(BUILD)/placement.png -resize 800x -colors 64 doc/layout.png
 
 # Unit size

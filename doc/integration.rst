@@ -268,6 +268,12 @@ and the block's mean.
 The port registers sit close to the mean, and sign-off holds them within 5%
 of the period (47.2 ps) on ``clk``.
 
+Time the block's ports one corner at a time, as sign-off does. A session
+with the slow and the fast corner loaded picks one reference register for
+both, and at FF the one it picked was clocked 2.2 ps later than sign-off's,
+which read the hold of ``px_tready`` into ``px_tvalid`` 2.2 ps better (run
+record *Release build*, section *The thin shift hold margin*).
+
 .. list-table:: Port registers and reference registers, fifth release build, sign-off ``clocks`` and ``scripts/report_clock_insertion.tcl``
    :header-rows: 1
 

@@ -166,3 +166,25 @@ above::
     FF     clk      macros          8    189.7    197.7    206.6
     FF     reg_clk  registers      54     35.9     37.4     39.2
 
+
+Seventh build
+-------------
+
+The script ran again at SS and FF, 4 threads each, side by side, on the
+seventh release build's final database (*Release build*, section *Seventh
+build*), with that build's sign-off parasitics. Its ECO swapped 28 cells, 26
+of them launch registers and buffers from LVT to RVT for hold, and no clock
+cell. The reference registers and every figure came out as above::
+
+    report_clock_insertion: port delays on clk refer to u_coef.u_color_converter.px_tdata[86]$_DFFE_PP_/CLK
+    report_clock_insertion: port delays on reg_clk refer to u_register_port.request_pin$_SDFF_PP0_/CLK
+    corner clock    sinks       count      min     mean      max
+    SS     clk      registers    9478    266.5    302.3    336.9
+    SS     clk      macros          8    299.7    305.1    313.1
+    SS     reg_clk  registers      54     58.5     60.2     62.3
+    report_clock_insertion: port delays on clk refer to u_input.slot_length[1][58]$_DFFE_PP_/CLK
+    report_clock_insertion: port delays on reg_clk refer to u_register_port.csr_rdata[6]$_SDFF_PP0_/CLK
+    corner clock    sinks       count      min     mean      max
+    FF     clk      registers    9478    166.3    191.1    228.4
+    FF     clk      macros          8    189.7    197.7    206.6
+    FF     reg_clk  registers      54     35.9     37.4     39.2

@@ -1,12 +1,15 @@
 Release build
 =============
 
-``make signoff`` ran five times on a fresh clone, with the flow's 8 threads.
+``make signoff`` ran seven times on a fresh clone, with the flow's 8 threads.
 The first three began in an empty build folder, the fourth took the
 stages up to global placement from the third by their content stamps
 (*Fourth build*), and the fifth took every stage through detailed routing
 from the fourth (*Fifth build*). The fifth is the first to give SIGNOFF
-PASS. The first two builds were stopped in detailed
+PASS. The sixth and seventh began in an empty build folder again and both
+gave SIGNOFF PASS: the sixth on the fifth build's flow, with every figure
+equal to the fifth's, and the seventh, release 1.0, with the ECO's larger
+hold target (*Seventh build*). The first two builds were stopped in detailed
 routing. The third, on commit d2e253b, is the first to reach GDS and a full
 sign-off report in both modes (*Third build*). Its ECO stopped on a script
 fault, and the ECO and sign-off were then run again on its database
@@ -700,8 +703,8 @@ which the selection left out, so it could not run. That is a fault of the
 selection, and the full run above passed ``goals`` 6 of 6.
 
 
-Sixth build: the release check from an empty build folder
----------------------------------------------------------
+Sixth build
+-----------
 
 The sixth build ran ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
 of commit 4025221 (the fifth build's flow and the documents that record it)
@@ -739,11 +742,11 @@ the first 8 minutes. The make ended with status 0 after 1 h 38 min.
      - 0 markers after 17 passes (17,167, 2,603, 2,069, 108, 14, 9, 9, then
        1 from pass 7); router peak 27.8 GB
    * - ECO
-     - 1.7 (166 s in the stage)
+     - 3 (166 s by the stage's own count)
      - the same 7 swaps as the fifth build; setup -6.0 to +10.5 ps, hold
        +0.5 to +4.1 ps on the stage's extraction
    * - finish
-     - 2.3
+     - 3
      - fill, checks, GDS
    * - views
      - 3.4
@@ -817,3 +820,150 @@ cell to swap), and ``px_tready`` into ``px_tvalid`` rose from +5.5 to +8.2 ps
 in the ECO's view, about +6 ps in ``func`` and +4 ps in ``shift`` at FF
 after the 2.2 ps gap. Commit 146744a sets that target, and the seventh build
 checks it from an empty build folder.
+
+Seventh build
+-------------
+
+The seventh build ran ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
+clone of commit 146744a, which sets the ECO's hold target to 8 ps, in an empty
+build folder, with the flow's 8 threads, on the same machine as the sixth and
+with nothing else running. The make ended with status 0 after 1 h 44 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Figures, each stage's own lines
+   * - synthesis
+     - 1.3
+     - 76,296 cells
+   * - floorplan, scan, power grid
+     - 1.2
+     -
+   * - global placement
+     - 5.1
+     - setup -45.5 ps, hold -12.8 ps; 75,491 cells
+   * - placement
+     - 1.9
+     - setup +10.3 ps, hold +9.9 ps; 77,544 cells
+   * - clock tree
+     - 6.1
+     - setup +1.3 ps, hold +12.0 ps; 85,693 cells
+   * - global route and repair
+     - 13.9
+     - no overflow, 742,643 um; setup +4.4 ps, hold +11.8 ps; 87,421 cells,
+       6.0% SLVT
+   * - detailed route
+     - 45 (router 41.8)
+     - 0 markers after 17 passes, the same counts as the sixth build; router
+       peak 27.6 GB
+   * - ECO
+     - 3 (164 s by the stage's own count)
+     - 2 swaps for setup and 26 for hold; setup -6.0 to +10.5 ps, hold +0.5
+       to +7.9 ps on the stage's extraction
+   * - finish
+     - 2.6
+     - fill, checks, GDS
+   * - views
+     - 3.2
+     - LEF, Liberty and SPEF at SS and FF, SDC of both modes
+   * - sign-off (``-j 8``)
+     - 16
+     - SIGNOFF PASS, 28 checks pass, 6 not applicable
+   * - project checks
+     - 5.5
+     - 8 of 8 pass
+
+Up to detailed routing, every stage line and marker count equals the sixth
+build's, since nothing upstream of the ECO changed. The ECO's lines equal
+those of the test on the sixth build's routing, swap for swap::
+
+    eco: 2 swaps for setup and 26 for hold
+    eco: before, setup -6.0 ps, hold 0.5 ps, 0 slew, 0 load and 2 fanout misses
+    eco: after, setup 10.5 ps, hold 7.9 ps, 0 slew, 0 load and 2 fanout misses
+
+Sign-off and the project's checks::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 205 s
+    PASS  slack        42 of 42 items passed, 207 s
+    PASS  ir           2 of 2 items passed, 797 s
+    PASS  drc          3 of 3 items passed, 814 s
+    PASS  mutants      2 of 2 items passed, 876 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tile_decoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    PASS check_slvt_share: 5229 of 87421 cells SLVT, 5.98% against 25%
+    PASS check_shift_crossings: 168 crossing endpoints on SDFHx1_ASAP7_75t_L, SDFHx1_ASAP7_75t_R, D hidden by SE in 4 of 4 Liberty cells, ...
+    PASS check_views arcs: 24 of 24 port arcs at SS and FF within 1% or 0.5 ps of flat timing, worst 0.323 ps off
+    check_all: 8 passed, 0 failed
+
+.. list-table:: Worst slack by mode and corner (ps), seventh build, sign-off ``slack``
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +10.5
+     - +160.0
+     - +227.9
+     - +18.6
+     - +11.5
+     - +5.7
+   * - shift
+     - +4290
+     - +4433
+     - +4507
+     - +16.6
+     - +9.5
+     - +3.7
+
+The sign-off figures in ``report.json`` were compared with the sixth build's,
+figure by figure. These differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth build
+     - Seventh build
+   * - hold at FF, ``func``
+     - +3.3 ps
+     - +5.7 ps
+   * - hold at FF, ``shift``
+     - +1.3 ps
+     - +3.7 ps
+   * - setup at TT and FF, ``func``
+     - +160.006 and +227.874 ps
+     - +160.046 and +227.908 ps
+   * - power in the workload at SS
+     - 54.110 mW
+     - 54.109 mW (leakage 2.3832 to 2.3828 mW)
+   * - mean clock arrival at SS, port skew at FF
+     - 302.3417 ps, 32.9538 ps
+     - 302.3414 ps, 32.9540 ps
+
+Every other figure is equal: setup +10.5 ps at SS, IR drop 1.57% (9.9 mV),
+port skew 33.0 ps, 87,421 cells, SLVT 5.98%, 0 router and DRC markers, tile
+time 13,239 cycles, coverage, mutants and the bench. ``runs/signoff.csv`` as
+the run wrote it differs from the sixth build's in the hold slack and the
+power only, and is committed as written.
+
+The worst hold at FF is now ``scan_in[10]`` into the scan input of
+``u_coef.g_slice[0].u_slice.even_front[4]$_DFF_P_``, the first flop of chain
+10, through one input buffer: +5.7 ps in ``func`` and +3.7 ps in ``shift``.
+The ECO read it at +7.9 ps and had no cell left to swap, since the buffer was
+already RVT; the 2.2 ps between the two readings is the reference register
+of the port budget, as for ``px_tready``. ``px_tready`` into ``px_tvalid``
+reads +6.1 ps in ``func`` at FF, so +4.1 ps in ``shift``. A larger margin on
+the scan input would need a delay cell, which the ECO does not place.
+
+Commit 146744a is release 1.0 (*Release 1.0* in ``doc/``). Its figures are
+the seventh build's. Later commits change only documents, run records, the
+picture and the picture's recipe in the Makefile.

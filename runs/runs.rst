@@ -266,3 +266,12 @@ Runs
      - 0
      - not run
      - not written
+   * - `Release build <release_build.rst>`_, seventh build (release 1.0)
+     - from an empty build folder on 146744a: GDS, views and SIGNOFF PASS in
+       1 h 44 min; ECO by 28 threshold-voltage swaps, hold target 8 ps
+     - +10.5 (SS, sign-off)
+     - 0
+     - +5.7 (FF, func); +3.7 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 11,094 (87,421 cells)

@@ -6,10 +6,10 @@ tile_decoder,die_area_um2,37962.6
 tile_decoder,die_aspect,1.59161
 tile_decoder,excepted_endpoints,812
 tile_decoder,exceptions,14
-tile_decoder,hold_slack_ns,0.001326
+tile_decoder,hold_slack_ns,0.003716
 tile_decoder,max_delays_ns,10.943
 tile_decoder,period_ns,0.943
-tile_decoder,power_mw,54.11
+tile_decoder,power_mw,54.1086
 tile_decoder,setup_slack_ns,0.010479
 tile_decoder,synth_cells,76288
 tile_decoder,timed_endpoints,40640
