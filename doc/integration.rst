@@ -8,12 +8,13 @@ and it is controlled through a register port on the west edge. This document giv
 you need to place the block, feed it, clock it and test it. The ports and
 their behaviour are in the interface document (*Tile decoder interface*).
 
-The figures below come from the fifth release build, which gave SIGNOFF
-PASS (run record *Release build*, section *Fifth build*). Its ECO swapped the
-threshold voltage of seven cells and moved no wire, so its clock tree, pins,
-straps and parasitics are those of the fourth build's routing. The pin and
-strap positions were read on the fourth build's final database, and the
-insertion delays were measured again on the fifth, with the same result. Each
+The figures below come from the seventh release build, release 1.0, which
+gave SIGNOFF PASS from an empty build folder (run record *Release build*,
+section *Seventh build*). Its ECO swapped the threshold voltage of 28 cells
+and moved no wire. Its floorplan, power grid and routing repeat those of the
+fourth and sixth builds line for line: the pin and strap positions below were
+read on its final database and equal the fourth build's, and the insertion
+delays were measured on it with the same result as on the fourth. Each
 table of measured figures names the run that made it.
 
 Hand-off views
@@ -79,7 +80,7 @@ line n has its centre at x = 3.132 + 0.720 (n - 1) um for n up to 131, and at
 x = 147.660 + 0.720 (n - 132) um from n = 132 on, counted from the block's
 west edge.
 
-.. list-table:: South-edge pins, fifth release build, final database
+.. list-table:: South-edge pins, seventh release build, final database
    :header-rows: 1
 
    * - Lines
@@ -110,7 +111,7 @@ The straps run north to south, 1.600 um wide, with 3.800 um between a VDD and
 a VSS strap, so each net repeats every 10.800 um. They run the height of the
 core, from y = 1.04 um (VSS) or 1.07 um (VDD) to y = 153.37 um.
 
-.. list-table:: M9 supply straps, fifth release build, final database
+.. list-table:: M9 supply straps, seventh release build, final database
    :header-rows: 1
 
    * - Net
@@ -129,7 +130,7 @@ straps add, so the chip's grid may take only what the block leaves on each
 rail. Measure the chip's share as the largest difference between the chip's
 supply and any point of a strap, with the block drawing its current.
 
-.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, fifth release build, sign-off ``ir``
+.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, seventh release build, sign-off ``ir``
    :header-rows: 1
 
    * - Rail
@@ -174,7 +175,7 @@ registers are every flop of the clock, and the single lockup latch is left
 out. SS and FF use the same extraction, because ASAP7 has one set of wire
 models.
 
-.. list-table:: Insertion delay from the clock port (ps), fifth release build, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
+.. list-table:: Insertion delay from the clock port (ps), seventh release build, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
    :header-rows: 1
 
    * - Clock
@@ -274,7 +275,7 @@ both, and at FF the one it picked was clocked 2.2 ps later than sign-off's,
 which read the hold of ``px_tready`` into ``px_tvalid`` 2.2 ps better (run
 record *Release build*, section *The thin shift hold margin*).
 
-.. list-table:: Port registers and reference registers, fifth release build, sign-off ``clocks`` and ``scripts/report_clock_insertion.tcl``
+.. list-table:: Port registers and reference registers, seventh release build, sign-off ``clocks`` and ``scripts/report_clock_insertion.tcl``
    :header-rows: 1
 
    * - Clock
@@ -316,7 +317,7 @@ Shift 794 cycles to load or unload every chain. Each scan flop passes its bit
 on inverted, so a chain with an odd number of flops delivers its bits
 inverted at ``scan_out``.
 
-.. list-table:: Scan chains, fifth release build, final netlist, ``scripts/check_scan_chains.py``
+.. list-table:: Scan chains, seventh release build, final netlist, ``scripts/check_scan_chains.py``
    :header-rows: 1
 
    * - Chains
@@ -329,8 +330,9 @@ inverted at ``scan_out``.
      - 793
      - inverted
 
-In the fifth release build shift met setup by 4.29 ns at SS and hold by
-1.3 ps at FF (sign-off ``slack``).
+In the seventh release build shift met setup by 4.29 ns at SS and hold by
+3.7 ps at FF (sign-off ``slack``), on ``scan_in[10]`` into the first flop of
+chain 10.
 
 Estimates
 ---------
@@ -341,10 +343,10 @@ is an estimate. Every port is registered next to its pin, so no port path
 passes through an SRAM, and the port budgets, the register insertion delays,
 the pin positions and the straps do not depend on it. The timing of paths
 that start or end at an SRAM, such as the accumulator's fixed cycle, is an
-estimate as well. The worst setup path of the fifth release build (+10.5 ps
+estimate as well. The worst setup path of the seventh release build (+10.5 ps
 at SS) runs between two flops of a lifting slice and passes no SRAM.
 
-.. list-table:: Figures that rest on the SRAM's typical view, fifth release build
+.. list-table:: Figures that rest on the SRAM's typical view, seventh release build
    :header-rows: 1
 
    * - Figure

@@ -3,10 +3,13 @@ Release 1.0
 
 Release 1.0 is the tile decoder as a flat hard macro on ASAP7 at 1.06 GHz,
 with four decode lanes, eight 256x128 SRAM macros and a die of 245.808 x
-154.440 um. It is signed off: ``make signoff SIGNOFF_FLAGS=--record`` on a
-clone of commit bef5d62 gave SIGNOFF PASS, and the project's checks passed on
-its final database (the fifth release build in the run record *Release
-build*). Later commits change only documents and run records.
+154.440 um. It is commit 146744a, and it is signed off: ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of that commit, in an empty build
+folder, gave SIGNOFF PASS in 1 h 44 min, and the project's checks passed on
+its final database (the seventh release build in the run record *Release
+build*). Its figures were compared line by line with the README. Later
+commits change only documents, run records, the layout picture and the
+picture's recipe in the Makefile.
 
 Contents
 --------
@@ -43,8 +46,7 @@ south-edge pin order, which is also committed as ``views/south_edge_pins.txt``.
 Figures
 -------
 
-All figures are from the fifth release build, except the routing figures,
-which that build kept from the fourth.
+All figures are from the seventh release build.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +60,7 @@ which that build kept from the fourth.
    * - worst setup at SS, func and shift
      - +10.5 ps, +4.29 ns
    * - worst hold at FF, func and shift
-     - +3.3 ps, +1.3 ps
+     - +5.7 ps, +3.7 ps
    * - slew, capacitance and fanout misses
      - 0 at SS, TT and FF
    * - port register skew, clk at FF
@@ -70,7 +72,7 @@ which that build kept from the fourth.
    * - SLVT share of cells
      - 5.98% (at most 25%)
    * - detailed routing
-     - 0 markers, 76 min, peak 28.0 GB
+     - 0 markers after 17 passes, 45 min, router peak 27.6 GB
    * - mutants caught, all and control
      - 29 of 30, 19 of 20
    * - line and branch coverage
@@ -79,14 +81,9 @@ which that build kept from the fourth.
 Open items
 ----------
 
-- ``make signoff`` has not run from an empty build folder on the release
-  commit. The fifth build kept the stages through detailed routing from the
-  fourth by content stamp, and the fourth kept those through global placement
-  from the third, which began in an empty folder on commit d2e253b with the
-  same RTL and synthesis inputs. Until that run is made and compared with the
-  README, the release figures rest on that chain of stamps.
-- Hold at FF in shift passes by 1.3 ps only, on the port path from
-  ``px_tready`` into ``px_tvalid``.
+- Hold at FF passes by 3.7 ps in shift and 5.7 ps in func, on the port path
+  from ``scan_in[10]`` into the first flop of chain 10, where the ECO has no
+  cell left to swap.
 - One lane mutant survives (``runs/mutants.rst``).
 - The power, the IR drop and every path through an SRAM are estimates,
   because the SRAM has a typical Liberty view only.

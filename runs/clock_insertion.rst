@@ -188,3 +188,10 @@ cell. The reference registers and every figure came out as above::
     FF     clk      registers    9478    166.3    191.1    228.4
     FF     clk      macros          8    189.7    197.7    206.6
     FF     reg_clk  registers      54     35.9     37.4     39.2
+
+A short OpenROAD session on the same database listed the supply pin shapes
+and the south-edge pins again, and gave the figures above: VDD 22 shapes,
+the first at x = 7.680 um (centre 8.480), VSS 23 shapes, the first at
+x = 2.280 um (centre 3.080), and 264 south pins from ``bs_tdata[0]`` at
+x = 3.132 um through ``bs_tready`` at 96.732, ``px_tdata[0]`` at 147.660 and
+``px_tready`` at 242.700 um.

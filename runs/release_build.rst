@@ -967,3 +967,19 @@ the scan input would need a delay cell, which the ECO does not place.
 Commit 146744a is release 1.0 (*Release 1.0* in ``doc/``). Its figures are
 the seventh build's. Later commits change only documents, run records, the
 picture and the picture's recipe in the Makefile.
+
+Record check on the seventh build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``runs/signoff.csv`` was committed as the seventh build wrote it
+(commit 679682c), the seventh build's clone was brought to that commit and
+``signoff run signoff/tile_decoder.toml -j 8 --out build/signoff_record``
+ran on its build folder, without ``--record``, in 17 minutes::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tile_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every check ran, so ``goals`` had its figures, and the record matched on all
+of them. This replaces the partial record check of the fifth build.

@@ -176,3 +176,21 @@ with the same six lines as above, in 227 s::
 
 The ECO changed no port path, so the arcs match those of the fourth build.
 
+
+Seventh build
+-------------
+
+``make signoff`` on the seventh release build, release 1.0, wrote every view
+from the final database after its ECO, from an empty build folder, in 3.2
+minutes, and ``check_all.sh`` read them back in 85 s::
+
+    PASS check_views gds: top cells tile_decoder, extent 245.808 x 154.440 um at (0.000, 0.000) against the die 245.808 x 154.440 um
+    PASS check_views pins: 367 signal pins on the west and south edges, VDD and VSS on 22 and 23 M9 straps, macro 245.808 x 154.440 um
+    PASS check_views south_order: 264 south pins in the LEF, 0 positions differ from views/south_edge_pins.txt
+    PASS check_views ports: 367 netlist ports, with their directions, in the final database, the LEF and both Liberty views, and VDD and VSS as supplies
+    PASS check_views arcs: 24 of 24 port arcs at SS and FF within 1% or 0.5 ps of flat timing, worst 0.323 ps off
+    PASS check_views sdc: func (clk 943.0 reg_clk 10000.0 ps), shift (clk 10000.0 reg_clk 10000.0 ps) read back on the final database without a warning
+
+This ECO swapped two cells on input port paths to RVT, the buffer after
+``scan_in[10]`` and a hold buffer on ``px_tready``. Neither is among the 24
+arcs that the check compares, whose worst difference is the fifth build's.

@@ -11,7 +11,7 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final database of the fifth release build
+The picture is the final database of the seventh release build
 (`runs/release_build.rst`), made by `scripts/placement_image.tcl`: the
 eight SRAM macros in one row along the north edge with the pairs facing
 across their channels, the bitstream pins at the south-west and the pixel
@@ -20,38 +20,41 @@ west edge. Colours are routing layers.
 
 ## Targets and results
 
-The design is signed off: `signoff` gave SIGNOFF PASS on the fifth release
+The design is signed off: `signoff` gave SIGNOFF PASS on the seventh release
 build, and the project's eight checks passed on its final database. That
-build is `make signoff SIGNOFF_FLAGS=--record` on a clone of commit bef5d62
-(release 1.0, `doc/release.rst`), with every stage through detailed routing
-kept from the fourth build by content stamp. The RTL is that of commit
-39a3685 (frozen). The RTL figures come from the runs named in the last
-column. `runs/signoff.csv` holds the sign-off figures as the run wrote them.
+build is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit
+146744a (release 1.0, `doc/release.rst`) in an empty build folder, so every
+stage ran from synthesis on. The figures below come from it unless the last
+column names another run, and they were compared line by line with its
+reports (`runs/release_build.rst`, *Seventh build*). The sixth build, from an
+empty folder on the commit before, gave every figure of the fifth build
+exactly. The RTL is that of commit 39a3685 (frozen). `runs/signoff.csv`
+holds the sign-off figures as the seventh build wrote them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lanes | 4 to 8, nearest 48,000 cells | 4 (80,274 cells; 105,748 at 8) | `runs/lane_count.rst` |
 | Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 (76,288 as `signoff` counts them); 87,421 in the final database | `runs/adder_rows.rst`, `runs/unit_size.rst` |
-| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes, pass; 8,576 at 8 | bench `workload`, fifth build |
-| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, 37,962.6 um2, 1.592 : 1, pass | fifth build, `goals` |
-| Testbench, at 4 and 8 lanes | every run passes | 13 of 13 runs pass at 4 lanes, 9 of 9 at 8 | fifth build, `make bench-l8` |
-| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (`runs/mutants.rst` gives both survivors) | fifth build |
-| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | fifth build |
-| Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | fifth build |
-| Setup at SS | no violation | +10.5 ps (func); +4.29 ns (shift) | fifth build |
-| Hold at FF and in shift | no violation | +3.3 ps (func, FF); +1.3 ps (shift, FF); SS and TT pass in both modes | fifth build |
-| Slew, capacitance, fanout | within Liberty and the SDC | 0 misses at SS, TT and FF | fifth build |
-| Clock tree | built, clock-pin slew at most 60 ps | clock-pin slew 36.4 ps, port skew 33.0 ps against 47.2 (FF), pass | fifth build |
-| Macro clock pins against the mean register arrival | within 47.2 ps | pass at both corners | fifth build, `check_clock_tree` |
-| Global route overflow | none | 0 | fourth build (kept in the fifth) |
-| Detailed routing | no marker | 0 after 17 passes, 76 min, peak 28.0 GB | fourth build (kept in the fifth) |
-| SLVT share of cells | at most 25% | 5.98% | fifth build, `check_slvt_share` |
-| DRC | no class of error beyond a stock block's | pass | fifth build |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no device deck) | fifth build |
-| Static IR drop | 2% per rail at SS, SRAMs at 2.0 mW | 1.57% on VDD (9.9 mV), 1.45% on VSS | fifth build |
-| Power, workload at SS | reported | 54.1 mW (estimate, SRAMs from their typical view) | fifth build |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all written by `make views`, read back by `check_views` | fifth build |
-| Scan shift, four-state reset, SLVT share, clock tree, south pins, floorplan, shift crossings, views | pass | pass on the final netlist, database and views (8 of 8) | fifth build, `scripts/check_all.sh` |
+| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes, pass; 8,576 at 8 | bench `workload`, seventh build |
+| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, 37,962.6 um2, 1.592 : 1, pass | seventh build, `goals` |
+| Testbench, at 4 and 8 lanes | every run passes | 13 of 13 runs pass at 4 lanes, 9 of 9 at 8 | seventh build, `make bench-l8` |
+| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (`runs/mutants.rst` gives both survivors) | seventh build |
+| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | seventh build |
+| Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | seventh build |
+| Setup at SS | no violation | +10.5 ps (func); +4.29 ns (shift) | seventh build |
+| Hold at FF and in shift | no violation | +5.7 ps (func, FF); +3.7 ps (shift, FF); SS and TT pass in both modes | seventh build |
+| Slew, capacitance, fanout | within Liberty and the SDC | 0 misses at SS, TT and FF | seventh build |
+| Clock tree | built, clock-pin slew at most 60 ps | clock-pin slew 36.4 ps, port skew 33.0 ps against 47.2 (FF), pass | seventh build |
+| Macro clock pins against the mean register arrival | within 47.2 ps | pass at both corners | seventh build, `check_clock_tree` |
+| Global route overflow | none | 0 | seventh build |
+| Detailed routing | no marker | 0 after 17 passes, 45 min, router peak 27.6 GB | seventh build |
+| SLVT share of cells | at most 25% | 5.98% | seventh build, `check_slvt_share` |
+| DRC | no class of error beyond a stock block's | pass | seventh build |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no device deck) | seventh build |
+| Static IR drop | 2% per rail at SS, SRAMs at 2.0 mW | 1.57% on VDD (9.9 mV), 1.45% on VSS | seventh build |
+| Power, workload at SS | reported | 54.1 mW (estimate, SRAMs from their typical view) | seventh build |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all written by `make views`, read back by `check_views` | seventh build |
+| Scan shift, four-state reset, SLVT share, clock tree, south pins, floorplan, shift crossings, views | pass | pass on the final netlist, database and views (8 of 8) | seventh build, `scripts/check_all.sh` |
 
 ## Status
 
@@ -67,34 +70,37 @@ mode, with the shift crossing exceptions proved by `check_shift_crossings`;
 the whole flow to GDS; slew, capacitance and fanout, and hold, after the
 repair margins were set from the measured gap to extraction
 (`runs/extraction_gap.rst`); the ECO, which swaps the threshold voltage of
-cells with twins of the same footprint, so that no wire moves (seven swaps on
-the fifth build); the outline and tile-time goals; the record figures; the
-hand-off views and their read-back check (`runs/views.rst`); the integration
-notes (`doc/integration.rst`); sign-off (SIGNOFF PASS) and the project's
-checks on the final database; CI (`make test`). `signoff/pending` is empty.
+cells with twins of the same footprint, so that no wire moves (28 swaps on
+the seventh build, to 5 ps of setup and 8 ps of hold in its own timing); the
+outline and tile-time goals; the record figures; the hand-off views and their
+read-back check (`runs/views.rst`); the integration notes
+(`doc/integration.rst`); sign-off (SIGNOFF PASS) and the project's checks on
+the final database; the release check, `make signoff` from an empty build
+folder on the release commit, compared line by line with this README
+(`runs/release_build.rst`, *Seventh build*); the record check, which passed
+17 of 17 figures against the committed `runs/signoff.csv` in a full sign-off
+run without `--record` on the seventh build's folder (SIGNOFF PASS, 29 checks
+passed); CI (`make test`). `signoff/pending` is empty.
 
 Open or not done:
 
-- The release check from an empty build folder has not been run. The fifth
-  build kept every stage through detailed routing from the fourth, whose
-  upstream stages came from the third build (an empty folder on commit
-  d2e253b, with the same RTL and synthesis inputs). A build from an empty
-  folder takes about five hours here.
-- The record check was run once more after `runs/signoff.csv` was committed,
-  with `--only record,slack,goals,rebuilt`: `record` passed on the 4 figures
-  that such a run measures. `goals` could not run, because that selection
-  leaves out the checks that give its figures, so the record of the other
-  figures is compared only on the next full run.
-- Hold at FF in shift is +1.3 ps, on the port path from `px_tready` into
-  `px_tvalid`. It passes, but the margin is thin.
+- Hold at FF is +3.7 ps in shift and +5.7 ps in func, on the port path from
+  `scan_in[10]` through one input buffer into the first flop of chain 10.
+  The ECO read it at +7.9 ps and has no cell left to swap there; a delay
+  cell would add margin, and the ECO places none. Its timing session loads
+  both corners and so counts port budgets from another reference register
+  than sign-off, which times one corner at a time: port paths read 2.2 ps
+  lower at sign-off than in the ECO (*The thin shift hold margin* in
+  `runs/release_build.rst`). The ECO's 8 ps target allows for that and for
+  shift's 2 ps more hold uncertainty, but not with a wide margin.
 - The lane mutant that raises `done` one cycle early survives: a lane check
   inside the design kills it, but the bench may not reach inside the design,
   and the specification gives no exact tile time to check at the ports
   (`runs/mutants.rst`).
 - The ECO that buffers and routes again in detail was tried on the fifth
   build and ran out of memory in the router's stubborn-tile pass (43 GB, 22
-  markers). The ECO now swaps threshold voltages only, so a miss that no
-  swap can repair would need that routing again.
+  markers). The ECO swaps threshold voltages only, so a miss that no swap
+  can repair would need that routing again.
 - The Liberty views carry no OCV (`write_timing_model` sets the derates
   aside). The chip applies its own derates to the block's arcs
   (`runs/views.rst`).
@@ -112,12 +118,13 @@ leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of
 of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-23 CI passed with an empty `HOME` on a clean clone of commit
-bef5d62, in 24 minutes (1434 s), 11 of 11 steps, while the fifth build's
-sign-off and project checks shared the machine. The same steps took 17
-minutes (1038 s) on a clone of a6cc881 beside a detailed routing run at low
-priority, and 30 to 33 minutes before they ran side by side. Later commits
-change only documents and run records. Global placement is most of the time,
-mostly in the placer's two timing-driven repairs.
+4025221, in 8 minutes (497 s), 11 of 11 steps, on a new machine of the same
+kind (15 cores, 48 GB) while the sixth build's first stages shared it. On
+the earlier machine the same steps took 24 minutes (1434 s) on bef5d62 beside
+a sign-off run. Global placement is most of the time, mostly in the placer's
+two timing-driven repairs. Release 1.0 (146744a) changes only the ECO stage,
+which CI does not run, and later commits change only documents, run records,
+the picture and its recipe.
 
 ## Using it
 
