@@ -117,14 +117,13 @@ leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of
 `make function`, `make bench-l8` and `make early`, and `CHECK_THREADS` those
 of `make check-flow` and `make check-floorplan` (8 unless given).
 
-On 2026-12-23 CI passed with an empty `HOME` on a clean clone of commit
-4025221, in 8 minutes (497 s), 11 of 11 steps, on a new machine of the same
-kind (15 cores, 48 GB) while the sixth build's first stages shared it. On
-the earlier machine the same steps took 24 minutes (1434 s) on bef5d62 beside
-a sign-off run. Global placement is most of the time, mostly in the placer's
-two timing-driven repairs. Release 1.0 (146744a) changes only the ECO stage,
-which CI does not run, and later commits change only documents, run records,
-the picture and its recipe.
+On 2026-12-24 CI passed with an empty `HOME` on a clean clone of commit
+7aef0f7, in 9 minutes (557 s), 11 of 11 steps, with nothing else running, on
+a new machine of the same kind (15 cores, 48 GB). On 2026-12-23 it passed on
+4025221 in 497 s beside the sixth build's first stages, and on the earlier
+machine in 24 minutes (1434 s) on bef5d62 beside a sign-off run. Global
+placement is most of the time, mostly in the placer's two timing-driven
+repairs. Later commits change only documents.
 
 ## Using it
 
