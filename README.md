@@ -37,7 +37,7 @@ holds the sign-off figures as the seventh build wrote them.
 | Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 (76,288 as `signoff` counts them); 87,421 in the final database | `runs/adder_rows.rst`, `runs/unit_size.rst` |
 | Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes, pass; 8,576 at 8 | bench `workload`, seventh build |
 | Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, 37,962.6 um2, 1.592 : 1, pass | seventh build, `goals` |
-| Testbench, at 4 and 8 lanes | every run passes | 13 of 13 runs pass at 4 lanes, 9 of 9 at 8 | seventh build, `make bench-l8` |
+| Testbench, at 4 and 8 lanes | every run passes | 13 of 13 runs pass at 4 lanes, 9 of 9 at 8 | seventh build; `make bench-l8` in CI on 7aef0f7 |
 | Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (`runs/mutants.rst` gives both survivors) | seventh build |
 | Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | seventh build |
 | Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | seventh build |
@@ -89,8 +89,8 @@ Open or not done:
   The ECO read it at +7.9 ps and has no cell left to swap there; a delay
   cell would add margin, and the ECO places none. Its timing session loads
   both corners and so counts port budgets from another reference register
-  than sign-off, which times one corner at a time: port paths read 2.2 ps
-  lower at sign-off than in the ECO (*The thin shift hold margin* in
+  than sign-off, which times one corner at a time: hold on the inputs timed
+  against `clk` reads 2.2 ps lower at FF in sign-off than in the ECO (*The thin shift hold margin* in
   `runs/release_build.rst`). The ECO's 8 ps target allows for that and for
   shift's 2 ps more hold uncertainty, but not with a wide margin.
 - The lane mutant that raises `done` one cycle early survives: a lane check
