@@ -5,7 +5,11 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it by reading and arithmetic. A second reading of
 the plan and the requirements gave two more cases (rows 6 and 7), which changed
 the reset scheme and the header. Row 8 came from the trial placement and
-changed the accumulator, and was reviewed the same way before the change. Each row gives the failing case, its severity, the fix or the
+changed the accumulator, and was reviewed the same way before the change. Rows 9
+to 13 come from a review of the macro clock gates of release 1.1, made before
+their RTL was written, by the same method with the kit's Liberty tables and
+timing queries on release 1.0's final database. Rows 14 and 15 come from the
+same kind of review of the header slot gate, before it was committed. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), and run records are in ``runs/``.
 
@@ -111,6 +115,85 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        adds and the write-data select, over a few micrometres of wire.
      - the placement run's worst path into a macro's write data pins
        (``runs/``); every bench run
+   * - 9
+     - The macro clock pin is 25 fF. An ``ICGx1`` that drives it with the
+       channel wire gives a rising edge 152 ps after its clock with a 314 ps
+       transition at SS (202 ps at TT, 144 ps at FF), against sign-off's 60 ps
+       clock-pin slew and the macro's default maximum transition of 227 ps.
+       ``ICGx5`` still gives 70 ps at SS.
+     - serious
+     - The gate drives a ``BUFx16f`` at the clock pin, with the gate beside
+       it, which gives about 70 ps through both at SS and a transition of about
+       30 ps. The wrapper keeps ``ICGx1``, and the clock tree stage adds the
+       buffer, since the tree builder never sees this net.
+     - sign-off's clock and electrical checks at every corner; the clock tree
+       stage's log of each macro pin's arrival and slew
+   * - 10
+     - The gate and the pin buffer add about 70 ps at SS below the point where
+       each macro's clock leaves the register tree, which costs about 7 ps of
+       common path on every path into a macro at the 5% derate. The banks'
+       write data pins had 19.3 ps of setup slack at SS. The write data of a
+       pair also reaches the twin bank, so a read output is timed into the
+       twin's write data. Balanced one macro at a time to within 15 ps of the
+       register mean, twins could differ by 30 ps and fail that path by up to
+       6 ps.
+     - moderate
+     - Both gates of a pair hang on one trunk net, and the pair is balanced as
+       one, so the twins keep a common clock path. The remaining 7 ps comes
+       out of the fixed cycle's margin.
+     - sign-off setup in ``func`` at SS; the clock tree stage's setup report
+   * - 11
+     - The clock tree stage traced each macro pin back to ``clk`` through
+       buffers and inverters only, so with the gate in between it would stop.
+       Once past that, the first feed window of 60 to 110 ps before the
+       register mean leaves every macro pin late, because the branch below the
+       feed grows from 40 to 72 ps to about 110 to 140 ps.
+     - minor
+     - The stage finds the gate from the macro pin, takes the gate's clock pin
+       off the tree, and feeds it from a trunk net 110 to 170 ps before the
+       mean. It prints every macro pin's arrival and slew while balancing.
+     - the clock tree stage's log; ``check_clock_tree`` at SS and FF
+   * - 12
+     - The specification (*Resets*) and row 2 force every clock gate open while
+       its domain is in reset, and the macro gates are not. Worked through a
+       reset in mid-pass, nothing fails. From the third edge every macro
+       enable comes from a flop reset to 0, so the macros get no edge until
+       the first access after the reset. A cut pass's half-updated words are
+       never read, since a tile's first layer writes without reading, and the
+       chunk buffer restarts empty.
+     - minor
+     - The specification names the macro gates as the exception, since they
+       gate no flop and an edge with ``ce`` low changes nothing in a macro.
+     - ``core_reset`` (reset in mid-pass, an access in the first cycle after
+       the reset)
+   * - 13
+     - The kit's SRAM model gives X on ``rd_out`` after an edge with ``ce_in``
+       low. With the gate an idle macro gets no edge and keeps its last word,
+       so a fault that returns a chunk one cycle late would still deliver the
+       right chunk whenever the chunk RAM stays idle, where today the bench
+       sees X.
+     - minor
+     - None in the RTL. The specification states that read data is valid only
+       in the cycle after the read edge, and the mutant run is read for
+       survivors on the read return after the change.
+     - sign-off's mutant run; ``workload`` and ``extremes``
+   * - 14
+     - The header slots of the bitstream input are gated by a clock gate of
+       their own, open on header beats, the push and reset. A slot is written
+       whole before ``slot_full`` is set and is read only while the head is
+       valid, so the reset of the slot data and the gate's reset term cannot be
+       seen at the ports. A mutant that drops ``rst`` from the enable, or holds
+       the enable at 1, passes every run.
+     - minor
+     - None. The reset term stays, for the rule that every gate of flops is
+       open in reset. A survivor there is listed with this reason.
+     - sign-off's mutant run
+   * - 15
+     - The specification said the header slot gate opens only on header beats
+       and the push, while it is also open in reset and in shift.
+     - minor
+     - The section *Clock gates* names the reset as well.
+     - ``core_reset``
 
 What held up
 ------------
@@ -122,3 +205,15 @@ component), the 18-bit lifting sums, the outline and the width of the macro row,
 the pin counts of the south and west edges, the routing tracks in the channels,
 the port budgets against the mean clock arrival, the SLVT estimate, or an M8 and
 M9 grid against the 2% drop.
+
+In the review of the macro clock gates, a macro still sees its rising edge at
+exactly the edge at which it is accessed, since the gate's latch takes ``ce``
+in the low phase before it, and the consumers already take ``rd_out`` only in
+the cycle after a read. The enable had at least 330 ps of setup against the
+gate's earlier clock. In the fixed cycle a word is read and written back by one
+macro on one clock pin, so the gate adds no skew there. At FF the macro pins
+arrive about 10 ps earlier against the registers, inside the 47 ps bound. Scan
+shift forces every gate open as before. In the review of the header slot gate,
+the enable is high in exactly the cycles in which a slot field could change,
+no input port lies on its path, and a release never names the slot being
+written.
