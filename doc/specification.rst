@@ -486,14 +486,24 @@ reset both asserts and releases on a clock edge. Every flop of the domain,
 including the port flops, has a synchronous reset from the synchronizer's output.
 No port signal changes between clock edges because of a reset. Each clock gate is
 forced open while its domain is in reset, so that gated flops see the edges that
-reset them. The interface document gives the exact edges.
+reset them. The macro clock gates are the exception, since they gate no flop. The interface document gives the exact edges.
 
 Clock gates
 ~~~~~~~~~~~
 
 A ``td_clock_gate`` (``ICGx1`` of the kit, test enable tied to ``scan_en``)
 gates the clock of every lane, every lifting slice, the color converter, the
-chunk buffer control and the core side of the register block.
+chunk buffer control, the core side of the register block and the header slots
+of the bitstream input. The header slot gate opens on header beats and on the
+push of a header, a few cycles a layer, and while the core is in reset.
+
+Each SRAM wrapper gates its macro's clock with one more ``td_clock_gate``,
+enabled by the macro's chip enable, so that the macro sees a rising edge only
+in the cycles in which it is accessed. The macro's view charges its clock
+energy on every edge, accessed or not. These eight gates gate no flop, so they
+are not forced open in reset. A macro's read data is valid only in the cycle
+after its read edge. Between accesses the gated macro keeps the last word it
+read, where the kit's model of a free-running macro gives X.
 
 Floorplan
 ---------
@@ -630,8 +640,9 @@ Clocking
 --------
 
 ``clk`` enters at the middle of the west edge and is buffered to the centre of
-the logic band before the tree. The macro clock pins are taken off the tree
-builder's macro branch and hung on the register tree, balanced to the flops.
+the logic band before the tree. The macro clock gates are taken off the tree
+builder's macro branch and hung on the register tree, so that the macro clock
+pins behind them are balanced to the flops.
 ``reg_clk`` has a small tree at the west edge. No clock is divided. The two
 clocks are asynchronous, and every crossing goes through ``td_sync_2ff`` or is
 data held stable under a synchronized handshake.
@@ -639,8 +650,10 @@ data held stable under a synchronized handshake.
 In scan shift both clocks come from one tester clock at 100 MHz, with the same
 waveform, and are timed together. Scan is full, in twelve chains balanced to
 within one flop, stitched by location after placement, with a lockup latch where
-a chain passes from one clock domain to the other. The reset synchronizers are
-outside the chains.
+a chain passes from one clock domain to the other. Once the tree is built, each
+chain's core-clock flops are put in order a clock leaf at a time, because a hop
+between two leaves needs hold buffers and a hop inside one does not. The reset
+synchronizers are outside the chains.
 
 Power
 -----

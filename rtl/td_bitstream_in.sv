@@ -3,6 +3,7 @@
 module td_bitstream_in (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [127:0] bs_tdata,
   input  logic         bs_tvalid,
@@ -93,6 +94,8 @@ module td_bitstream_in (
   logic         write_slot;
   logic         read_slot;
   logic         route_slot;
+  logic         slot_enable;
+  logic         slot_clk;
 
   // Tile tracking
   logic [15:0]  current_tile;
@@ -389,14 +392,21 @@ module td_bitstream_in (
     end
   end
 
-  // Fill and free the slots
-  always_ff @(posedge clk) begin
+  // Gate the header slots between headers
+  // The lengths, steps and tile of a slot load only on header beats and on the
+  // push, a few cycles a layer, and are read while the clock is stopped.
+  assign slot_enable = rst | header_beat | push;
+
+  td_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  // Fill the slots
+  always_ff @(posedge slot_clk) begin
     if (rst) begin
-      slot_full <= 2'b00;
-      slot_first <= 2'b00;
-      slot_last <= 2'b00;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
       for (int s = 0; s < 2; s++) begin
         slot_tile[s] <= 16'h0000;
         for (int i = 0; i < 24; i++) begin
@@ -429,12 +439,26 @@ module td_bitstream_in (
         end
       end
 
+      if (push) begin
+        slot_tile[write_slot] <= header_tile;
+      end
+    end
+  end
+
+  // Commit and free the slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_full <= 2'b00;
+      slot_first <= 2'b00;
+      slot_last <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
       // Commit a good header
       if (push) begin
         slot_full[write_slot] <= 1'b1;
         slot_first[write_slot] <= !next_layer;
         slot_last[write_slot] <= header_last;
-        slot_tile[write_slot] <= header_tile;
         write_slot <= !write_slot;
       end
 

@@ -182,21 +182,23 @@ module td_chunk_buffer #(
   end
 
   td_sram_256x128 u_ram0 (
-    .clk   (clk),
-    .ce    (ram_ce[0]),
-    .we    (ram_we[0]),
-    .addr  (ram_address[0]),
-    .wdata (write_data),
-    .rdata (ram_data[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0]),
+    .we      (ram_we[0]),
+    .addr    (ram_address[0]),
+    .wdata   (write_data),
+    .rdata   (ram_data[0])
   );
 
   td_sram_256x128 u_ram1 (
-    .clk   (clk),
-    .ce    (ram_ce[1]),
-    .we    (ram_we[1]),
-    .addr  (ram_address[1]),
-    .wdata (write_data),
-    .rdata (ram_data[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1]),
+    .we      (ram_we[1]),
+    .addr    (ram_address[1]),
+    .wdata   (write_data),
+    .rdata   (ram_data[1])
   );
 
   // Return chunks two cycles after the grant

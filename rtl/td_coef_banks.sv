@@ -3,6 +3,7 @@
 module td_coef_banks (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [5:0]        acc_read_select,
   input  logic [7:0]        acc_read_address,
   input  logic [5:0]        acc_write_select,
@@ -53,12 +54,13 @@ module td_coef_banks (
     end
 
     td_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (enable),
-      .we    (write),
-      .addr  (address),
-      .wdata (write_data),
-      .rdata (read_data[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (enable),
+      .we      (write),
+      .addr    (address),
+      .wdata   (write_data),
+      .rdata   (read_data[bank])
     );
   end
 

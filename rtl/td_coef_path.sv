@@ -77,6 +77,7 @@ module td_coef_path #(
   td_coef_banks u_banks (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .acc_read_select   (acc_read_select),
     .acc_read_address  (acc_read_address),
     .acc_write_select  (acc_write_select),

@@ -134,6 +134,7 @@ module tile_decoder #(
   td_bitstream_in u_input (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .bs_tdata         (bs_tdata),
     .bs_tvalid        (bs_tvalid),
     .bs_tlast         (bs_tlast),

@@ -2,9 +2,30 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 39a3685 (*Give each bank pair its own adder row*).
-No file under ``rtl/`` and no parameter in ``design.json`` has changed since.
-A later RTL change needs a reason from a report, a review or a failing test,
-and is recorded here with it.
+Release 1.0 was built from it. A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded here with it. Release 1.1 has two,
+both for power, and ``design.json`` is unchanged.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Review and tests
+   * - a clock gate in ``td_sram_256x128`` before each macro's clock pin,
+       enabled by its ``ce``, test enable ``scan_en``
+     - *Power and area recovery*: the macros draw 24.0 mW from their clock
+       pins while idle in 58.8% (banks) and 95.9% (chunk RAMs) of the
+       workload's cycles
+     - *Design review* rows 9 to 13; every bench run, 13,239 tile cycles
+       unchanged
+   * - a clock gate on the bitstream input's header slot data, open on header
+       beats, the push and reset
+     - *Power and area recovery*: 854 flops, 17.7% of the register power,
+       clocked in every cycle and changing in almost none
+     - *Design review* rows 14 and 15; every bench run
+
+The rest of this record gives the frozen state as release 1.0 had it.
 
 .. list-table::
    :header-rows: 1
