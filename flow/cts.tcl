@@ -44,12 +44,12 @@ proc trunk_nets {} {
 }
 
 # Find the nearest trunk net with an arrival inside a window
-proc nearest_net {nets x y low high} {
+proc nearest_net {nets x y low high {skip {}}} {
   set best ""
   set best_distance 1e18
   foreach item $nets {
     lassign $item net arrival net_x net_y
-    if {$arrival < $low || $arrival > $high} continue
+    if {$arrival < $low || $arrival > $high || $net in $skip} continue
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
@@ -59,33 +59,86 @@ proc nearest_net {nets x y low high} {
   return $best
 }
 
-# Balance the macros to the flops
-# Each macro's buffer is moved to the nearest trunk net whose arrival brings
-# the macro pin to the flops' mean at the slow corner. A move loads the new
-# net, so each pass is timed afresh.
-proc balance_macros {macros} {
-  set block [ord::get_db_block]
+# Time a macro pair against the flops
+proc pair_error {feed mean pass} {
+  set arrivals {}
+  foreach {inst gate} [lrange $feed 1 end] {
+    set pin [get_pins "[$inst getName]/clk"]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    puts [format "cts: pass %s, %s/clk at %.1f ps, %+.1f from the mean of %.1f, slew %.1f ps" $pass [$inst getName] \
+      $arrival [expr {$arrival - $mean}] $mean [get_property $pin slew_max_rise]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+}
+
+# Balance the macro pairs to the flops
+# Each pair's feed buffer is moved to the nearest trunk net whose arrival brings
+# the pair's macro pins to the flops' mean at the slow corner. A net is tried
+# once for each pair, because the wire to a far net can overshoot and the moves
+# then cycle. Each pair returns to the best net it met, and its feed buffer is
+# then sized to close the rest. Every move is timed afresh.
+proc balance_macros {feeds} {
+  set best [dict create]
+  set tried [dict create]
   for {set pass 1} {$pass <= 6} {incr pass} {
     set mean [mean_register_arrival]
     set nets [trunk_nets]
     set moved 0
-    for {set index 0} {$index < [llength $macros]} {incr index} {
-      set macro_buffer [$block findInst "clkbuf_macro_$index"]
-      set pin "[[lindex $macros $index] getName]/clk"
-      set arrival [get_property [get_pins $pin] arrival_max_rise]
-      puts [format "cts: pass %d, %s at %.1f ps, %+.1f from the mean of %.1f" $pass $pin $arrival [expr {$arrival - $mean}] $mean]
-      if {abs($arrival - $mean) <= 15 || $pass == 6} continue
-      set input [[$macro_buffer findITerm A] getNet]
-      set target [expr {[get_property [get_pins [$macro_buffer getName]/A] arrival_max_rise] - ($arrival - $mean)}]
-      lassign [$macro_buffer getLocation] x y
-      set net [nearest_net $nets $x $y [expr {$target - 12}] [expr {$target + 12}]]
-      if {$net eq "" || $net eq $input} continue
-      [$macro_buffer findITerm A] disconnect
-      [$macro_buffer findITerm A] connect $net
+    foreach feed $feeds {
+      set buffer [lindex $feed 0]
+      set name [$buffer getName]
+      set input [[$buffer findITerm A] getNet]
+      set error [pair_error $feed $mean $pass]
+      dict lappend tried $name $input
+      if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 0])} {
+        dict set best $name [list $error $input]
+      }
+      if {abs($error) <= 10 || $pass == 6} continue
+      set target [expr {[get_property [get_pins $name/A] arrival_max_rise] - $error}]
+      lassign [$buffer getLocation] x y
+      set net [nearest_net $nets $x $y [expr {$target - 12}] [expr {$target + 12}] [dict get $tried $name]]
+      if {$net eq ""} continue
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
       incr moved
     }
     if {!$moved} break
     estimate_parasitics -placement
+  }
+
+  # Return to the best nets
+  foreach feed $feeds {
+    set buffer [lindex $feed 0]
+    set net [lindex [dict get $best [$buffer getName]] 1]
+    if {[[$buffer findITerm A] getNet] ne $net} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+    }
+  }
+  estimate_parasitics -placement
+
+  # Size the feed buffers
+  foreach feed $feeds {
+    set buffer [lindex $feed 0]
+    set mean [mean_register_arrival]
+    set best_master [$buffer getMaster]
+    set best_error [pair_error $feed $mean "sizing"]
+    if {abs($best_error) <= 5} continue
+    foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+      set master [[ord::get_db] findMaster $size]
+      if {$master eq $best_master} continue
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set error [pair_error $feed $mean "sizing"]
+      if {abs($error) < abs($best_error)} {
+        set best_error $error
+        set best_master $master
+      }
+    }
+    $buffer swapMaster $best_master
+    estimate_parasitics -placement
+    puts [format "cts: %s is %s, the pair %+.1f ps from the mean" [$buffer getName] [$best_master getName] $best_error]
   }
 }
 
@@ -103,22 +156,31 @@ proc buffered_from {net} {
   return ""
 }
 
-# Take the macro clock pins off the tree
-# The tree builder would give the SRAMs a macro branch of their own, which
-# arrives well before the flops. They are hung on the register tree once it is
-# built.
+# Take the macro clock gates off the tree
+# Each macro is clocked through a clock gate of its own. The tree builder would
+# give those gates a macro branch, which arrives well before the flops, so they
+# are hung on the register tree once it is built.
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set pin [$gate findITerm CLK]
   set net [$pin getNet]
   if {$net eq "NULL" || [buffered_from $net] ne "clk"} {
-    error "cts: the clock pin of [$inst getName] is not on the core clock"
+    error "cts: the clock gate of [$inst getName] is not on the core clock"
   }
   $pin disconnect
   lappend macros $inst
+  lappend macro_gates $gate
 }
-puts "cts: [llength $macros] macro clock pins taken off the core clock"
+puts "cts: [llength $macros] macro clock gates taken off the core clock"
 
 # Build the trees
 # The clock is routed on M4 and above, so its wires are estimated with M4 and
@@ -146,17 +208,14 @@ read_sdc constraints/flow_repair.sdc
 detailed_placement
 estimate_parasitics -placement
 
-# Hang each macro on a buffer of its own
-# The buffer stands in the channel beside the macro's clock pin, at the top of
-# the channel edge, and is first fed from the nearest trunk net that arrives 60
-# to 110 ps before the flops' mean. Below the macro row, 85 um from the pin, the
-# pin's wire gave a slew of 166 ps at SS.
-set mean [mean_register_arrival]
-set nets [trunk_nets]
-puts [format "cts: mean flop arrival on clk %.1f ps, %d trunk nets" $mean [llength $nets]]
+# Hang each macro on a buffer at its clock pin
+# The gate drives a buffer beside the pin, because the pin's 25 fF on the gate
+# alone gives a transition of about 300 ps at SS. The buffer stands in the
+# channel at the top of the channel edge, and the gate beside it.
 set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set pairs [dict create]
 set index 0
-foreach inst $macros {
+foreach inst $macros gate $macro_gates {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   set box [$inst getBBox]
@@ -166,26 +225,208 @@ foreach inst $macros {
     set x [expr {$x - int(3.0 * $dbu) - [$master getWidth]}]
   }
   set y [expr {$y - int(1.5 * $dbu)}]
-  set source [nearest_net $nets $x $y [expr {$mean - 110}] [expr {$mean - 60}]]
-  if {$source eq ""} {
-    error "cts: no trunk net arrives 60 to 110 ps before the mean for [$inst getName]"
-  }
+  set gated_net [$pin getNet]
+  $gated_net setSigType CLOCK
+  $pin disconnect
   set macro_buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
-  [$macro_buffer findITerm A] connect $source
+  [$macro_buffer findITerm A] connect $gated_net
   set net [odb::dbNet_create $block "clknet_macro_$index"]
   $net setSigType CLOCK
   [$macro_buffer findITerm Y] connect $net
   $pin connect $net
   $macro_buffer setLocation [expr {int($x)}] $y
   $macro_buffer setPlacementStatus PLACED
-  puts "cts: [$inst getName] hung on clkbuf_macro_$index, fed from [[[$macro_buffer findITerm A] getNet] getName]"
+  $gate setLocation [expr {int($x)}] [expr {$y - [$master getHeight]}]
+  $gate setPlacementStatus PLACED
+  set pair [expr {[regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank] ? "bank pair [expr {$bank / 2}]" : "chunk pair"}]
+  dict lappend pairs $pair $inst $gate
+  incr index
+}
+
+# Feed each pair through a buffer of its own
+# The pair's two gates hang on one buffer between them, so that the twins keep
+# a common clock path. The first feed is the nearest trunk net that arrives 130
+# to 190 ps before the flops' mean, since the feed buffer, the gate and the pin
+# buffer take about 90 ps at SS. Below the macro row, 85 um from the pin, a
+# macro pin's wire gave a slew of 166 ps at SS, so the feed reaches only the
+# pair's buffer.
+set mean [mean_register_arrival]
+set nets [trunk_nets]
+puts [format "cts: mean flop arrival on clk %.1f ps, %d trunk nets" $mean [llength $nets]]
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set feeds {}
+set index 0
+dict for {pair members} $pairs {
+  lassign [[lindex $members 1] getLocation] x1 y1
+  lassign [[lindex $members 3] getLocation] x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2 - [$feed_master getHeight]}]
+  set source [nearest_net $nets $x $y [expr {$mean - 190}] [expr {$mean - 130}]]
+  if {$source eq ""} {
+    error "cts: no trunk net arrives 130 to 190 ps before the mean for the $pair"
+  }
+  set feed_buffer [odb::dbInst_create $block $feed_master "clkbuf_macro_pair_$index"]
+  [$feed_buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block "clknet_macro_pair_$index"]
+  $net setSigType CLOCK
+  [$feed_buffer findITerm Y] connect $net
+  foreach {inst gate} $members {
+    [$gate findITerm CLK] connect $net
+  }
+  $feed_buffer setLocation $x $y
+  $feed_buffer setPlacementStatus PLACED
+  puts "cts: $pair on clkbuf_macro_pair_$index, fed from [$source getName]"
+  lappend feeds [list $feed_buffer {*}$members]
   incr index
 }
 detailed_placement
 global_connect
 estimate_parasitics -placement
 
-balance_macros $macros
+balance_macros $feeds
+
+# Find the next element of a scan chain
+# The search follows a chain net through buffers to the scan input of the next
+# flop, the lockup latch, or the scan output port.
+proc scan_successor {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { return PORT }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} { return $inst }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
+    }
+  }
+  return ""
+}
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Reorder the scan chains leaf by leaf
+# A scan hop between two clock leaves needs hold buffers wherever their
+# arrivals differ, and a hop inside one leaf needs none. In release 1.0, 5,940
+# hops between leaves took 5,723 hold buffers and 3,569 hops inside a leaf took
+# 7. Each chain keeps its flops, its ends and its lockup latch. Its core-clock
+# flops between the first and the last are ordered a leaf at a time, each leaf
+# nearest to the one before and the last flop's leaf at the end.
+set hops_before 0
+set hops_after 0
+for {set chain 0} {$chain < 12} {incr chain} {
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set next [scan_successor $net]
+    if {$next eq "PORT"} break
+    if {$next eq ""} { error "cts: scan chain $chain breaks after [llength $members] elements" }
+    lappend members $next
+    set net [[$next findITerm [expr {[string match scan_lockup_* [$next getName]] ? "Q" : "QN"}]] getNet]
+  }
+  set first 0
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    if {[string match scan_lockup_* [[lindex $members $index] getName]]} { set first [expr {$index + 1}] }
+  }
+  foreach previous [lrange $members $first end-1] inst [lrange $members [expr {$first + 1}] end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr hops_before }
+  }
+
+  # Group the middle flops by leaf
+  set head [lindex $members $first]
+  set tail [lindex $members end]
+  set leaves [dict create]
+  foreach inst [lrange $members [expr {$first + 1}] end-1] {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set tail_leaf [[[$tail findITerm CLK] getNet] getName]
+  set centres [dict create]
+  dict for {leaf insts} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    dict set centres $leaf [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  }
+
+  # Order the leaves and their flops nearest first
+  set order {}
+  set position [$head getLocation]
+  set leaf [[[$head findITerm CLK] getNet] getName]
+  while {[dict size $leaves]} {
+    if {![dict exists $leaves $leaf] || ($leaf eq $tail_leaf && [dict size $leaves] > 1)} {
+      set leaf ""
+      set best 1e18
+      dict for {candidate centre} $centres {
+        if {![dict exists $leaves $candidate] || ($candidate eq $tail_leaf && [dict size $leaves] > 1)} continue
+        set length [distance $position $centre]
+        if {$length < $best} {
+          set best $length
+          set leaf $candidate
+        }
+      }
+    }
+    set left [dict get $leaves $leaf]
+    dict unset leaves $leaf
+    while {[llength $left]} {
+      set best 1e18
+      set chosen 0
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set length [distance $position [[lindex $left $index] getLocation]]
+        if {$length < $best} {
+          set best $length
+          set chosen $index
+        }
+      }
+      set inst [lindex $left $chosen]
+      set left [lreplace $left $chosen $chosen]
+      lappend order $inst
+      set position [$inst getLocation]
+    }
+  }
+  lappend order $tail
+
+  # Stitch the new order
+  # Only scan inputs move. A buffer left without loads is removed.
+  set previous $head
+  set old_nets {}
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    lappend old_nets [$input getNet]
+    $input disconnect
+    $input connect [[$previous findITerm QN] getNet]
+    if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr hops_after }
+    set previous $inst
+  }
+  foreach net $old_nets {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set input_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input_net
+    }
+  }
+}
+puts "cts: scan hops between core-clock leaves, $hops_before before reordering and $hops_after after"
+estimate_parasitics -placement
 
 report_figures "clock tree"
 report_tree
@@ -206,13 +447,13 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 12
+repair_hold 12
 detailed_placement
 estimate_parasitics -placement
 
 # Balance the macros again after legalization, and repair the hold it moved
-balance_macros $macros
-repair_timing -hold -hold_margin 12
+balance_macros $feeds
+repair_hold 12
 detailed_placement
 check_placement -verbose
 global_connect

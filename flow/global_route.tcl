@@ -49,7 +49,7 @@ report_figures "global route"
 set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -quiet {*u_macro}] -filter "name == clk"]
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 14
+repair_hold 14
 global_route -start_incremental
 # A buffer that repair_design puts on a wire across the macro row can land
 # over a macro or in a channel without rows, up to 90 um from the nearest row

@@ -28,7 +28,7 @@ report_figures "repair design"
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 detailed_placement -max_displacement $search
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement -max_displacement $search
 check_placement -verbose
 global_connect

@@ -25,6 +25,16 @@ foreach {corner tag} {slow SS fast FF} {
 # only by the scan stage and the RTL.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
+# Repair hold with the kit's hold cells
+# The hold cells (HB1xp67 to HB4xp67) fall under the fractional-drive rule
+# above, so they are freed for hold repair alone. Plain buffers gave chains of
+# BUFx2 where one hold cell serves.
+proc repair_hold {margin} {
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin $margin
+  set_dont_use {HB*xp67_ASAP7_75t_*}
+}
+
 # Wire parasitics
 source $platform/setRC.tcl
 
@@ -33,8 +43,10 @@ proc report_figures {stage} {
   set block [ord::get_db_block]
   set cells 0
   set slvt 0
+  set hold_cells [dict create]
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match hold* [$inst getName]]} { dict incr hold_cells $name }
     if {[string match TAPCELL* $name] || [[$inst getMaster] isBlock]} continue
     incr cells
     if {[string match *_SL $name]} { incr slvt }
@@ -48,4 +60,5 @@ proc report_figures {stage} {
   report_design_area
   puts [format "%s: %d cells, %d SLVT (%.1f%%), %d s into the stage" $stage $cells $slvt \
     [expr {100.0 * $slvt / $cells}] [expr {[clock seconds] - $::stage_start}]]
+  puts "$stage: [tcl::mathop::+ 0 {*}[dict values $hold_cells]] hold buffers, by cell: $hold_cells"
 }
