@@ -46,6 +46,14 @@ prints how many passed and failed. Work files go to ``$BUILD_DIR/checks``.
        ``shift``, the ``next_state`` of such a flop's Liberty cell cannot be
        read or depends on D with SE at 1, or its SE pin is driven from
        anything but ``scan_en`` through buffers
+   * - macro clocks
+     - ``scripts/check_macro_clocks.py build/signoff_final``
+     - a ``fakeram_256x128`` instance was never enabled in the workload, or its
+       ``clk`` pin has more rising edges than cycles with ``ce_in`` high by
+       more than 1% of the workload's cycles
+   * - hold buffers
+     - ``scripts/count_hold_buffers.py build/flow/6_final.v [MAX]``
+     - the netlist has more than MAX instances named ``hold*`` (default 4600)
 
 The shift simulation drives both clocks from one 10 ns tester clock with
 ``scan_en`` high. The pattern is a walking one, then alternating bits, then 64
@@ -300,6 +308,97 @@ runs the check last. It was run on these two databases with the other checks
 left out, and gave ``1 passed, 0 failed`` and ``0 passed, 1 failed``. The
 whole of ``check_all.sh`` has not been run with the new check.
 
+Macro clocks and hold buffers
+-----------------------------
+
+Both checks read what sign-off and the flow have already written. The macro
+clock check takes a sign-off folder and reads the workload's pin activity
+(``activity/activity.tcl``), its clock period and cycle count
+(``activity/run.log``), ``workload_ns`` from ``report.json`` and the macro
+instances from ``power/instances.tsv``. An access is a cycle with ``ce_in``
+high, counted as the pin's duty times the workload's cycles. A clock edge is
+a rising edge at the macro's ``clk`` pin, counted as half the pin's toggle
+rate times the workload's length. A gate in front of a macro lets exactly the
+accessed cycles through. The tolerance of 1% of the cycles allows for edges
+while the core is in reset and at the ends of the recorded window. The hold
+buffer count reads the final Verilog netlist, takes escaped names without
+their backslash, and lists the ``hold*`` instances by cell master. Both are
+run by ``scripts/check_all.sh``, the first on ``$SIGNOFF_OUT`` (default
+``build/signoff_final``) and the second on ``6_final.v`` of the build.
+
+``scripts/power_report.py SIGNOFF_FOLDER`` prints where the workload's power
+goes, from the same files. It is not a check, but it stops with a FAIL line
+when a file, a line or a figure is missing, or when the instance table does
+not add up to sign-off's ``power_mw`` and ``macro_power_mw``. Sign-off adds
+the fixed 2.0 mW of ``[power] macro_mw`` to each macro, so
+``macro_power_mw`` is the eight macros' Liberty power plus 16 mW.
+
+Both checks were run on release 1.0, on the seventh build's sign-off folder
+``build/signoff_record`` (the record check in *Release build*) and its
+``build/flow/6_final.v``. Release 1.0 clocks every macro on every cycle, and
+it has twice the hold buffers that the default limit allows, so both fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Check
+     - Result
+   * - release 1.0 sign-off folder
+     - macro clocks
+     - ``FAIL check_macro_clocks: 8 of 8 macros unaccessed or with more than
+       497 clock edges beyond their accesses (1% of 49739 cycles)``
+   * - doctored copy, ``g_bank[3]`` clock left free
+     - macro clocks
+     - ``FAIL check_macro_clocks: 1 of 8 macros unaccessed or with more than
+       497 clock edges beyond their accesses (1% of 49739 cycles):
+       u_coef.u_banks.g_bank[3].u_sram.u_macro``
+   * - doctored copy, every macro gated
+     - macro clocks
+     - ``PASS check_macro_clocks: 8 macros, clock edges within 497 of
+       accesses (1% of 49739 cycles)``
+   * - release 1.0 ``6_final.v``
+     - hold buffers
+     - ``FAIL count_hold_buffers: 9222 hold buffers (hold*) of 87429
+       instances, at most 4600``
+   * - release 1.0 ``6_final.v`` with MAX 10000
+     - hold buffers
+     - ``PASS count_hold_buffers: 9222 hold buffers (hold*) of 87429
+       instances, at most 10000``
+
+Release 1.0's macro clocks, over 49,739 workload cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Accesses
+     - Clock edges
+     - Extra edges
+   * - ``u_chunks.u_ram0``, ``u_ram1``
+     - 2060, 2058
+     - 49,740
+     - 95.9% of the cycles
+   * - ``u_coef.u_banks.g_bank[0]`` to ``[5]``
+     - 20,480 each
+     - 49,740
+     - 58.8% of the cycles
+
+The 9222 hold buffers are 9221 ``BUFx2_ASAP7_75t_L`` and one
+``BUFx2_ASAP7_75t_R``. They draw 0.455 mW of the workload's 54.109 mW.
+
+The two doctored inputs are copies of the four files that the check reads from
+release 1.0's sign-off folder. Only the ``clk`` lines of the macros in
+``activity/activity.tcl`` were edited, each to a toggle rate of twice its
+``ce_in`` accesses over the workload's length. In the first copy
+``u_coef.u_banks.g_bank[3].u_sram.u_macro`` kept the free clock's rate, as if
+its gate were tied open. The copies show the check's verdicts and do not come
+from a simulation. With ``SIGNOFF_OUT`` set to each folder in turn,
+``scripts/check_all.sh`` counted the two new checks as failed on release 1.0
+(``0 passed, 2 failed``) and the macro clock check as passed on the fully
+gated copy (``1 passed, 1 failed``). In those runs the other checks were left
+out of a scratch copy of the script, so OpenROAD did not run.
+
 Failing inputs
 --------------
 
@@ -375,6 +474,9 @@ Not covered
   crossings that the timer finds in ``shift``.
 * The clock tree check uses placement estimates unless SPEF is given, and
   judges only the macro clock pins. Register skew is printed but not judged.
+* The macro clock check counts edges and accesses from the toggle rate and
+  duty that sign-off recorded for each pin, not cycle by cycle, so it cannot
+  tell whether the edges fall on the accessed cycles.
 * The scan and four-state checks ran on the final netlist of the finish
   stage. The netlist after the ECO is checked by the run that
   *Release build* reports last.

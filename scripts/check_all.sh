@@ -45,7 +45,8 @@ check() {
 
 # Use sign-off's parasitics for the clock tree when they were made from this
 # database, else the check estimates them from the placement.
-parasitics=${SIGNOFF_OUT:-build/signoff_final}/parasitics
+signoff_out=${SIGNOFF_OUT:-build/signoff_final}
+parasitics=$signoff_out/parasitics
 if [ -n "$database" ] && [ -f "$parasitics/SS.spef" ] && [ -f "$parasitics/FF.spef" ] \
    && [ "$parasitics/SS.spef" -nt "$database" ] && [ "$parasitics/FF.spef" -nt "$database" ]; then
   export SPEF_SLOW=$parasitics/SS.spef SPEF_FAST=$parasitics/FF.spef
@@ -62,6 +63,8 @@ check check_south_pins openroad -no_init -exit scripts/check_south_pins.tcl
 check check_floorplan openroad -no_init -exit scripts/check_floorplan.tcl
 check check_shift_crossings openroad -no_init -exit scripts/check_shift_crossings.tcl
 check check_views scripts/check_views.sh
+check check_macro_clocks python3 scripts/check_macro_clocks.py "$signoff_out"
+check count_hold_buffers python3 scripts/count_hold_buffers.py "$build/6_final.v"
 
 echo "check_all: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

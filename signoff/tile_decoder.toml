@@ -87,3 +87,15 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "*rst_n"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
+
+# Power and area recovery of release 1.1: the workload's power at least 10%
+# below release 1.0's 54.1 mW (an estimate, since the macro has a typical view
+# only), with no cycle of the tile time lost to the macro clock gates. The hold
+# buffer count is the project's own check (count_hold_buffers.py).
+[[goal]]
+figure = "power_mw"
+max = 48.7
+
+[[goal]]
+figure = "bench_tile_cycles"
+max = 13239
