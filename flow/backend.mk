@@ -18,7 +18,7 @@ BACKEND_COMMON := flow/setup.tcl constraints/flow.sdc constraints/flow_repair.sd
 CTS_INPUTS := flow/cts.tcl $(BACKEND_COMMON) $(BUILD)/5_place.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_COMMON) $(BUILD)/6_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/setup.tcl $(BUILD)/7_1_global_route.odb
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) $(BUILD)/7_route.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON) $(BUILD)/7_route.odb
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(BUILD)/8_eco.odb
 
 $(BUILD)/cts.sum: $(BUILD)/5_place.odb FORCE

@@ -2,174 +2,224 @@
 
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set script_dir [file dirname [info script]]
-read_db $build/7_route.odb
-source [file join $script_dir setup.tcl]
-source [file join $script_dir rvt.tcl]
 set ::stage_start [clock seconds]
+set eco_dir $build/eco
+file mkdir $eco_dir
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $build/7_route.odb
+if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-read_sdc constraints/flow_repair.sdc
-set_wire_rc -clock -layers {M4 M5}
 
-# Extract a database and read its parasitics
+# Set the targets
+# Each mode is timed with its own constraints at SS, FF and TT, one corner and
+# mode a session, because a port budget counts from the register nearest the
+# mean clock arrival, and with several corners loaded that register differs
+# from sign-off's (px_tready read 2.2 ps apart at FF). On release 1.0's final
+# database these sessions gave sign-off's worst setup and hold in both modes at
+# all three corners to within 0.001 ps, so the targets keep just 1 ps above
+# sign-off's pass mark.
+set setup_target 1.0
+set hold_target 1.0
+
+# Write the clock-gate views
+# The clock gates' test enables are tied to scan_en. With scan_en held at 1,
+# OpenSTA passes no clock through an ICG whose gated-clock arc keeps its Liberty
+# condition, so the gated registers would go untimed in shift. The stage reads
+# copies of the sequential libraries without that condition.
+set liberty_dir $eco_dir/liberty
+file mkdir $liberty_dir
+foreach path [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_*VT_{SS,TT,FF}_nldm_2*.lib] {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text
+  set out [open $liberty_dir/[file tail $path] w]
+  puts -nonewline $out $text
+  close $out
+}
+
+# Extract a database
 # The extraction runs in a session of its own, because extract_parasitics drops
 # the router's patches from the database that this session writes. The file is
 # made from the database named here in the same call, so it never belongs to
 # another run.
-proc read_extracted {database spef} {
+proc extract {database spef} {
   set ::env(EXTRACT_SOURCE) $database
   set ::env(EXTRACT_OUTPUT) $spef
-  exec openroad -no_init -exit [file join $::script_dir extract.tcl] >@ stdout 2>@ stderr
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
-  puts "eco: parasitics of $database read from $spef"
+  set log [file rootname $spef]_extract.log
+  exec openroad -no_init -threads 8 -exit [file join $::script_dir extract.tcl] > $log 2>@1
+  puts "eco: parasitics of $database written to $spef"
 }
 
-# Read the worst slacks and the electrical misses
-# Each search frees the paths of the one before, so a slack is read at once.
-proc eco_figures {} {
-  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
-  set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]
-  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
-  set hold [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]
-  set slew [sta::max_slew_violation_count]
-  set load [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  return [list $setup $hold $slew $load $fanout]
+# Keep the swaps between sessions
+# Each swap keeps the side it was made for and the cell's master before the
+# stage. The slacks near a target are kept by session.
+set swapped {}
+set forbidden {}
+set near {}
+set figures {}
+
+proc write_state {file session} {
+  set out [open $file w]
+  dict for {name swap} $::swapped {
+    lassign $swap master side original
+    puts $out [list swap $name $master $side $original]
+  }
+  dict for {key _} $::forbidden { puts $out [list forbid {*}$key] }
+  set bounds {}
+  dict for {other slacks} $::near {
+    if {$other eq $session} continue
+    dict for {key slack} $slacks {
+      if {![dict exists $bounds $key] || $slack < [dict get $bounds $key]} { dict set bounds $key $slack }
+    }
+  }
+  dict for {key slack} $bounds { puts $out [list slack {*}$key $slack] }
+  close $out
 }
 
-read_extracted $build/7_route.odb $build/eco/7_route.spef
-report_figures "eco start"
-report_check_types -max_slew -max_capacitance -max_fanout
-set before_figures [eco_figures]
-lassign $before_figures setup hold slew load fanout
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew, %d load and %d fanout misses" $setup $hold $slew $load $fanout]
+# Time one corner and mode in a session of its own
+# OpenSTA's scenes can hold both modes in one session, but there the
+# functional scene timed no path and shift showed a -4.3 ns setup path that
+# sign-off does not have. A session returns the number of swaps that it made or
+# took back.
+proc time_session {database spef corner mode repair} {
+  set session $corner/$mode
+  set state $::eco_dir/state_${corner}_$mode.txt
+  set result $::eco_dir/result_${corner}_$mode.txt
+  write_state $state $session
+  file delete $result
+  set ::env(ECO_DATABASE) $database
+  set ::env(ECO_PARASITICS) $spef
+  set ::env(ECO_CORNER) $corner
+  set ::env(ECO_MODE) $mode
+  set ::env(ECO_LIBERTY) $::liberty_dir
+  set ::env(ECO_STATE) $state
+  set ::env(ECO_RESULT) $result
+  set ::env(ECO_REPAIR) $repair
+  set ::env(ECO_SETUP_TARGET) $::setup_target
+  set ::env(ECO_HOLD_TARGET) $::hold_target
+  set log $::eco_dir/session_${corner}_$mode.log
+  exec openroad -no_init -threads 8 -exit [file join $::script_dir eco_timing.tcl] > $log 2>@1
+  set in [open $log]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(eco:|tns )} $line]} { puts $line }
+  }
+  close $in
+  set changes 0
+  set slacks {}
+  set in [open $result]
+  while {[gets $in line] >= 0} {
+    switch [lindex $line 0] {
+      figures { dict set ::figures [lindex $line 1] $session [lrange $line 4 end] }
+      swap {
+        lassign $line - name from to side original
+        dict set ::swapped $name [list $to $side $original]
+        incr changes
+      }
+      undo {
+        lassign $line - name from to side
+        dict unset ::swapped $name
+        dict set ::forbidden [list $name $side] 1
+        incr changes
+      }
+      slack { dict set slacks [lrange $line 1 2] [lindex $line 3] }
+      default { error "eco: unknown line in $result: $line" }
+    }
+  }
+  close $in
+  if {![dict exists $::figures before $session]} { error "eco: $session gave no figures" }
+  if {$repair} { dict set ::near $session $slacks }
+  return $changes
+}
 
-# Set the targets
-# Sign-off times each corner in a session of its own, and this stage reads
-# both. A port's budget counts from the register nearest the mean clock
-# arrival at every corner loaded, so the two pick different registers. On
-# px_tready into px_tvalid, sign-off's register at FF is clocked 2.2 ps earlier
-# than this stage's, and shift has 2 ps more hold uncertainty than the
-# functional constraints read here. A target of 4 ps therefore left 1.3 ps in
-# shift at FF (runs/release_build.rst). Hold is repaired to 8 ps, which leaves
-# about 4 ps in shift on that port path. The fanout bound is the flow's own and
-# stricter than sign-off's, so it is reported only.
-set setup_target 5.0
-set hold_target 8.0
+# Report the stage figures
+# Each session's figures are read before its own swaps.
+proc report_stage {stage figures} {
+  set cells 0
+  set slvt 0
+  set area 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match TAPCELL* $name] || [$master isBlock]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set worst_setup 1e6
+  set worst_hold 1e6
+  dict for {session figure} $figures {
+    lassign $figure setup hold slew load
+    puts [format "%s: %s, setup %.1f ps, hold %.1f ps, %d slew and %d load misses" $stage $session $setup $hold $slew $load]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  puts [format "%s: %d cells, %d SLVT (%.1f%%), %.1f um^2 of cells, %d s into the stage" $stage $cells $slvt \
+    [expr {100.0 * $slvt / $cells}] [expr {double($area) / $unit / $unit}] [expr {[clock seconds] - $::stage_start}]]
+  return [list $worst_setup $worst_hold]
+}
+
+extract $build/7_route.odb $eco_dir/7_route.spef
+
+# Repair until every corner and mode holds
+# Each session repairs both sides, SS first. A session runs again only if
+# another one changed the swaps since its last run, and the stage stops after
+# three passes.
+set sessions {SS func SS shift FF func FF shift TT func TT shift}
+set changes 0
+set timed {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set ran 0
+  foreach {corner mode} $sessions {
+    if {[dict exists $timed $corner/$mode] && [dict get $timed $corner/$mode] == $changes} continue
+    incr changes [time_session $build/7_route.odb $eco_dir/7_route.spef $corner $mode 1]
+    dict set timed $corner/$mode $changes
+    incr ran
+  }
+  puts "eco: pass $pass timed $ran sessions, [dict size $swapped] swaps and [dict size $forbidden] taken back so far"
+  if {$pass == 1} { set before_figures [report_stage "eco start" [dict get $figures before]] }
+  if {!$ran} break
+}
+set settled [expr {!$ran}]
 
 # Stop here when nothing fails
-if {$setup >= $setup_target && $hold >= $hold_target && $slew + $load == 0} {
+if {!$changes} {
   puts "eco: nothing to repair, the routed database is written unchanged"
   write_db $build/8_eco.odb
   exit 0
 }
 
-# Swap threshold voltages only
-# A cell and its twins of the other flavours share footprint and pins, so a
-# swap moves no wire and the extracted parasitics stay exact. Buffering
-# instead needs detailed routing again, which on this block took longer than
-# the routing stage and ran out of memory (runs/release_build.rst).
-proc twin {inst side} {
-  set master [get_property $inst ref_name]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavor]} { return "" }
-  set next [dict get [expr {$side eq "max" ? {R L L SL SL {}} : {SL L L R R {}}}] $flavor]
-  if {$next eq "" || ![llength [get_lib_cells -quiet */$base$next]]} { return "" }
-  return $base$next
+# Apply the swaps
+set setup_swaps 0
+set hold_swaps 0
+dict for {name swap} $swapped {
+  lassign $swap master side
+  # The database keeps the brackets of an instance name escaped.
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} { error "eco: no instance $name in the database" }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr [expr {$side eq "max" ? "setup_swaps" : "hold_swaps"}]
 }
-
-proc swap {inst cell} {
-  replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-}
-
-proc worst {side args} {
-  set scene [expr {$side eq "max" ? "slow" : "fast"}]
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack {*}$args]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
-}
-
-# List the cells of a path, longest delay first
-# The clock tree does not count, and ports and macros have no twin. The path
-# begins at the launch register's output, so its clock-to-output is not known
-# here, and the register is tried first.
-proc path_cells {path} {
-  set cells {}
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output"} {
-      set delay [expr {$previous eq "" ? 1e6 : $arrival - $previous}]
-      lappend cells [list [get_cells -of_objects $pin] $delay]
-    }
-    set previous $arrival
-  }
-  return [lsort -real -decreasing -index 1 $cells]
-}
-
-# Repair the endpoints of one side
-# Each endpoint takes swaps on its worst path, longest cell first. A swap that
-# takes the other side of any path through the cell under its target is undone.
-proc repair {side target other_target} {
-  set scene [expr {$side eq "max" ? "slow" : "fast"}]
-  set other [expr {$side eq "max" ? "min" : "max"}]
-  set swaps 0
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max $target -sort_by_slack]
-  set ends [lmap path $paths { get_property $path endpoint }]
-  foreach end $ends {
-    set tried {}
-    while {1} {
-      set path [lindex [find_timing_paths -to $end -path_delay $side -scenes $scene -group_path_count 1] 0]
-      set slack [get_property $path slack]
-      if {$slack >= $target} break
-      set chosen ""
-      foreach cell [path_cells $path] {
-        set inst [lindex $cell 0]
-        set name [get_full_name $inst]
-        if {$name in $tried || [twin $inst $side] eq ""} continue
-        set chosen $inst
-        break
-      }
-      if {$chosen eq ""} {
-        puts [format "eco: %s %s left at %.1f ps, no cell on its path to swap" [expr {$side eq "max" ? "setup" : "hold"}] [get_full_name $end] $slack]
-        break
-      }
-      set name [get_full_name $chosen]
-      lappend tried $name
-      set outputs [get_pins -of_objects $chosen -filter "direction == output"]
-      set other_before [worst $other -through $outputs]
-      set master [get_property $chosen ref_name]
-      set cell [twin $chosen $side]
-      swap $chosen $cell
-      set other_after [worst $other -through $outputs]
-      set after [get_property [lindex [find_timing_paths -to $end -path_delay $side -scenes $scene -group_path_count 1] 0] slack]
-      if {$after <= $slack || ($other_after < $other_target && $other_after < $other_before)} {
-        swap $chosen $master
-        puts [format "eco: %s to %s undone (%.1f to %.1f ps here, %.1f to %.1f ps on the other side)" $name $cell $slack $after $other_before $other_after]
-        continue
-      }
-      incr swaps
-      puts [format "eco: %s from %s to %s, %.1f to %.1f ps at %s" $name $master $cell $slack $after [get_full_name $end]]
-    }
-  }
-  return $swaps
-}
-
-# Repair setup, then hold
-set setup_swaps [repair max $setup_target $hold_target]
-set hold_swaps [repair min $hold_target $setup_target]
 puts "eco: $setup_swaps swaps for setup and $hold_swaps for hold"
+if {!$settled} { puts "eco: the sessions did not settle in three passes" }
 global_connect
 write_db $build/8_eco.odb
 
 # Time the repaired database
 # The extraction is run again on the written database, so that the figures
 # after the repair come from what the next stage reads.
-read_extracted $build/8_eco.odb $build/eco/8_eco.spef
-report_figures "eco end"
-report_check_types -max_slew -max_capacitance -max_fanout
-lassign [eco_figures] setup_after hold_after slew_after load_after fanout_after
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew, %d load and %d fanout misses" {*}$before_figures]
-puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew, %d load and %d fanout misses" $setup_after $hold_after $slew_after $load_after $fanout_after]
-if {$setup_after < 0 || $hold_after < 2} { puts "eco: timing is still open after the swaps" }
+extract $build/8_eco.odb $eco_dir/8_eco.spef
+set swapped {}
+set forbidden {}
+set figures {}
+foreach {corner mode} $sessions {
+  time_session $build/8_eco.odb $eco_dir/8_eco.spef $corner $mode 0
+}
+lassign [report_stage "eco end" [dict get $figures before]] setup_after hold_after
+puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" {*}$before_figures]
+puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps" $setup_after $hold_after]
+if {$setup_after < 0 || $hold_after < 0} { puts "eco: timing is still open after the swaps" }
 puts "eco: [expr {[clock seconds] - $::stage_start}] s in the stage"
