@@ -221,3 +221,60 @@ Changes
    * - the ECO timed as sign-off times, each corner alone, both modes
      - the ECO's two-corner session picked another port reference register
        than sign-off
+
+Trial build
+-----------
+
+The changes were first run together from synthesis to global routing in a
+side folder, on the committed RTL and flow except that its placement stage
+still repaired hold with ``BUFx2``. The first attempt at the clock tree stage
+stopped in the chain reorder, whose search took the scan input port for the
+chain's end, and balanced all eight macros as one pair, because the escaped
+brackets of the bank names missed the pair pattern. A second attempt balanced
+by pairs, but two pairs moved between two trunk nets on every pass, one 22 to
+28 ps early and the other 52 to 100 ps late, because the wire to a far net
+overshoots. The stage now feeds each pair through a buffer of its own, tries
+each net once for a pair, returns to the best net met and sizes the feed
+buffer. The third attempt gave these lines:
+
+.. code-block:: text
+
+   cts: clkbuf_macro_pair_2 is BUFx12f_ASAP7_75t_L, the pair +2.4 ps from the mean
+   cts: scan hops between core-clock leaves, 6119 before reordering and 915 after
+   clock tree repair: worst setup slack at slow -0.697775 ps
+   clock tree repair: worst hold slack at fast 12.006396 ps
+   route: global routing has no overflow
+   global route repair: worst setup slack at slow 4.922618 ps
+   global route repair: worst hold slack at fast 14.00062 ps
+   global route repair: 80544 cells, 5046 SLVT (6.3%), 587 s into the stage
+
+Every macro pin ended within 4.1 ps of the register mean at SS, with a slew
+of 24.6 to 25.2 ps.
+
+.. list-table:: Release 1.0 against the trial build at global routing
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Trial build
+   * - hold buffers added at placement, clock tree, global route
+     - 340, 7,377, 1,481 (fourth build); 9,222 in the seventh build's final
+       database
+     - 392, 1,697, 429; 2,518 in all
+   * - of them on scan hops, into the macros
+     - 5,732, 2,796
+     - 642, 936
+   * - scan hops between clock leaves, and their hold buffers
+     - 5,940 with 5,723
+     - 919 with 640
+   * - cells, cell area after global route repair
+     - 87,421, 11,252 um2
+     - 80,544, 10,668 um2
+   * - setup and hold after global route repair
+     - +4.4 ps, +11.8 ps
+     - +4.9 ps, +14.0 ps
+
+The hold cells are all ``HB4xp67``, which has the best delay for its area. The
+input ports took 385 hold buffers against 282, since their hold is now
+repaired 6 ps tighter. The sequencer took 223 against 32, on paths from the
+header slots, which are now on a gated branch of their own.
