@@ -148,7 +148,7 @@ if {$placed_order ne $order} {
 verdict west_pins [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults {; }] : "every other signal pin on the west edge, on M7 or below, supply pins on M9"}]
 
 # Scan chains
-# Walk each chain from its scan_in port through buffers, scan inputs and lockup
+# Walk each chain from its scan_in port through buffers and hold cells, scan inputs and lockup
 # latches to a scan_out port.
 proc next_elements {net} {
   set found {}
@@ -159,7 +159,7 @@ proc next_elements {net} {
     set pin [[$iterm getMTerm] getName]
     if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
       lappend found $inst
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[next_elements [$output getNet]] }
       }
@@ -171,7 +171,7 @@ proc chain_port {net} {
   foreach bterm [$net getBTerms] { return [$bterm getName] }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set port [chain_port [$output getNet]]
