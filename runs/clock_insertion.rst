@@ -195,3 +195,29 @@ the first at x = 7.680 um (centre 8.480), VSS 23 shapes, the first at
 x = 2.280 um (centre 3.080), and 264 south pins from ``bs_tdata[0]`` at
 x = 3.132 um through ``bs_tready`` at 96.732, ``px_tdata[0]`` at 147.660 and
 ``px_tready`` at 242.700 um.
+
+Eighth build
+------------
+
+The script was run again on the eighth release build (release 1.1), on its
+final database and sign-off's parasitics of it, with 4 threads, the two
+corners side by side after sign-off had finished. Each macro pin now sits
+behind its clock gate and pin buffer.
+
+.. code-block:: text
+
+   report_clock_insertion: port delays on clk refer to u_chunks.write_pointer[6][3]$_SDFFCE_PP0P_/CLK
+   report_clock_insertion: port delays on reg_clk refer to u_register_reset.rst$_DFF_P_/CLK
+   corner clock    sinks       count      min     mean      max
+   SS     clk      registers    9476    281.6    331.0    387.2
+   SS     clk      macros          8    310.8    320.2    333.5
+   SS     reg_clk  registers      54     57.1     58.1     60.1
+   report_clock_insertion: port delays on clk refer to u_coef.g_slice[1].u_slice.low_front[120]$_DFF_P_/CLK
+   report_clock_insertion: port delays on reg_clk refer to u_register_port.request_address[1]$_SDFF_PP0_/CLK
+   FF     clk      registers    9476    173.9    209.0    252.7
+   FF     clk      macros          8    193.7    198.9    205.8
+   FF     reg_clk  registers      54     35.1     35.9     37.7
+
+The register mean of ``clk`` rose by 28.7 ps at SS and 17.9 ps at FF against
+the seventh build, because the tree builder put 12 delay buffers at the root
+of the ungated register tree, against 8.

@@ -249,7 +249,11 @@ buffer. The third attempt gave these lines:
    global route repair: 80544 cells, 5046 SLVT (6.3%), 587 s into the stage
 
 Every macro pin ended within 4.1 ps of the register mean at SS, with a slew
-of 24.6 to 25.2 ps.
+of 24.6 to 25.2 ps. The trial build then ran on to GDS and sign-off with the
+new ECO. Sign-off gave 36.3 mW and failed ``clocks`` on the same two items as
+the release build below, and ``routing`` on two M3 spacing markers against
+the VSS via stacks that the router had left.
+
 
 .. list-table:: Release 1.0 against the trial build at global routing
    :header-rows: 1
@@ -278,3 +282,142 @@ The hold cells are all ``HB4xp67``, which has the best delay for its area. The
 input ports took 385 hold buffers against 282, since their hold is now
 repaired 6 ps tighter. The sequencer took 223 against 32, on paths from the
 header slots, which are now on a gated branch of their own.
+
+Eighth release build
+--------------------
+
+The eighth release build is ``make global-route`` and then ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 99d087d, with the project's
+shared folder beside it so that sign-off compared the lock, in an empty build
+folder. The two commands were split only so that its detailed routing waited
+for the trial build's router, and the build ran from 06:39 to 09:08 on
+2026-12-24 with that wait of 22 minutes. The router left no marker. The ECO
+made one setup swap. Sign-off gave SIGNOFF FAIL with 28 checks passed and one
+failed, ``clocks``, on three items, and the project's checks passed 9 of 10,
+the tenth being the floorplan check's chain walk (below). ``make views`` wrote
+every view and ``check_views`` read them back.
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 437 s
+   SIGNOFF FAIL tile_decoder (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+   PASS check_macro_clocks: 8 macros, clock edges within 497 of accesses (1% of 49739 cycles)
+   PASS count_hold_buffers: 2247 hold buffers (hold*) of 80282 instances, at most 4600
+
+.. list-table:: Release 1.0 (seventh build) against release 1.1 (eighth build)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - workload power at SS (goal at most 48.7 mW)
+     - 54.11 mW
+     - 36.27 mW
+   * - macros, registers, clock network, logic, leakage
+     - 39.99, 5.19, 4.35, 4.57, 2.38 mW
+     - 24.44, 4.25, 3.63, 3.94, 2.23 mW
+   * - each macro's share, chunk RAMs and banks
+     - 9.2% each
+     - 6.2% and 9.2%
+   * - hold buffers in the final database (goal at most 4,600)
+     - 9,222 (``BUFx2``)
+     - 2,247 (2,246 ``HB4xp67``, 1 ``BUFx2``)
+   * - cells at synthesis, in the final database
+     - 76,296, 87,421
+     - 76,090, 80,274
+   * - cell area in the final database
+     - 11,094.0 um2
+     - 10,493.4 um2
+   * - tile time, three layers (goal at most 13,239)
+     - 13,239 cycles
+     - 13,239 cycles
+   * - setup at SS, func and shift
+     - +10.5 ps, +4.29 ns
+     - +4.9 ps, +4.28 ns
+   * - hold at FF, func and shift
+     - +5.7 ps, +3.7 ps
+     - +3.6 ps, +1.6 ps
+   * - SLVT share
+     - 5.98%
+     - 6.34%
+   * - port skew, clock-pin slew
+     - 33.0 ps, 36.4 ps
+     - 56.2 ps (fails), 77.3 ps (fails)
+   * - static IR drop at SS
+     - 1.57%
+     - 1.43%
+   * - wire length
+     - 600,607 um
+     - 572,441 um
+
+The macros' Liberty part fell from 24.0 to 8.4 mW, and their clock edges now
+equal their accesses exactly (``check_macro_clocks``). The header slot gate is
+open in 0.2% of the cycles. Leakage fell with the hold buffers. Setup at SS is
+5.6 ps thinner, as the review expected from the gate and pin buffer on the
+macros' write paths (*Design review*, row 10). Hold in shift at FF is 2.1 ps
+thinner, since the ECO now repairs to sign-off's own figure plus 1 ps and not
+to an allowance of 8 ps. Its worst path is no longer the ``scan_in`` port path
+of release 1.0.
+
+The clock check
+---------------
+
+Two items fail, both in the register tree that the tree builder made for
+release 1.1.
+
+.. code-block:: text
+
+   port_skew/func/SS/clk 0.056208 ns (at most 0.04715), u_coef.u_color_converter.output_done$_SDFF_PP0_/CLK at 0.3872, mean 0.331; 2 of 402 port registers over
+   slew/func/TT 77.318 ps (at most 60), u_sequencer.token_sweep$_SDFF_PP0_/CLK; 2 of 9531 pins over
+
+The tree builder put 12 delay buffers ahead of the ungated register tree,
+against 8 in release 1.0, and the register mean at SS rose from 302 to 331 ps.
+The color converter's ``output_done`` sits at the west edge, 90 um from the
+level of its gated tree that feeds its leaf, and arrives 56 ps after the mean
+at SS (46.8 ps at TT, within the bound, and at FF the farthest port register is
+another, at 42.6 ps). The sequencer's
+``token_sweep`` was left by the tree builder on a trunk net that drives 12
+leaf buffers and reaches it 65 um from the driver. The trial build showed the
+same two items, so they come from the flow and not from chance.
+
+One fix was tried on the clock tree stage of the eighth build's placement,
+outside the release. It moved every register left on a trunk net (six of
+them) to the nearest leaf of its own clock root, and fed each leaf whose port
+registers arrived more than 30 ps after the mean from an earlier net of its
+own tree. The first part ran as meant. The second moved 31 leaves, and the
+long wires to the earlier nets made them later still (``u_input`` port
+registers from +42 to +68 ps on the stage's estimate), so the attempt was
+stopped and not committed. The three items stand in ``signoff/pending``. A
+tree that clocks the color converter's west port registers from a branch of
+their own, and a register tree without the extra delay buffers, are the next
+attempts. Neither was run.
+
+Hold buffers, finer gating and the tree
+---------------------------------------
+
+``scripts/hold_buffer_sites.tcl`` on the release build's final database sorts
+its 2,247 hold buffers: 747 on paths into the macros, 643 on scan hops (919
+hops between leaves remain, with 640 of them, and 8,586 hops inside a leaf
+with 3), 343 on the input ports, 223 into the sequencer and the rest on other
+units' paths. The hold
+margins of the flow (10, 12 and 14 ps, and 18 ps at the macro pins) are
+unchanged.
+
+No finer gate was added inside the lifting slices, because their line
+registers already see only 14.6% of the clock edges (*Where the power goes*).
+The register tree itself was not changed. With the chains reordered by leaf,
+the spread of its arrivals no longer sets the count of hold buffers, and the
+one attempt at the tree above made it worse.
+
+Not run or not closed
+---------------------
+
+* Sign-off does not pass: ``clocks`` fails on port skew at SS and clock-pin
+  slew at TT (``signoff/pending``).
+* ``check_floorplan`` walked the scan chains through ``BUF*`` cells only and
+  failed on the release build's final database, where hold cells sit on 643
+  hops. Its walk now takes ``HB*`` cells too and passes on that database
+  (``PASS scan_chains: lengths 794 794 794 794 794 794 794 794 793 793 793
+  793``). In CI it reads the placed database, where no hold cell sits on a
+  chain.
+* Power rests on the macro's typical view and is an estimate.

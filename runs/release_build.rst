@@ -1,7 +1,11 @@
 Release build
 =============
 
-``make signoff`` ran seven times on a fresh clone, with the flow's 8 threads.
+``make signoff`` ran eight times on a fresh clone, with the flow's 8 threads.
+The eighth, release 1.1 on commit 99d087d, is recorded in *Power and area
+recovery* (section *Eighth release build*). It gave SIGNOFF FAIL on the
+``clocks`` check alone (port skew at SS and clock-pin slew at TT), which stands
+in ``signoff/pending``. The rest of this record covers the first seven.
 The first three began in an empty build folder, the fourth took the
 stages up to global placement from the third by their content stamps
 (*Fourth build*), and the fifth took every stage through detailed routing

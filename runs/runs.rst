@@ -275,3 +275,33 @@ Runs
      - 0
      - pass, 0 router markers
      - 11,094 (87,421 cells)
+   * - `Power and area recovery <power_recovery.rst>`_, the ECO on release
+       1.0's routing
+     - the ECO timed by corner and mode, target 1 ps: 5 swaps in 14 min
+     - +10.5 (SS, the stage's extraction)
+     - 0
+     - +1.3 (shift, FF, the stage's extraction)
+     - 0
+     - not run
+     - not written
+   * - `Power and area recovery <power_recovery.rst>`_, trial build
+     - macro and header slot gates, chains by leaf, hold cells: to GDS and
+       sign-off in a side folder; SIGNOFF FAIL on ``clocks`` and two router
+       markers
+     - +1.4 (SS, sign-off)
+     - 0
+     - +3.2 (shift, FF)
+     - 0
+     - pass, 2 markers (M3 against VSS)
+     - 10,510 (80,544 cells)
+   * - `Power and area recovery <power_recovery.rst>`_, eighth build
+       (release 1.1)
+     - from an empty build folder on 99d087d: GDS, views, 36.3 mW, 2,247 hold
+       buffers; SIGNOFF FAIL on ``clocks`` (port skew at SS, clock-pin slew
+       at TT), OPEN with them pending
+     - +4.9 (SS, sign-off)
+     - 0
+     - +3.6 (FF, func); +1.6 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 10,493 (80,274 cells)

@@ -11,8 +11,8 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final database of the seventh release build
-(`runs/release_build.rst`), made by `scripts/placement_image.tcl`: the
+The picture is the final database of the eighth release build, release 1.1
+(`runs/power_recovery.rst`), made by `scripts/placement_image.tcl`: the
 eight SRAM macros in one row along the north edge with the pairs facing
 across their channels, the bitstream pins at the south-west and the pixel
 pins at the south-east, and the register port, clocks, resets and scan on the
@@ -20,93 +20,105 @@ west edge. Colours are routing layers.
 
 ## Targets and results
 
-The design is signed off: `signoff` gave SIGNOFF PASS on the seventh release
-build, and the project's eight checks passed on its final database. That
-build is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit
-146744a (release 1.0, `doc/release.rst`) in an empty build folder, so every
-stage ran from synthesis on. The figures below come from it unless the last
-column names another run, and they were compared line by line with its
-reports (`runs/release_build.rst`, *Seventh build*). The sixth build, from an
-empty folder on the commit before, gave every figure of the fifth build
-exactly. The RTL is that of commit 39a3685 (frozen). `runs/signoff.csv`
-holds the sign-off figures as the seventh build wrote them.
+Release 1.0 (commit 146744a) is signed off: `signoff` gave SIGNOFF PASS on
+the seventh release build, `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone in an empty build folder, and the project's checks passed
+(`runs/release_build.rst`, *Seventh build*).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lanes | 4 to 8, nearest 48,000 cells | 4 (80,274 cells; 105,748 at 8) | `runs/lane_count.rst` |
-| Cells at synthesis | about 48,000 (estimate), at most 144,000 | 76,296 (76,288 as `signoff` counts them); 87,421 in the final database | `runs/adder_rows.rst`, `runs/unit_size.rst` |
-| Tile time, three layers, sustained | 16,000 cycles at 4 lanes (11,000 at 8) | 13,239 at 4 lanes, pass; 8,576 at 8 | bench `workload`, seventh build |
-| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, 37,962.6 um2, 1.592 : 1, pass | seventh build, `goals` |
-| Testbench, at 4 and 8 lanes | every run passes | 13 of 13 runs pass at 4 lanes, 9 of 9 at 8 | seventh build; `make bench-l8` in CI on 7aef0f7 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (`runs/mutants.rst` gives both survivors) | seventh build |
-| Coverage | 90% of lines and branches | 99.9% and 99.75%, no exclusions, in CI | seventh build |
-| Gate-level bench, equivalence, RTL match | pass on the synthesized and final netlists | pass (18, 6 and 6 items) | seventh build |
-| Setup at SS | no violation | +10.5 ps (func); +4.29 ns (shift) | seventh build |
-| Hold at FF and in shift | no violation | +5.7 ps (func, FF); +3.7 ps (shift, FF); SS and TT pass in both modes | seventh build |
-| Slew, capacitance, fanout | within Liberty and the SDC | 0 misses at SS, TT and FF | seventh build |
-| Clock tree | built, clock-pin slew at most 60 ps | clock-pin slew 36.4 ps, port skew 33.0 ps against 47.2 (FF), pass | seventh build |
-| Macro clock pins against the mean register arrival | within 47.2 ps | pass at both corners | seventh build, `check_clock_tree` |
-| Global route overflow | none | 0 | seventh build |
-| Detailed routing | no marker | 0 after 17 passes, 45 min, router peak 27.6 GB | seventh build |
-| SLVT share of cells | at most 25% | 5.98% | seventh build, `check_slvt_share` |
-| DRC | no class of error beyond a stock block's | pass | seventh build |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no device deck) | seventh build |
-| Static IR drop | 2% per rail at SS, SRAMs at 2.0 mW | 1.57% on VDD (9.9 mV), 1.45% on VSS | seventh build |
-| Power, workload at SS | reported | 54.1 mW (estimate, SRAMs from their typical view) | seventh build |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all written by `make views`, read back by `check_views` | seventh build |
-| Scan shift, four-state reset, SLVT share, clock tree, south pins, floorplan, shift crossings, views | pass | pass on the final netlist, database and views (8 of 8) | seventh build, `scripts/check_all.sh` |
+Release 1.1 (commit 99d087d) gates each SRAM's clock on its own accesses and
+the input's header slots on header beats, reorders the scan chains by clock
+leaf, repairs hold with the kit's hold cells and times the ECO as sign-off
+does. It meets its power and hold-buffer goals but is **not signed off**: the
+eighth release build, `make global-route` and then `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone in an empty build folder with the
+lock beside it, gave SIGNOFF FAIL on the `clocks` check alone (port skew
+56.2 ps at SS against 47.2 ps on two port registers, and clock-pin slew
+77.3 ps at TT against 60 ps on two pins). With those three items in
+`signoff/pending`, a full sign-off run on the same build gave SIGNOFF OPEN,
+29 checks passed and the record 17 of 17 (`runs/power_recovery.rst`,
+*Eighth release build* and *The clock check*). `runs/signoff.csv` holds the
+eighth build's figures as it wrote them. The 1.1 column comes from the eighth
+build and the 1.0 column from the seventh, unless the last column names
+another run.
+
+| Target | Specification or goal | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL on `clocks` (3 items); OPEN with them pending, 29 passed | seventh, eighth build |
+| Power, workload at SS | reported; goal of 1.1 at most 48.7 mW | 54.1 mW (estimate) | 36.3 mW (estimate), pass | sign-off `power`, `goals` |
+| Macro power, each macro's share | reported | 40.0 mW, 9.2% each | 24.4 mW (16.0 fixed), chunk RAMs 6.2%, banks 9.2% each | `scripts/power_report.py` |
+| Macro clock edges against accesses | at most 1% of cycles over | every cycle (check fails) | equal, pass | `check_macro_clocks` |
+| Hold buffers in the final database | goal of 1.1 at most 4,600 | 9,222 (`BUFx2`) | 2,247 (2,246 `HB4xp67`), pass | `count_hold_buffers` |
+| Cells at synthesis, final | about 48,000 (estimate), at most 144,000 | 76,296, 87,421 | 76,090, 80,274 | synthesis report, sign-off |
+| Cell area, leakage | reported | 11,094 um2, 2.38 mW | 10,493 um2, 2.23 mW | sign-off |
+| Lanes | 4 to 8, nearest 48,000 cells | 4 | 4 | `runs/lane_count.rst` |
+| Tile time, three layers, sustained | 16,000 cycles at 4 lanes; goal of 1.1 at most 13,239 | 13,239 | 13,239, pass | bench `workload` |
+| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, pass | the same, pass | `goals` |
+| Testbench | every run passes | 13 of 13 (4 lanes), 9 of 9 (8 lanes) | 13 of 13; 9 of 9 at 8 lanes in CI | sign-off `bench`, `make bench-l8` |
+| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.9%, 99.75% | 99.9%, 99.75% | sign-off `coverage` |
+| Gate-level bench, equivalence, RTL match | pass | pass | pass | sign-off |
+| Setup at SS | no violation | +10.5 ps; shift +4.29 ns | +4.9 ps; shift +4.28 ns | sign-off `slack` |
+| Hold at FF, SS and TT | no violation | +5.7 ps func, +3.7 ps shift at FF | +3.6 ps func, +1.6 ps shift at FF | sign-off `slack` |
+| Slew, capacitance, fanout | within Liberty and the SDC | 0 misses | 0 misses | sign-off `electrical` |
+| Clock tree | clock-pin slew at most 60 ps, port skew at most 47.2 ps | 36.4 ps, 33.0 ps | 77.3 ps at TT, 56.2 ps at SS: **fail** | sign-off `clocks` |
+| Macro clock pins against the mean register arrival | within 47.2 ps | pass | pass (pairs within 4 ps at CTS) | `check_clock_tree` |
+| Clock insertion, `clk` registers | reported | 302.3 ps SS, 191.1 ps FF | 331.0 ps SS, 209.0 ps FF | `scripts/report_clock_insertion.tcl` |
+| Global route overflow, router markers | none | 0, 0 | 0, 0 | eighth build |
+| SLVT share of cells | at most 25% | 5.98% | 6.34% | `check_slvt_share` |
+| DRC, LVS | stock-block classes only, pass | pass | pass | sign-off |
+| Static IR drop at SS | 2% per rail | 1.57% VDD, 1.45% VSS | 1.04% VDD, 1.43% VSS | sign-off `ir` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written and read back | written and read back | `make views`, `check_views` |
+| Project checks on the final files | pass | 8 of 8 | 10 of 10 with the floorplan check of 025d973 (9 of 10 as the build ran it) | `scripts/check_all.sh` |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 39a3685 with `LANES` = 4, 76,296
-cells at synthesis, and a die of 245.808 x 154.440 um (core 243.648 x
-152.280 um, the outline that 54% utilization gives). Later RTL changes need a
-reason from a report, a review or a failing test (`runs/rtl_freeze.rst`).
+RTL freeze: the RTL was frozen at commit 39a3685 with `LANES` = 4 and a die
+of 245.808 x 154.440 um. Release 1.1 made two RTL changes after it, each
+with its reason from the power report and its design review
+(`runs/rtl_freeze.rst`, `doc/design_review.rst` rows 9 to 15).
 
 Closed: the specification, the interface and the review table; the reference
-model and its generated cases; the full RTL at four lanes, its testbench at
-four and eight lanes, mutants and coverage, all in CI; the constraints by
-mode, with the shift crossing exceptions proved by `check_shift_crossings`;
-the whole flow to GDS; slew, capacitance and fanout, and hold, after the
-repair margins were set from the measured gap to extraction
-(`runs/extraction_gap.rst`); the ECO, which swaps the threshold voltage of
-cells with twins of the same footprint, so that no wire moves (28 swaps on
-the seventh build, to 5 ps of setup and 8 ps of hold in its own timing); the
-outline and tile-time goals; the record figures; the hand-off views and their
-read-back check (`runs/views.rst`); the integration notes
-(`doc/integration.rst`); sign-off (SIGNOFF PASS) and the project's checks on
-the final database; the release check, `make signoff` from an empty build
-folder on the release commit, compared line by line with this README
-(`runs/release_build.rst`, *Seventh build*); the record check, which passed
-17 of 17 figures against the committed `runs/signoff.csv` in a full sign-off
-run without `--record` on the seventh build's folder (SIGNOFF PASS, 29 checks
-passed); CI (`make test`). `signoff/pending` is empty.
+model and its generated cases; the full RTL at four lanes, its testbench
+(locked) at four and eight lanes, mutants and coverage, all in CI; the
+constraints by mode; the whole flow to GDS; the power report of release 1.0
+and the two clock-gating changes it justified; the macro clock gates, each
+fed with its twin from one buffer per pair and balanced to the register mean;
+the scan chains reordered by clock leaf after the tree (6,119 hops between
+leaves to 915); hold repair with the kit's hold cells only; the core-clock
+inputs' hold repaired before routing; the ECO, which times both modes at SS,
+TT and FF one corner and mode a session and equals sign-off's slacks to
+0.001 ps on release 1.0's final database; the power goal (36.3 mW) and the
+hold-buffer goal (2,247); the hand-off views and their read-back; the
+integration notes with the new insertion delays and power
+(`doc/integration.rst`); the release notes of 1.0 and 1.1
+(`doc/release.rst`); CI (`make test`).
 
 Open or not done:
 
-- Hold at FF is +3.7 ps in shift and +5.7 ps in func, on the port path from
-  `scan_in[10]` through one input buffer into the first flop of chain 10.
-  The ECO read it at +7.9 ps and has no cell left to swap there; a delay
-  cell would add margin, and the ECO places none. Its timing session loads
-  both corners and so counts port budgets from another reference register
-  than sign-off, which times one corner at a time: hold on the inputs timed
-  against `clk` reads 2.2 ps lower at FF in sign-off than in the ECO (*The thin shift hold margin* in
-  `runs/release_build.rst`). The ECO's 8 ps target allows for that and for
-  shift's 2 ps more hold uncertainty, but not with a wide margin.
-- The lane mutant that raises `done` one cycle early survives: a lane check
-  inside the design kills it, but the bench may not reach inside the design,
-  and the specification gives no exact tile time to check at the ports
+- Release 1.1 is not signed off. Sign-off's `clocks` check fails on port
+  skew at SS (two color converter port registers, 56.2 ps against 47.2 ps)
+  and on clock-pin slew at TT (two pins, 77.3 ps against 60 ps). Both come
+  from the register tree that the tree builder made for release 1.1, which
+  has four more delay buffers at its root. One fix, moving late leaves to
+  earlier nets of their tree, made them later and was stopped. The three
+  items stand in `signoff/pending`.
+- Setup at SS (+4.9 ps) and hold in shift at FF (+1.6 ps) are thinner than in
+  release 1.0: the macro gates and their pin buffers cost the macros' write
+  paths about 6 ps, and the ECO now repairs to sign-off's figure plus 1 ps
+  instead of an 8 ps allowance.
+- The register tree was not tightened. Its `clk` register arrivals spread
+  over 62 ps at FF in release 1.0 and over 79 ps in release 1.1
+  (`scripts/report_clock_insertion.tcl`).
+- A mutant that holds a clock gate open cannot be seen by the functional
+  bench. The design review names the header slot gate's reset term as such
+  a case (row 14); in the eighth build's mutant run none survived there.
+- The lane mutant that raises `done` one cycle early survives
   (`runs/mutants.rst`).
-- The ECO that buffers and routes again in detail was tried on the fifth
-  build and ran out of memory in the router's stubborn-tile pass (43 GB, 22
-  markers). The ECO swaps threshold voltages only, so a miss that no swap
-  can repair would need that routing again.
-- The Liberty views carry no OCV (`write_timing_model` sets the derates
-  aside). The chip applies its own derates to the block's arcs
-  (`runs/views.rst`).
-- The last router markers of every build are M3 spacing against the VSS via
-  stacks' landing pads. The router clears them, but narrower stacks would
-  remove the cause. They change the grid and its drop, and were not tried.
+- The ECO that buffers and routes again in detail ran out of memory on the
+  fifth build; the ECO swaps threshold voltages only.
+- The Liberty views carry no OCV.
+- Power, drop and every path through an SRAM are estimates, since the SRAM
+  has a typical view only.
 
 CI (`.ci/run`, which runs `make test`) runs the flow from synthesis through
 global placement on 8 cores. The model's checks, `make function` and
@@ -118,12 +130,8 @@ leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of
 of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-24 CI passed with an empty `HOME` on a clean clone of commit
-7aef0f7, in 9 minutes (557 s), 11 of 11 steps, with nothing else running, on
-a new machine of the same kind (15 cores, 48 GB). On 2026-12-23 it passed on
-4025221 in 497 s beside the sixth build's first stages, and on the earlier
-machine in 24 minutes (1434 s) on bef5d62 beside a sign-off run. Global
-placement is most of the time, mostly in the placer's two timing-driven
-repairs. Later commits change only documents.
+b29b49f in 11 minutes (666 s), 11 of 11 steps, beside a detailed routing run.
+Later commits are listed in the last CI run's note below.
 
 ## Using it
 
