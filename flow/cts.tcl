@@ -208,6 +208,268 @@ read_sdc constraints/flow_repair.sdc
 detailed_placement
 estimate_parasitics -placement
 
+# Find the clock gate or port at the root of a clock net
+proc clock_root {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Tell whether a clock net drives clock buffers
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Move stray registers onto leaves
+# In release 1.1 the tree builder left a few registers on trunk nets, up to
+# 65 um from the driver, and their clock pins saw 77 ps of slew at TT against
+# the clock check's 60 ps. Each is moved to the nearest leaf of its own root.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[drives_buffers $net]} continue
+  lassign [$inst getLocation] x y
+  dict lappend leaves [clock_root $net] [list $net $x $y]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  set net [$pin getNet]
+  if {![drives_buffers $net]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach item [dict get $leaves [clock_root $net]] {
+    lassign $item candidate leaf_x leaf_y
+    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$length < $best_distance} {
+      set best $candidate
+      set best_distance $length
+    }
+  }
+  if {$best eq ""} { error "cts: no leaf of the root of [$net getName] for [$inst getName]" }
+  $pin disconnect
+  $pin connect $best
+  puts [format "cts: %s moved from %s to leaf %s, %.1f um away" [$inst getName] [$net getName] [$best getName] [expr {$best_distance / $dbu}]]
+  incr moved
+}
+puts "cts: $moved registers moved from trunk nets to leaves"
+estimate_parasitics -placement
+
+# Find the registers on port paths
+# Sign-off holds the clock arrival at every register on a port path to within
+# 5% of the period of the register mean, at each corner.
+proc port_registers {} {
+  set found {}
+  set inputs [get_ports -quiet {bs_tdata[*] bs_tvalid bs_tlast px_tready}]
+  set outputs [get_ports -quiet {bs_tready px_tdata[*] px_tvalid px_tlast px_tuser[*] irq}]
+  foreach {side option pins} [list endpoint -from $inputs startpoint -to $outputs] {
+    foreach path [find_timing_paths $option $pins -path_delay max -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set cell [get_cells -quiet -of_objects [get_property $path $side]]
+      if {[llength $cell]} { lappend found {*}[get_pins -quiet -of_objects $cell -filter "name == CLK"] }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# List the nets of the core clock's top tree
+# These are the nets between the clock port and the clock gates or the
+# register tree's root, driven by clock or delay buffers. Each entry holds the
+# net, the arrival at its driver's output and the places of its pins.
+proc top_tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clkbuf|delaybuf)_} $name] || [regexp {^clkbuf_(macro|regs)_} $name]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [buffered_from $input] ne "clk"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[regexp {_clk_regs$|^clk_regs$} [$net getName]]} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend places [list $x $y] }
+    }
+    lappend nets [list $net [get_property [get_pins $name/Y] arrival_max_rise] $places]
+  }
+  return $nets
+}
+
+# Balance the register trees
+# The tree builder balances the gated trees against the register tree
+# coarsely. In release 1.1 the color converter's tree arrived 29 ps after the
+# register mean at SS, and its port registers up to 58 ps, against sign-off's
+# port skew bound of 47.2 ps. Each tree with port registers is moved as a
+# whole, so that the middle of its port registers' arrivals meets the mean: a
+# clock gate's clock pin, or the register tree's root buffer, is fed from the
+# net of the top tree within 60 um whose arrival brings it there, nearest
+# first, and is then sized. A net is tried once for each tree, and each tree
+# returns to the best net it met. The other trees stay as built, since moving
+# them too put long wires on the top tree's nets, which moved every tree on
+# them and drove the mean up by 39 ps in three passes.
+proc tree_error {root ports mean} {
+  set arrivals {}
+  set port_arrivals {}
+  foreach pin [dict get $::tree_pins $root] {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    if {[dict exists $ports [get_full_name $pin]]} { lappend port_arrivals $arrival }
+  }
+  if {[llength $port_arrivals]} {
+    set low [tcl::mathfunc::min {*}$port_arrivals]
+    set high [tcl::mathfunc::max {*}$port_arrivals]
+    return [list [expr {($low + $high) / 2 - $mean}] [expr {$low - $mean}] [expr {$high - $mean}] [llength $port_arrivals]]
+  }
+  set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [expr {$average - $mean}] 0 0 0]
+}
+
+proc balance_trees {} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach pin [port_registers] { dict set ports [get_full_name $pin] 1 }
+  puts "cts: [dict size $ports] port registers"
+
+  # Group the registers by tree
+  # A tree is a clock gate's, or the register tree's below clkbuf_regs_0_clk.
+  set ::tree_pins [dict create]
+  set inputs [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root eq "clk"} {
+      set root [$block findInst clkbuf_regs_0_clk]
+      if {$root eq "NULL"} { error "cts: the register tree has no root buffer clkbuf_regs_0_clk" }
+      dict set inputs $root A
+    } elseif {$root ne "" && [string match ICG* [[$root getMaster] getName]]} {
+      dict set inputs $root CLK
+    } else {
+      error "cts: [get_full_name $pin] has no clock gate or register tree at its root"
+    }
+    dict lappend ::tree_pins $root $pin
+  }
+
+  set best [dict create]
+  set tried [dict create]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set mean [mean_register_arrival]
+    set nets [top_tree_nets]
+    set moved 0
+    dict for {root pins} $::tree_pins {
+      set name [$root getName]
+      set term [$root findITerm [dict get $inputs $root]]
+      set input [$term getNet]
+      lassign [tree_error $root $ports $mean] error low high count
+      puts [format "cts: pass %d, tree of %s (%d registers, %d on ports) %+.1f ps from the mean of %.1f, ports %+.1f to %+.1f, fed from %s" \
+        $pass $name [llength $pins] $count $error $mean $low $high [$input getName]]
+      dict lappend tried $name $input
+      if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 0])} {
+        dict set best $name [list $error $input]
+      }
+      if {!$count || abs($error) <= 8 || $pass == 6} continue
+      set target [expr {[get_property [get_pins "$name/[dict get $inputs $root]"] arrival_max_rise] - $error}]
+      lassign [$term getAvgXY] found x y
+      set choice ""
+      set choice_distance 1e18
+      foreach item $nets {
+        lassign $item net arrival places
+        if {$net in [dict get $tried $name] || $arrival < $target - 15 || $arrival > $target + 5} continue
+        foreach place $places {
+          lassign $place net_x net_y
+          set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+          if {$distance < $choice_distance && $distance <= 60 * [$block getDbUnitsPerMicron]} {
+            set choice $net
+            set choice_distance $distance
+          }
+        }
+      }
+      if {$choice eq ""} continue
+      $term disconnect
+      $term connect $choice
+      puts [format "cts: tree of %s moved to %s, %.1f um away" $name [$choice getName] [expr {$choice_distance / [$block getDbUnitsPerMicron]}]]
+      incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+  }
+
+  # Return to the best nets, and size the roots
+  dict for {root pins} $::tree_pins {
+    set term [$root findITerm [dict get $inputs $root]]
+    set net [lindex [dict get $best [$root getName]] 1]
+    if {[$term getNet] ne $net} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  estimate_parasitics -placement
+  dict for {root pins} $::tree_pins {
+    set mean [mean_register_arrival]
+    set best_master [$root getMaster]
+    set best_error [lindex [tree_error $root $ports $mean] 0]
+    if {[lindex [tree_error $root $ports $mean] 3] && abs($best_error) > 4} {
+      if {[dict get $inputs $root] eq "CLK"} {
+        set sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+      } else {
+        set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+      }
+      foreach size $sizes {
+        set master [[ord::get_db] findMaster $size]
+        if {$master eq "NULL"} { error "cts: no master $size" }
+        if {$master eq $best_master} continue
+        $root swapMaster $master
+        estimate_parasitics -placement
+        set error [lindex [tree_error $root $ports $mean] 0]
+        if {abs($error) < abs($best_error)} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+      $root swapMaster $best_master
+      estimate_parasitics -placement
+    }
+    lassign [tree_error $root $ports [mean_register_arrival]] error low high count
+    puts [format "cts: tree of %s is %s on %s, %+.1f ps from the mean, ports %+.1f to %+.1f" [$root getName] \
+      [$best_master getName] [[[$root findITerm [dict get $inputs $root]] getNet] getName] $error $low $high]
+  }
+}
+balance_trees
+# Remove clock buffers left without loads
+# A tree moved off a net of the top tree can leave its old buffers idle.
+proc remove_idle_clock_buffers {} {
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      set removed 1
+      incr count
+    }
+  }
+  puts "cts: $count idle clock buffers removed"
+}
+remove_idle_clock_buffers
+detailed_placement
+estimate_parasitics -placement
+
 # Hang each macro on a buffer at its clock pin
 # The gate drives a buffer beside the pin, because the pin's 25 fF on the gate
 # alone gives a transition of about 300 ps at SS. The buffer stands in the
