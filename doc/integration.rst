@@ -11,13 +11,14 @@ their behaviour are in the interface document (*Tile decoder interface*).
 Release 1.1 gates each SRAM's clock on its own accesses and the bitstream
 input's header slots on header beats, and keeps the outline, the pins, the
 grid and the port budgets of release 1.0. Its insertion delays, power and drop
-come from the eighth release build (run record *Power and area recovery*,
-section *Eighth release build*). That build did not pass sign-off's clock
-check: two port registers of ``clk`` lie 56.2 ps from the mean at SS against
-47.2 ps, and two clock pins see 77.3 ps of slew at TT (*Port timing*). The
+come from the ninth release build, which gave SIGNOFF PASS (run record *Power
+and area recovery*, section *Ninth release build*). The eighth build had
+failed sign-off's clock check on port skew at SS and clock-pin slew at TT;
+the ninth moved the two clock trees that hold port registers to the register
+mean (*Port timing*). The
 other figures below come from the seventh release build, release 1.0, which
 gave SIGNOFF PASS from an empty build folder (run record *Release build*,
-section *Seventh build*), and were not read again on the eighth build. Its ECO swapped the threshold voltage of 28 cells
+section *Seventh build*), and were not read again on the ninth build. Its ECO swapped the threshold voltage of 28 cells
 and moved no wire. Its floorplan, power grid and routing repeat those of the
 fourth and sixth builds line for line: the pin and strap positions below were
 read on its final database and equal the fourth build's, and the insertion
@@ -137,7 +138,7 @@ straps add, so the chip's grid may take only what the block leaves on each
 rail. Measure the chip's share as the largest difference between the chip's
 supply and any point of a strap, with the block drawing its current.
 
-.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, eighth release build (release 1.1), sign-off ``ir``
+.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, ninth release build (release 1.1), sign-off ``ir``
    :header-rows: 1
 
    * - Rail
@@ -150,10 +151,10 @@ supply and any point of a strap, with the block drawing its current.
      - 6.04 mV (0.96%)
    * - VSS
      - 12.6 mV (2%)
-     - 8.99 mV (1.43%), at ``clkbuf_3_6_0_clk_regs``
-     - 3.61 mV (0.57%)
+     - 9.15 mV (1.45%), at ``clkbuf_2_2_0_clk_regs``
+     - 3.45 mV (0.55%)
 
-Release 1.1 drew 36.3 mW in the sustained workload at SS (sign-off ``power``),
+Release 1.1 drew 36.3 mW (36.28) in the sustained workload at SS (sign-off ``power``),
 about 58 mA at 0.63 V, of which 24.4 mW in the SRAMs (16.0 mW of it the fixed
 2.0 mW a macro). Release 1.0 drew 54.1 mW, and its drop was 1.57% on VDD and
 1.45% on VSS. Both the drop and the power are estimates, as
@@ -184,7 +185,7 @@ registers are every flop of the clock, and the single lockup latch is left
 out. SS and FF use the same extraction, because ASAP7 has one set of wire
 models.
 
-.. list-table:: Insertion delay from the clock port (ps), eighth release build (release 1.1), ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
+.. list-table:: Insertion delay from the clock port (ps), ninth release build (release 1.1), ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
    :header-rows: 1
 
    * - Clock
@@ -199,33 +200,34 @@ models.
    * - ``clk``
      - registers
      - 9476
-     - 281.6
-     - 331.0
-     - 387.2
-     - 173.9
-     - 209.0
-     - 252.7
+     - 278.5
+     - 320.4
+     - 352.7
+     - 168.7
+     - 203.0
+     - 243.3
    * - ``clk``
      - SRAM clock pins, behind their gates (estimate)
      - 8
-     - 310.8
-     - 320.2
-     - 333.5
-     - 193.7
-     - 198.9
-     - 205.8
+     - 307.4
+     - 326.9
+     - 339.2
+     - 189.3
+     - 206.1
+     - 218.1
    * - ``reg_clk``
      - registers
      - 54
-     - 57.1
-     - 58.1
+     - 57.2
+     - 58.2
      - 60.1
      - 35.1
-     - 35.9
+     - 36.0
      - 37.7
 
 Release 1.0 had a ``clk`` register mean of 302.3 ps at SS and 191.1 ps at FF,
-and a ``reg_clk`` mean of 60.2 ps and 37.4 ps.
+and a ``reg_clk`` mean of 60.2 ps and 37.4 ps. The eighth build, which failed
+sign-off's clock check, had 331.0 ps and 209.0 ps.
 
 The run record *Clock insertion delay* gives the commands and the printed
 lines.
@@ -280,10 +282,10 @@ and the block's mean.
 
 Sign-off holds the port registers within 5% of the period (47.2 ps) of the
 mean on ``clk``. In release 1.0 the farthest was 33.0 ps from it. In release
-1.1 two port registers of the color converter, ``output_done`` among them, are
-56.2 ps late at SS (46.8 ps at TT and within 42.6 ps at FF), so at SS their
-ports' timing departs from the budgets below by up to 9 ps more than the bound
-allows. This is an open item of release 1.1.
+1.1 the farthest is the sequencer's ``outputting``, 31.3 ps late at SS,
+35.6 ps at TT and 39.1 ps at FF (ninth release build). The eighth build had
+two color converter port registers 56.2 ps late at SS; the ninth moved the
+color converter's clock tree and the register tree whole to the mean.
 
 Time the block's ports one corner at a time, as sign-off does. A session
 with the slow and the fast corner loaded picks one reference register for
@@ -346,9 +348,10 @@ inverted at ``scan_out``.
      - 793
      - inverted
 
-In the eighth release build (release 1.1) shift met setup by 4.28 ns at SS
-and hold by 1.6 ps at FF (sign-off ``slack``), from ``u_input.error_check``
-into ``u_core_registers.error_count[1][0]``. In release 1.0 shift hold was
+In the ninth release build (release 1.1) shift met setup by 4.28 ns at SS
+and hold by 2.7 ps at FF (sign-off ``slack``), from
+``u_coef.u_color_converter.captured_word[102]`` into
+``u_coef.g_slice[1].u_slice.write_data[22]``. In release 1.0 shift hold was
 3.7 ps, on ``scan_in[10]`` into the first flop of chain 10.
 
 Estimates
@@ -363,19 +366,19 @@ that start or end at an SRAM, such as the accumulator's fixed cycle, is an
 estimate as well. The worst setup path of the seventh release build (+10.5 ps
 at SS) runs between two flops of a lifting slice and passes no SRAM.
 
-.. list-table:: Figures that rest on the SRAM's typical view, eighth release build (release 1.1)
+.. list-table:: Figures that rest on the SRAM's typical view, ninth release build (release 1.1)
    :header-rows: 1
 
    * - Figure
      - Value
      - Why it is an estimate
    * - insertion delay to the SRAM clock pins
-     - 320.2 ps mean at SS, 198.9 ps at FF
+     - 326.9 ps mean at SS, 206.1 ps at FF
      - the last stage of the tree drives the clock pin's load from the typical
        view
    * - power in the sustained workload at SS
      - 36.3 mW, of which 24.4 mW in the SRAMs (sign-off ``power``)
      - the SRAMs' power is only what their typical view states
    * - static IR drop at SS
-     - 1.04% on VDD, 1.43% on VSS (sign-off ``ir``)
+     - 1.04% on VDD, 1.45% on VSS (sign-off ``ir``)
      - each SRAM is taken as 2.0 mW, as the requirements state

@@ -9,16 +9,19 @@ tile time. Each SRAM's clock is gated on its own accesses and the bitstream
 input's header slots on header beats (*Design review*, rows 9 to 15), the scan
 chains are reordered by clock leaf after the tree, hold is repaired with the
 kit's hold cells, and the ECO times both modes at each corner as sign-off
-does (run record *Power and area recovery*). It is commit 99d087d. ``make
-global-route`` and then ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
-clone of that commit, in an empty build folder with the lock beside it, gave
-SIGNOFF FAIL on the ``clocks`` check alone, and 9 of the project's 10 checks
-passed. The tenth, the floorplan check's chain walk, did not follow hold
-cells, and passes on the same database since commit 025d973 changed only the
-check. ``make views`` wrote and read back every view. Release 1.1 is not
-signed off: its three clock items stand in ``signoff/pending``. Later commits
-change only documents, run records, the layout picture, that check and the
-pending list.
+does, and the two clock trees that hold port registers are moved whole to
+the register mean (run record *Power and area recovery*). It is commit
+0bc651b, and it is signed off. ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of that commit, in an empty build folder with the lock beside it
+(the ninth release build), passed every check of sign-off but failed on the
+three rows that the pending list still held for the eighth build's clock
+items, which now passed. Commit 0fe9a98 emptied the list, and ``make signoff
+SIGNOFF_FLAGS=--record`` on the same build folder, where every stage was up
+to date, gave SIGNOFF PASS; the project's checks passed 10 of 10, and ``make
+views`` wrote and read back every view. The eighth build, on commit 99d087d,
+failed the clock check on port skew at SS and clock-pin slew at TT. Later
+commits change only documents, run records, the layout picture and the
+record file.
 
 .. list-table:: Release 1.1 against release 1.0
    :header-rows: 1
@@ -31,41 +34,40 @@ pending list.
      - 36.3 mW (goal at most 48.7)
    * - hold buffers in the final database
      - 9,222
-     - 2,247 (goal at most 4,600)
+     - 2,288 (goal at most 4,600)
    * - cells in the final database, cell area
      - 87,421, 11,094 um2
-     - 80,274, 10,493 um2
+     - 80,306, 10,496 um2
    * - leakage at SS
      - 2.38 mW
-     - 2.23 mW
+     - 2.22 mW
    * - tile time, three layers, sustained
      - 13,239 cycles
      - 13,239 cycles
    * - worst setup at SS, func and shift
      - +10.5 ps, +4.29 ns
-     - +4.9 ps, +4.28 ns
+     - +2.8 ps, +4.28 ns
    * - worst hold at FF, func and shift
      - +5.7 ps, +3.7 ps
-     - +3.6 ps, +1.6 ps
+     - +4.7 ps, +2.7 ps
    * - port register skew on clk, clock-pin slew
      - 33.0 ps, 36.4 ps
-     - 56.2 ps at SS (at most 47.2), 77.3 ps at TT (at most 60)
+     - 39.1 ps at FF (at most 47.2), 24.0 ps at TT (at most 60)
    * - static IR drop at SS, VDD and VSS
      - 1.57%, 1.45%
-     - 1.04%, 1.43%
+     - 1.04%, 1.45%
    * - SLVT share of cells
      - 5.98%
-     - 6.34%
+     - 6.14%
    * - mutants caught, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 20 of 20
 
 Open items of release 1.1:
 
-- Sign-off's clock check fails on port skew at SS (two color converter port
-  registers) and on clock-pin slew at TT (two pins), both from the register
-  tree (run record *Power and area recovery*, section *The clock check*).
-- Setup at SS and hold at FF are thinner than in release 1.0.
+- Setup at SS (+2.8 ps) and hold at FF are thinner than in release 1.0.
+- Port skew at FF (39.1 ps) has 8 ps left to its bound; the trees are
+  balanced at SS only.
 - One lane mutant survives (``runs/mutants.rst``), as in release 1.0.
 - The power, the IR drop and every path through an SRAM are estimates.
 - The Liberty views carry no OCV.

@@ -221,3 +221,31 @@ behind its clock gate and pin buffer.
 The register mean of ``clk`` rose by 28.7 ps at SS and 17.9 ps at FF against
 the seventh build, because the tree builder put 12 delay buffers at the root
 of the ungated register tree, against 8.
+
+Ninth build
+-----------
+
+The script was run on the ninth release build (release 1.1), on its final
+database and the parasitics of its first sign-off run, with 3 threads, the
+two corners side by side while the second sign-off run was going on. The two
+trees that hold port registers were moved to the register mean at the clock
+tree stage (run record *Power and area recovery*, section *The clock check*).
+
+.. code-block:: text
+
+   report_clock_insertion: port delays on clk refer to u_coef.u_color_converter.px_tuser[0]$_SDFFE_PP0P_/CLK
+   report_clock_insertion: port delays on reg_clk refer to u_register_port.csr_rdata[11]$_SDFF_PP0_/CLK
+   corner clock    sinks       count      min     mean      max
+   SS     clk      registers    9476    278.5    320.4    352.7
+   SS     clk      macros          8    307.4    326.9    339.2
+   SS     reg_clk  registers      54     57.2     58.2     60.1
+   report_clock_insertion: port delays on clk refer to g_lane[2].u_lane.chunk_slot[58]$_DFFE_PP_/CLK
+   report_clock_insertion: port delays on reg_clk refer to u_register_port.request_address[1]$_SDFF_PP0_/CLK
+   FF     clk      registers    9476    168.7    203.0    243.3
+   FF     clk      macros          8    189.3    206.1    218.1
+   FF     reg_clk  registers      54     35.1     36.0     37.7
+
+Against the eighth build, the ``clk`` register mean fell by 10.6 ps at SS and
+6.0 ps at FF, and the spread of the register arrivals from 105.6 to 74.2 ps
+at SS and from 78.8 to 74.6 ps at FF.
+

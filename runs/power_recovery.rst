@@ -362,8 +362,9 @@ of release 1.0.
 The clock check
 ---------------
 
-Two items fail, both in the register tree that the tree builder made for
-release 1.1.
+On the eighth build two items failed, both in the register tree that the
+tree builder made for release 1.1. The second fix below closed both on the
+ninth build.
 
 .. code-block:: text
 
@@ -380,17 +381,174 @@ another, at 42.6 ps). The sequencer's
 leaf buffers and reaches it 65 um from the driver. The trial build showed the
 same two items, so they come from the flow and not from chance.
 
-One fix was tried on the clock tree stage of the eighth build's placement,
-outside the release. It moved every register left on a trunk net (six of
-them) to the nearest leaf of its own clock root, and fed each leaf whose port
-registers arrived more than 30 ps after the mean from an earlier net of its
-own tree. The first part ran as meant. The second moved 31 leaves, and the
-long wires to the earlier nets made them later still (``u_input`` port
-registers from +42 to +68 ps on the stage's estimate), so the attempt was
-stopped and not committed. The three items stand in ``signoff/pending``. A
-tree that clocks the color converter's west port registers from a branch of
-their own, and a register tree without the extra delay buffers, are the next
-attempts. Neither was run.
+The first fix was tried on the clock tree stage of the eighth build's
+placement, outside the release. It moved every register left on a trunk net
+(six of them) to the nearest leaf of its own clock root, and fed each leaf
+whose port registers arrived more than 30 ps after the mean from an earlier
+net of its own tree. The first part ran as meant. The second moved 31 leaves,
+and the long wires to the earlier nets made them later still (``u_input``
+port registers from +42 to +68 ps on the stage's estimate), so the attempt
+was stopped and not committed.
+
+The second fix (commit 0bc651b) reads the trees as a whole. Grouped by
+clock root, the eighth build's register arrivals at SS, on sign-off's
+parasitics and against the mean of all ``clk`` registers, were (an analysis
+script outside the project, run once):
+
+.. code-block:: text
+
+   tree                                 registers  mean    min     max
+   register tree (ungated)                  1142   +0.8   -57.0   +42.0
+   color converter gate                     1107  +29.0   -10.6   +58.1
+   slice 0, 1, 2 gates                  1394 each  -17.0,  -8.1,  +4.8
+   lane 0 to 3 gates                     453 each  -7.5, -11.5, +0.5, +4.9
+   input slot, register, chunk gates     848, 182, 203   +0.3, +6.7, +0.2
+
+All 382 port registers (by the timer's paths from and to the data ports) sit
+in two trees: 119 in the color converter's, at +12.4 to +58.1 ps, and 263 in
+the register tree, at -9.4 to +40.4 ps. Both trees were late as a whole, and
+each tree's own span of port registers (46 and 50 ps) fits the bound's 94 ps
+window. So the clock tree stage now moves each of these two trees whole,
+right after the tree is built: the clock gate's clock pin, or the register
+tree's root buffer ``clkbuf_regs_0_clk``, is fed from the net of the top tree
+within 60 um whose arrival brings the middle of the tree's port registers to
+the mean, and is then sized. The color converter's gate moved from
+``clknet_leaf_0_clk`` to ``clknet_1_1__leaf_clk``, 9 um away, and became an
+``ICGx2``. The register tree's root moved from the fourth delay buffer's net
+to the third's, and became a ``BUFx6f``; the idle delay buffer was removed.
+The registers left on trunk nets move to the nearest leaf of their root, as
+in the first fix. A version that moved every gated tree to the mean was
+stopped after three passes: the long wires it put on the top tree's nets
+moved every tree on them, and the mean rose by 39 ps.
+
+On the eighth build's placement, with the stage's own estimates, the port
+registers then span:
+
+.. code-block:: text
+
+   stage, corner        eighth build           second fix
+   clock tree, SS       +3.1 to +86.0 ps      -29.7 to +42.4 ps
+   clock tree, FF       +3.5 to +64.8 ps      -19.0 to +48.1 ps
+   global route, SS     +4.1 to +75.7 ps      -27.1 to +48.5 ps
+   global route, FF     +4.9 to +61.9 ps      -17.1 to +54.4 ps
+   worst register clock-pin slew at SS, clock tree: 117.5 ps against 31.3 ps
+
+The global-route figures were taken on a side run of that stage with 6
+threads. Setup after the clock tree stage's repair was +5.4 ps (against
+-0.7), and it held 1,814 hold buffers (against 1,789).
+
+Ninth release build
+-------------------
+
+The ninth release build is ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of commit 0bc651b, with the project's shared folder beside it so
+that sign-off compared the lock, in an empty build folder, alone on the
+machine. It ran from 15:00 to 17:10 on 2026-12-24. Its placement database
+was byte for byte the eighth build's, and its clock tree stage gave the same
+figures as the side run above. The router left no marker. The ECO timed six
+sessions and found nothing under its 1 ps target, so the routing went to the
+final files unchanged. Every sign-off check passed, ``clocks`` included, but
+the run failed on the three pending rows, because their items no longer
+failed:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/clk 0.031335 ns (at most 0.04715), u_sequencer.outputting$_SDFFE_PP0P_/CLK at 0.3517, mean 0.3204; 0 of 402 port registers over
+   pass port_skew/func/TT/clk 0.035566 ns (at most 0.04715), u_sequencer.outputting$_SDFFE_PP0P_/CLK at 0.28, mean 0.2444; 0 of 402 port registers over
+   pass port_skew/func/FF/clk 0.039051 ns (at most 0.04715), u_sequencer.outputting$_SDFFE_PP0P_/CLK at 0.2421, mean 0.203; 0 of 402 port registers over
+   pass slew/func/TT 23.958 ps (at most 60), u_sequencer.token_first$_SDFF_PP0_/CLK; 0 of 9531 pins over
+   fail pending/port_skew/func/SS/clk nothing fails under the pending row tile_decoder:clocks:port_skew/func/SS/clk: remove the row
+   SIGNOFF FAIL tile_decoder (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+   check_all: 10 passed, 0 failed
+
+Commit 0fe9a98 emptied the pending list, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran again on the same clone and build folder. Every
+flow stage and view was up to date, so only sign-off and the project's checks
+ran:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 416 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tile_decoder: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS count_hold_buffers: 2288 hold buffers (hold*) of 80314 instances, at most 4600
+   PASS check_macro_clocks: 8 macros, clock edges within 497 of accesses (1% of 49739 cycles)
+   check_all: 10 passed, 0 failed
+
+It ran from 17:10 to 17:35. Its figures equal the first run's, all but the
+RTL simulation's time. ``runs/signoff.csv`` is as that second run wrote it.
+
+.. list-table:: Release 1.0 (seventh build) against release 1.1 (eighth and ninth builds)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Eighth build
+     - Ninth build (release 1.1)
+   * - sign-off
+     - PASS
+     - FAIL on ``clocks``
+     - PASS
+   * - workload power at SS (goal at most 48.7 mW)
+     - 54.11 mW
+     - 36.27 mW
+     - 36.28 mW
+   * - macros, registers, clock network, logic, leakage
+     - 39.99, 5.19, 4.35, 4.57, 2.38 mW
+     - 24.44, 4.25, 3.63, 3.94, 2.23 mW
+     - 24.44, 4.24, 3.63, 3.97, 2.22 mW
+   * - hold buffers in the final database (goal at most 4,600)
+     - 9,222
+     - 2,247
+     - 2,288
+   * - cells at synthesis, in the final database
+     - 76,296, 87,421
+     - 76,090, 80,274
+     - 76,082, 80,306
+   * - cell area in the final database
+     - 11,094.0 um2
+     - 10,493.4 um2
+     - 10,495.9 um2
+   * - tile time, three layers (goal at most 13,239)
+     - 13,239 cycles
+     - 13,239 cycles
+     - 13,239 cycles
+   * - setup at SS, func and shift
+     - +10.5 ps, +4.29 ns
+     - +4.9 ps, +4.28 ns
+     - +2.8 ps, +4.28 ns
+   * - hold at FF, func and shift
+     - +5.7 ps, +3.7 ps
+     - +3.6 ps, +1.6 ps
+     - +4.7 ps, +2.7 ps
+   * - port skew (worst corner), clock-pin slew at TT
+     - 33.0 ps, 36.4 ps
+     - 56.2 ps at SS, 77.3 ps
+     - 39.1 ps at FF, 24.0 ps
+   * - register mean on ``clk`` at SS and FF (sign-off)
+     - 302.3, 191.1 ps
+     - 331.0, 209.0 ps
+     - 320.4, 203.0 ps
+   * - SLVT share
+     - 5.98%
+     - 6.34%
+     - 6.14%
+   * - static IR drop at SS, VDD and VSS
+     - 1.57%, 1.45%
+     - 1.04%, 1.43%
+     - 1.04%, 1.45%
+   * - wire length
+     - 600,607 um
+     - 572,441 um
+     - 572,902 um
+
+Sign-off counts 76,082 cells at synthesis on both builds. The 76,090 given
+for the eighth build in this record is the floorplan's count of instances,
+which takes in the eight macros. Setup at
+SS is 2.1 ps thinner than on the eighth build, and hold at FF 1.1 ps wider in
+both modes. Port skew now peaks at FF, on the sequencer's ``outputting``, and
+has 8.1 ps left to its bound.
 
 Hold buffers, finer gating and the tree
 ---------------------------------------
@@ -412,8 +570,13 @@ one attempt at the tree above made it worse.
 Not run or not closed
 ---------------------
 
-* Sign-off does not pass: ``clocks`` fails on port skew at SS and clock-pin
-  slew at TT (``signoff/pending``).
+* The eighth build failed ``clocks`` on port skew at SS and clock-pin slew at
+  TT. The ninth build closed both with the second fix; the two trees are
+  balanced at SS, on the clock tree stage's estimates, and port skew at FF
+  has 8.1 ps left.
+* The ninth build's sign-off was run twice on the same build folder: the
+  first run failed only on the stale pending rows, and the second, after the
+  rows were removed, is the release's.
 * ``check_floorplan`` walked the scan chains through ``BUF*`` cells only and
   failed on the release build's final database, where hold cells sit on 643
   hops. Its walk now takes ``HB*`` cells too and passes on that database

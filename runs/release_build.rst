@@ -1,11 +1,14 @@
 Release build
 =============
 
-``make signoff`` ran eight times on a fresh clone, with the flow's 8 threads.
-The eighth, release 1.1 on commit 99d087d, is recorded in *Power and area
-recovery* (section *Eighth release build*). It gave SIGNOFF FAIL on the
-``clocks`` check alone (port skew at SS and clock-pin slew at TT), which stands
-in ``signoff/pending``. The rest of this record covers the first seven.
+``make signoff`` ran nine times on a fresh clone, with the flow's 8 threads.
+The eighth and ninth, on commits 99d087d and 0bc651b, are recorded in *Power
+and area recovery* (sections *Eighth release build* and *Ninth release
+build*). The eighth gave SIGNOFF FAIL on the ``clocks`` check alone (port
+skew at SS and clock-pin slew at TT). The ninth closed both, and after the
+pending list was emptied its sign-off run on the same build folder gave
+SIGNOFF PASS: it is release 1.1. The rest of this record covers the first
+seven.
 The first three began in an empty build folder, the fourth took the
 stages up to global placement from the third by their content stamps
 (*Fourth build*), and the fifth took every stage through detailed routing

@@ -295,7 +295,6 @@ Runs
      - pass, 2 markers (M3 against VSS)
      - 10,510 (80,544 cells)
    * - `Power and area recovery <power_recovery.rst>`_, eighth build
-       (release 1.1)
      - from an empty build folder on 99d087d: GDS, views, 36.3 mW, 2,247 hold
        buffers; SIGNOFF FAIL on ``clocks`` (port skew at SS, clock-pin slew
        at TT), OPEN with them pending
@@ -305,3 +304,26 @@ Runs
      - 0
      - pass, 0 router markers
      - 10,493 (80,274 cells)
+   * - `Power and area recovery <power_recovery.rst>`_, second clock fix
+       (side run)
+     - the two port-register trees moved to the mean, on the eighth build's
+       placement, to global routing with 6 threads: port registers -27.1 to
+       +48.5 ps at SS on the stage's estimates (eighth build +4.1 to +75.7)
+     - +3.5 (SS, global route)
+     - 0
+     - +13.6 (FF, global route)
+     - 0
+     - not routed
+     - not written
+   * - `Power and area recovery <power_recovery.rst>`_, ninth build
+       (release 1.1)
+     - from an empty build folder on 0bc651b: GDS, views, 36.3 mW, 2,288 hold
+       buffers, port skew 39.1 ps at FF, clock-pin slew 24.0 ps; failed only
+       on the stale pending rows, then SIGNOFF PASS on the same folder with
+       the list empty (0fe9a98)
+     - +2.8 (SS, sign-off)
+     - 0
+     - +4.7 (FF, func); +2.7 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 10,496 (80,306 cells)

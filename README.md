@@ -11,7 +11,7 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final database of the eighth release build, release 1.1
+The picture is the final database of the ninth release build, release 1.1
 (`runs/power_recovery.rst`), made by `scripts/placement_image.tcl`: the
 eight SRAM macros in one row along the north edge with the pairs facing
 across their channels, the bitstream pins at the south-west and the pixel
@@ -25,31 +25,32 @@ the seventh release build, `make signoff SIGNOFF_FLAGS=--record` on a fresh
 clone in an empty build folder, and the project's checks passed
 (`runs/release_build.rst`, *Seventh build*).
 
-Release 1.1 (commit 99d087d) gates each SRAM's clock on its own accesses and
-the input's header slots on header beats, reorders the scan chains by clock
-leaf, repairs hold with the kit's hold cells and times the ECO as sign-off
-does. It meets its power and hold-buffer goals but is **not signed off**: the
-eighth release build, `make global-route` and then `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone in an empty build folder with the
-lock beside it, gave SIGNOFF FAIL on the `clocks` check alone (port skew
-56.2 ps at SS against 47.2 ps on two port registers, and clock-pin slew
-77.3 ps at TT against 60 ps on two pins). With those three items in
-`signoff/pending`, a full sign-off run on the same build gave SIGNOFF OPEN,
-29 checks passed and the record 17 of 17 (`runs/power_recovery.rst`,
-*Eighth release build* and *The clock check*). `runs/signoff.csv` holds the
-eighth build's figures as it wrote them. The 1.1 column comes from the eighth
+Release 1.1 (commit 0bc651b, with the pending list cleared by 0fe9a98) is
+signed off. It gates each SRAM's clock on its own accesses and the input's
+header slots on header beats, reorders the scan chains by clock leaf, repairs
+hold with the kit's hold cells, times the ECO as sign-off does, and balances
+the two clock trees that hold port registers to the register mean. The ninth
+release build, `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+0bc651b in an empty build folder with the lock beside it, passed every check
+but failed on its three stale pending rows, whose clock items now passed;
+with the rows removed, `make signoff SIGNOFF_FLAGS=--record` on the same build
+folder, where every stage was up to date, gave SIGNOFF PASS, and the project's
+checks passed 10 of 10 (`runs/power_recovery.rst`, *Ninth release build*).
+`runs/signoff.csv` holds the ninth build's figures as that run wrote them.
+The eighth build (commit 99d087d) had failed the `clocks` check on port skew
+and clock-pin slew (*The clock check*). The 1.1 column comes from the ninth
 build and the 1.0 column from the seventh, unless the last column names
 another run.
 
 | Target | Specification or goal | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL on `clocks` (3 items); OPEN with them pending, 29 passed | seventh, eighth build |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | seventh, ninth build |
 | Power, workload at SS | reported; goal of 1.1 at most 48.7 mW | 54.1 mW (estimate) | 36.3 mW (estimate), pass | sign-off `power`, `goals` |
-| Macro power, each macro's share | reported | 40.0 mW, 9.2% each | 24.4 mW (16.0 fixed), chunk RAMs 6.2%, banks 9.2% each | `scripts/power_report.py` |
+| Macro power, each macro's share | reported | 40.0 mW, 9.2% each | 24.4 mW (16.0 fixed); chunk RAMs 6.2%, banks 9.2% each on the eighth build | `scripts/power_report.py` |
 | Macro clock edges against accesses | at most 1% of cycles over | every cycle (check fails) | equal, pass | `check_macro_clocks` |
-| Hold buffers in the final database | goal of 1.1 at most 4,600 | 9,222 (`BUFx2`) | 2,247 (2,246 `HB4xp67`), pass | `count_hold_buffers` |
-| Cells at synthesis, final | about 48,000 (estimate), at most 144,000 | 76,296, 87,421 | 76,090, 80,274 | synthesis report, sign-off |
-| Cell area, leakage | reported | 11,094 um2, 2.38 mW | 10,493 um2, 2.23 mW | sign-off |
+| Hold buffers in the final database | goal of 1.1 at most 4,600 | 9,222 (`BUFx2`) | 2,288 (2,286 `HB4xp67`), pass | `count_hold_buffers` |
+| Cells at synthesis, final | about 48,000 (estimate), at most 144,000 | 76,296, 87,421 | 76,082, 80,306 | synthesis report, sign-off |
+| Cell area, leakage | reported | 11,094 um2, 2.38 mW | 10,496 um2, 2.22 mW | sign-off |
 | Lanes | 4 to 8, nearest 48,000 cells | 4 | 4 | `runs/lane_count.rst` |
 | Tile time, three layers, sustained | 16,000 cycles at 4 lanes; goal of 1.1 at most 13,239 | 13,239 | 13,239, pass | bench `workload` |
 | Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, pass | the same, pass | `goals` |
@@ -57,18 +58,18 @@ another run.
 | Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.9%, 99.75% | 99.9%, 99.75% | sign-off `coverage` |
 | Gate-level bench, equivalence, RTL match | pass | pass | pass | sign-off |
-| Setup at SS | no violation | +10.5 ps; shift +4.29 ns | +4.9 ps; shift +4.28 ns | sign-off `slack` |
-| Hold at FF, SS and TT | no violation | +5.7 ps func, +3.7 ps shift at FF | +3.6 ps func, +1.6 ps shift at FF | sign-off `slack` |
+| Setup at SS | no violation | +10.5 ps; shift +4.29 ns | +2.8 ps; shift +4.28 ns | sign-off `slack` |
+| Hold at FF, SS and TT | no violation | +5.7 ps func, +3.7 ps shift at FF | +4.7 ps func, +2.7 ps shift at FF | sign-off `slack` |
 | Slew, capacitance, fanout | within Liberty and the SDC | 0 misses | 0 misses | sign-off `electrical` |
-| Clock tree | clock-pin slew at most 60 ps, port skew at most 47.2 ps | 36.4 ps, 33.0 ps | 77.3 ps at TT, 56.2 ps at SS: **fail** | sign-off `clocks` |
-| Macro clock pins against the mean register arrival | within 47.2 ps | pass | pass (pairs within 4 ps at CTS) | `check_clock_tree` |
-| Clock insertion, `clk` registers | reported | 302.3 ps SS, 191.1 ps FF | 331.0 ps SS, 209.0 ps FF | `scripts/report_clock_insertion.tcl` |
-| Global route overflow, router markers | none | 0, 0 | 0, 0 | eighth build |
-| SLVT share of cells | at most 25% | 5.98% | 6.34% | `check_slvt_share` |
+| Clock tree | clock-pin slew at most 60 ps, port skew at most 47.2 ps | 36.4 ps, 33.0 ps | 24.0 ps at TT; 31.3 ps at SS, 35.6 ps at TT, 39.1 ps at FF: pass (eighth build: 77.3 ps and 56.2 ps, fail) | sign-off `clocks` |
+| Macro clock pins against the mean register arrival | within 47.2 ps | pass | pass | `check_clock_tree` |
+| Clock insertion, `clk` registers | reported | 302.3 ps SS, 191.1 ps FF | 320.4 ps SS, 203.0 ps FF (sign-off's means) | `scripts/report_clock_insertion.tcl` |
+| Global route overflow, router markers | none | 0, 0 | 0, 0 | ninth build |
+| SLVT share of cells | at most 25% | 5.98% | 6.14% | `check_slvt_share` |
 | DRC, LVS | stock-block classes only, pass | pass | pass | sign-off |
-| Static IR drop at SS | 2% per rail | 1.57% VDD, 1.45% VSS | 1.04% VDD, 1.43% VSS | sign-off `ir` |
+| Static IR drop at SS | 2% per rail | 1.57% VDD, 1.45% VSS | 1.04% VDD, 1.45% VSS | sign-off `ir` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written and read back | written and read back | `make views`, `check_views` |
-| Project checks on the final files | pass | 8 of 8 | 10 of 10 with the floorplan check of 025d973 (9 of 10 as the build ran it) | `scripts/check_all.sh` |
+| Project checks on the final files | pass | 8 of 8 | 10 of 10 | `scripts/check_all.sh` |
 
 ## Status
 
@@ -85,33 +86,33 @@ and the two clock-gating changes it justified; the macro clock gates, each
 fed with its twin from one buffer per pair and balanced to the register mean;
 the scan chains reordered by clock leaf after the tree (6,119 hops between
 leaves to 915); hold repair with the kit's hold cells only; the core-clock
-inputs' hold repaired before routing; the ECO, which times both modes at SS,
+inputs' hold repaired before routing; the two clock trees that hold port
+registers (the color converter's gated tree and the register tree) moved
+whole to the register mean, and the registers left on trunk nets moved to
+leaves, which closed sign-off's port skew and clock-pin slew; the ECO, which times both modes at SS,
 TT and FF one corner and mode a session and equals sign-off's slacks to
 0.001 ps on release 1.0's final database; the power goal (36.3 mW) and the
-hold-buffer goal (2,247); the hand-off views and their read-back; the
+hold-buffer goal (2,288); release 1.1 signed off; the hand-off views and their read-back; the
 integration notes with the new insertion delays and power
 (`doc/integration.rst`); the release notes of 1.0 and 1.1
 (`doc/release.rst`); CI (`make test`).
 
 Open or not done:
 
-- Release 1.1 is not signed off. Sign-off's `clocks` check fails on port
-  skew at SS (two color converter port registers, 56.2 ps against 47.2 ps)
-  and on clock-pin slew at TT (two pins, 77.3 ps against 60 ps). Both come
-  from the register tree that the tree builder made for release 1.1, which
-  has four more delay buffers at its root. One fix, moving late leaves to
-  earlier nets of their tree, made them later and was stopped. The three
-  items stand in `signoff/pending`.
-- Setup at SS (+4.9 ps) and hold in shift at FF (+1.6 ps) are thinner than in
-  release 1.0: the macro gates and their pin buffers cost the macros' write
-  paths about 6 ps, and the ECO now repairs to sign-off's figure plus 1 ps
-  instead of an 8 ps allowance.
-- The register tree was not tightened. Its `clk` register arrivals spread
-  over 62 ps at FF in release 1.0 and over 79 ps in release 1.1
-  (`scripts/report_clock_insertion.tcl`).
+- Setup at SS (+2.8 ps) and hold in shift at FF (+2.7 ps) are thinner than in
+  release 1.0 (+10.5 and +3.7 ps): the macro gates and their pin buffers cost
+  the macros' write paths about 6 ps, and the ECO now repairs to sign-off's
+  figure plus 1 ps instead of an 8 ps allowance. On the ninth build the ECO
+  found nothing under its 1 ps target and left the routing unchanged.
+- Port skew at FF is 39.1 ps against the bound of 47.2 ps. The two balanced
+  trees are centred at SS only, on the clock tree stage's estimates.
+- The register tree was not tightened inside: only two trees were moved as a
+  whole. The other gated trees stay where the tree builder put them (slice 0
+  was 17 ps early at SS on the eighth build), since moving them too drove the
+  mean up.
 - A mutant that holds a clock gate open cannot be seen by the functional
   bench. The design review names the header slot gate's reset term as such
-  a case (row 14); in the eighth build's mutant run none survived there.
+  a case (row 14); in the eighth and ninth builds' mutant runs none survived there.
 - The lane mutant that raises `done` one cycle early survives
   (`runs/mutants.rst`).
 - The ECO that buffers and routes again in detail ran out of memory on the
