@@ -443,7 +443,7 @@ Ninth release build
 The ninth release build is ``make signoff SIGNOFF_FLAGS=--record`` on a
 fresh clone of commit 0bc651b, with the project's shared folder beside it so
 that sign-off compared the lock, in an empty build folder, alone on the
-machine. It ran from 15:00 to 17:10 on 2026-12-24. Its placement database
+machine. It ran from 14:57 to 17:10 on 2026-12-24. Its placement database
 was byte for byte the eighth build's, and its clock tree stage gave the same
 figures as the side run above. The router left no marker. The ECO timed six
 sessions and found nothing under its 1 ps target, so the routing went to the
