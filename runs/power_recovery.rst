@@ -404,7 +404,12 @@ script outside the project, run once):
    lane 0 to 3 gates                     453 each  -7.5, -11.5, +0.5, +4.9
    input slot, register, chunk gates     848, 182, 203   +0.3, +6.7, +0.2
 
-All 382 port registers (by the timer's paths from and to the data ports) sit
+The script's mean was 358.0 ps against sign-off's 331.0 ps, a difference
+that was not traced; its offset for ``output_done``, +58.1 ps, is within
+2 ps of sign-off's +56.2 ps, and the ranking of the registers agrees.
+
+All 382 port registers that the timer's paths from and to the data ports
+find (sign-off counts 402; the other 20 were not traced) sit
 in two trees: 119 in the color converter's, at +12.4 to +58.1 ps, and 263 in
 the register tree, at -9.4 to +40.4 ps. Both trees were late as a whole, and
 each tree's own span of port registers (46 and 50 ps) fits the bound's 94 ps
