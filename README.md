@@ -106,6 +106,9 @@ Open or not done:
   found nothing under its 1 ps target and left the routing unchanged.
 - Port skew at FF is 39.1 ps against the bound of 47.2 ps. The two balanced
   trees are centred at SS only, on the clock tree stage's estimates.
+- The clock tree stage finds 382 port registers from the timer's paths to and
+  from the data ports, which it names in `flow/cts.tcl`; sign-off counts 402,
+  and the other 20 were not traced. The stage does not stop if it finds none.
 - The register tree was not tightened inside: only two trees were moved as a
   whole. The other gated trees stay where the tree builder put them (slice 0
   was 17 ps early at SS on the eighth build), since moving them too drove the
