@@ -134,9 +134,9 @@ leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of
 of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-24 CI passed with an empty `HOME` on a clean clone of commit
-14e8f40 in 10.5 minutes (627 s), 11 of 11 steps, with nothing else running.
-Earlier that day it passed on b29b49f in 666 s beside a detailed routing run.
-The commits after 14e8f40 change only this README.
+8c0c14d in 11.5 minutes (688 s), 11 of 11 steps, with nothing else running.
+Earlier that day it passed on 14e8f40 in 627 s. The commits after 8c0c14d
+change only the power record and this README.
 
 ## Using it
 
