@@ -134,3 +134,6 @@ clean:
 
 # Back end
 -include flow/backend.mk
+
+# Functional ECO
+-include flow/functional_eco.mk
