@@ -5,6 +5,8 @@ TD_LANES ?= 4
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit
 SIGNOFF_CONFIG := signoff/tile_decoder.toml
+ECO_SIGNOFF_CONFIG := signoff/tile_decoder_eco.toml
+ECO_BUILD ?= build/eco
 SIGNOFF_JOBS ?= 8
 CHECK_THREADS ?= 8
 
@@ -17,13 +19,14 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=8
 
-.PHONY: test function bench-l8 all synth floorplan scan pdn global-place place model bench early check-flow check-floorplan image unit-size unit-size-report ci clean FORCE
+.PHONY: test function bench-l8 all synth floorplan scan pdn spares global-place place model bench early check-flow check-floorplan image unit-size unit-size-report ci clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
+spares: $(BUILD)/4_1_spares.odb
 global-place: $(BUILD)/5_1_global_place.odb
 place: $(BUILD)/5_place.odb
 
@@ -37,7 +40,8 @@ SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk constraints/flow.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl $(BUILD)/1_synth.odb
 SCAN_INPUTS := flow/scan.tcl flow/setup.tcl $(BUILD)/2_floorplan.odb
 PDN_INPUTS := flow/pdn.tcl flow/setup.tcl $(BUILD)/3_scan.odb
-GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/4_pdn.odb
+SPARES_INPUTS := flow/spare_cells.tcl flow/spare_plan.tcl flow/setup.tcl $(BUILD)/4_pdn.odb
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/4_1_spares.odb
 PLACE_INPUTS := flow/place.tcl flow/setup.tcl constraints/flow.sdc constraints/flow_repair.sdc $(BUILD)/5_1_global_place.odb
 
 define stamp
@@ -54,7 +58,9 @@ $(BUILD)/scan.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(SCAN_INPUTS))
 $(BUILD)/pdn.sum: $(BUILD)/3_scan.odb FORCE
 	$(call stamp,$(PDN_INPUTS))
-$(BUILD)/global_place.sum: $(BUILD)/4_pdn.odb FORCE
+$(BUILD)/spares.sum: $(BUILD)/4_pdn.odb FORCE
+	$(call stamp,$(SPARES_INPUTS))
+$(BUILD)/global_place.sum: $(BUILD)/4_1_spares.odb FORCE
 	$(call stamp,$(GLOBAL_PLACE_INPUTS))
 $(BUILD)/place.sum: $(BUILD)/5_1_global_place.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
@@ -74,6 +80,8 @@ $(BUILD)/3_scan.odb: $(BUILD)/scan.sum
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/3_scan.log flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/pdn.sum
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/4_pdn.log flow/pdn.tcl
+$(BUILD)/4_1_spares.odb: $(BUILD)/spares.sum
+	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/4_1_spares.log flow/spare_cells.tcl
 $(BUILD)/5_1_global_place.odb: $(BUILD)/global_place.sum
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/5_1_global_place.log flow/global_place.tcl
 $(BUILD)/5_place.odb: $(BUILD)/place.sum

@@ -522,6 +522,68 @@ color converter and pixel output at the south-east. Both streams
 are on the south edge. The register port, clocks, resets, scan and interrupt are
 on the west edge, and nothing is on the north or east edges.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells, so that a late fix of the control logic can be
+made in metal only. They stand in clusters of 16 cells in two stacked rows,
+about 3.8 x 0.54 um, placed and fixed before global placement:
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Serve
+   * - ``INVx1`` (2), ``BUFx4``
+     - inversion, a polarity fix, a repeater
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - gating an enable, a reset value or a select
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - a set or clear term, a two-input select (``AO22``)
+   * - ``XOR2x1``, ``XNOR2x1``
+     - a polarity or a compare bit
+   * - ``SDFHx1``
+     - a state bit or a pipeline stage
+   * - ``TIELOx1``
+     - holds every input of the cluster low
+
+A cluster takes 7.24 um of rows, or 1.95 um2. The clusters sit at the centres
+of a grid laid over each standard-cell region, with equal steps of at most
+23 um each way, so that every row site lies within 18 um of a cluster centre.
+That is a wire of about 20 um to a cluster, a few picoseconds at SS.
+
+.. list-table:: Spare clusters by region
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Grid
+     - Clusters
+   * - band south of the macro row
+     - 243.6 x 66.2
+     - 11 x 3
+     - 33
+   * - strip west of the macro row
+     - 20.9 x 86.0
+     - 1 x 4
+     - 4
+   * - strip east of the macro row
+     - 20.9 x 86.0
+     - 1 x 4
+     - 4
+   * - each of the four macro channels
+     - 12.0 x 86.0
+     - 1 x 4
+     - 16 in all
+
+The 57 clusters hold 912 cells and 111.4 um2, 1.2% of the 9,500 um2 of logic
+cells at placement. Their outputs are left open. A spare flop's clock, data,
+scan input and scan enable are tied low, so it stands on no scan chain and in
+no clock tree. The gates and the tie nets are marked do-not-touch, so that no
+repair sizes, buffers, moves or removes them. The flops are left unmarked,
+because the tree builder stops on a protected flop, and no repair reaches them,
+since they have no timing path.
+
 South-edge pin order
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,7 @@
 # Tile decoder global placement
 
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
-read_db $build/4_pdn.odb
+read_db $build/4_1_spares.odb
 source [file join [file dirname [info script]] setup.tcl]
 read_sdc constraints/flow.sdc
 

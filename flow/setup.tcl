@@ -7,6 +7,12 @@ set lib_dir $platform/lib/NLDM
 set_thread_count [expr {[info exists ::env(TD_THREADS)] ? $::env(TD_THREADS) : 8}]
 source $platform/liberty_suppressions.tcl
 
+# Quiet the spare cells in global_connect
+# The spare gates are marked do-not-touch once their supplies are joined, and
+# each global_connect would name every one of them (ODB-0383). Supply pins are
+# checked on their own.
+suppress_message ODB 383
+
 # Read Liberty by corner
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {

@@ -63,6 +63,7 @@ check check_south_pins openroad -no_init -exit scripts/check_south_pins.tcl
 check check_floorplan openroad -no_init -exit scripts/check_floorplan.tcl
 check check_shift_crossings openroad -no_init -exit scripts/check_shift_crossings.tcl
 check check_views scripts/check_views.sh
+check check_spare_cells openroad -no_init -exit scripts/check_spare_cells.tcl
 check check_macro_clocks python3 scripts/check_macro_clocks.py "$signoff_out"
 check count_hold_buffers python3 scripts/count_hold_buffers.py "$build/6_final.v"
 

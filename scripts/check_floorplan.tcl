@@ -185,8 +185,9 @@ proc chain_port {net} {
 set lengths {}
 set faults {}
 set scan_flops 0
+# Leave out the spare flops, which stand on no chain
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 for {set chain 0} {$chain < 12} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]

@@ -25,9 +25,31 @@ verdict sdc [expr {!$read_error && $unmatched == 0}] [expr {$read_error ? $messa
 estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose
-set setup [string trim [sta::redirect_string_end]]
-puts $setup
-verdict constrained [expr {$setup eq ""}] [expr {$setup eq "" ? "check_setup is clean" : [lindex [split $setup "\n"] 0]}]
+set report [string trim [sta::redirect_string_end]]
+puts $report
+
+# Leave out the pins held by a tie
+# The spare flops' clock pins are tied low, so the timer lists them as
+# unclocked. Sign-off leaves out a pin whose value is constant, and so does
+# this check.
+set setup {}
+set tied 0
+foreach warning [regexp -all -inline -line {^Warning:.*(?:\n\s+\S.*)*} $report] {
+  set lines [split $warning "\n"]
+  set kept {}
+  foreach line [lrange $lines 1 end] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr tied
+      continue
+    }
+    lappend kept $line
+  }
+  if {[llength $lines] == 1 || [llength $kept]} { lappend setup [join [concat [list [lindex $lines 0]] $kept] "\n"] }
+}
+set setup [join $setup "\n"]
+puts "check_flow: $tied tied pins left out of check_setup"
+verdict constrained [expr {$setup eq ""}] [expr {$setup eq "" ? "check_setup is clean apart from $tied tied pins" : [lindex [split $setup "\n"] 0]}]
 
 # Check the placement and the macros
 verdict placement [expr {![catch {check_placement -verbose} message]}] [expr {[info exists message] && $message ne "" ? $message : "check_placement is clean"}]

@@ -15,6 +15,10 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
 def is_latch(cell):
     return cell.startswith("DLL") or cell.startswith("DHL")
 
@@ -242,8 +246,10 @@ def main():
         netlist = Netlist(path)
     except (SyntaxError, ValueError) as error:
         fail(f"cannot parse {path}: {error}")
-    scan_flops = sum(1 for cell in netlist.cells.values() if is_scan_flop(cell))
-    print(f"check_scan_chains: {len(netlist.cells)} instances, {scan_flops} scan flops in {netlist.top}")
+    # Spare flops stand on no chain
+    scan_flops = sum(1 for name, cell in netlist.cells.items() if is_scan_flop(cell) and not is_spare(name))
+    spare_flops = sum(1 for name, cell in netlist.cells.items() if is_scan_flop(cell) and is_spare(name))
+    print(f"check_scan_chains: {len(netlist.cells)} instances, {scan_flops} scan flops and {spare_flops} spare flops in {netlist.top}")
 
     # Trace every chain
     rows = []
