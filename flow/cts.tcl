@@ -270,18 +270,34 @@ estimate_parasitics -placement
 
 # Find the registers on port paths
 # Sign-off holds the clock arrival at every register on a port path to within
-# 5% of the period of the register mean, at each corner.
+# 5% of the period of the register mean, at each corner. It counts the flops
+# that capture a check from any input other than a clock, and every flop in the
+# fan-in of an output that has an output delay. The scan ports count as well, so
+# the chain ends are port registers. An end bounded only by set_max_delay (from
+# scan_en or a reset) is no port path.
 proc port_registers {} {
   set found {}
-  set inputs [get_ports -quiet {bs_tdata[*] bs_tvalid bs_tlast px_tready}]
-  set outputs [get_ports -quiet {bs_tready px_tdata[*] px_tvalid px_tlast px_tuser[*] irq}]
-  foreach {side option pins} [list endpoint -from $inputs startpoint -to $outputs] {
-    foreach path [find_timing_paths $option $pins -path_delay max -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set cell [get_cells -quiet -of_objects [get_property $path $side]]
-      if {[llength $cell]} { lappend found {*}[get_pins -quiet -of_objects $cell -filter "name == CLK"] }
+
+  # Take the capturing flops of the inputs
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+      lappend found [[$end target_clk_path] pin]
     }
   }
-  return [lsort -unique $found]
+
+  # Take every launching flop of the outputs
+  set outputs {}
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_output_delay]} { lappend outputs [$end pin] }
+  }
+  if {[llength $outputs]} { lappend found {*}[get_fanin -to $outputs -flat -startpoints_only] }
+
+  # Keep the core clock's flops
+  set registers [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { dict set registers $pin 1 }
+  }
+  return [lsort -unique [lmap pin $found { if {![dict exists $registers $pin]} continue; set pin }]]
 }
 
 # List the nets of the core clock's top tree
@@ -340,6 +356,7 @@ proc balance_trees {} {
   set block [ord::get_db_block]
   set ports [dict create]
   foreach pin [port_registers] { dict set ports [get_full_name $pin] 1 }
+  if {![dict size $ports]} { error "cts: no register of the core clock on a port path" }
   puts "cts: [dict size $ports] port registers"
 
   # Group the registers by tree
