@@ -10,4 +10,10 @@ foreach inst [$block getInsts] {
     puts "fault: [$inst getName] D left open"
   }
 }
-write_db $::env(FAULT_OUTPUT)
+
+# Write the damaged database or netlist
+if {[string match *.v $::env(FAULT_OUTPUT)]} {
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FAULT_OUTPUT)
+} else {
+  write_db $::env(FAULT_OUTPUT)
+}

@@ -16,4 +16,10 @@ set low [odb::dbNet_create $block fault_low]
 [$gate findITerm SE] disconnect
 [$gate findITerm SE] connect $low
 puts "fault: [$gate getName] SE tied low"
-write_db $::env(FAULT_OUTPUT)
+
+# Write the damaged database or netlist
+if {[string match *.v $::env(FAULT_OUTPUT)]} {
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FAULT_OUTPUT)
+} else {
+  write_db $::env(FAULT_OUTPUT)
+}

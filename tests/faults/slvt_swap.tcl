@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {$slvt >= 0.30 * $cells} break
   set name [[$inst getMaster] getName]
-  if {![string match *_L $name]} continue
+  if {![string match *_L $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [$inst isDoNotTouch]} continue
   set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
   if {$twin eq "NULL"} continue
   $inst swapMaster $twin
