@@ -390,28 +390,72 @@ and the long wires to the earlier nets made them later still (``u_input``
 port registers from +42 to +68 ps on the stage's estimate), so the attempt
 was stopped and not committed.
 
-The second fix (commit 0bc651b) reads the trees as a whole. Grouped by
-clock root, the eighth build's register arrivals at SS, on sign-off's
-parasitics and against the mean of all ``clk`` registers, were (an analysis
-script outside the project, run once):
+The second fix (commit 0bc651b) reads the trees as a whole. On the eighth
+build at SS, on sign-off's parasitics, the color converter's tree arrived
+27.4 ps after the mean of all ``clk`` registers, with its registers from -8.4
+to +56.2 ps, and the register tree 2.2 ps after it, from -49.4 to +37.8 ps.
+``scripts/clock_tree_arrivals.tcl`` gives these figures from the eighth
+build's final database. On the ninth build's final database at SS, with
+sign-off's SPEF, it gives the table below (ps, offsets from the mean of all
+``clk`` registers). The tree ``clk`` is the ungated register tree, and every
+other tree is named by its clock gate.
 
 .. code-block:: text
 
-   tree                                 registers  mean    min     max
-   register tree (ungated)                  1142   +0.8   -57.0   +42.0
-   color converter gate                     1107  +29.0   -10.6   +58.1
-   slice 0, 1, 2 gates                  1394 each  -17.0,  -8.1,  +4.8
-   lane 0 to 3 gates                     453 each  -7.5, -11.5, +0.5, +4.9
-   input slot, register, chunk gates     848, 182, 203   +0.3, +6.7, +0.2
+   clock_tree_arrivals: 9476 registers on clk, mean 320.40 ps at SS
+   tree                                         registers     mean  offset     min     max
+   clk                                               1142    308.1   -12.3   -41.9   +32.3
+   g_lane[0].u_lane.u_clock_gate.u_icg                453    324.6    +4.2   -10.3   +13.7
+   g_lane[1].u_lane.u_clock_gate.u_icg                453    322.0    +1.6    -7.0    +9.2
+   g_lane[2].u_lane.u_clock_gate.u_icg                453    331.4   +11.0    +4.5   +17.8
+   g_lane[3].u_lane.u_clock_gate.u_icg                453    337.8   +17.4    +8.0   +23.4
+   u_chunks.u_control_gate.u_icg                      203    331.9   +11.4    +7.3   +16.1
+   u_coef.g_slice[0].u_slice.u_clock_gate.u_icg      1394    309.8   -10.7   -33.0    +2.8
+   u_coef.g_slice[1].u_slice.u_clock_gate.u_icg      1394    320.5    +0.1   -13.2   +12.9
+   u_coef.g_slice[2].u_slice.u_clock_gate.u_icg      1394    328.6    +8.2   -10.0   +28.3
+   u_coef.u_color_converter.u_clock_gate.u_icg       1107    307.8   -12.6   -27.4   +12.7
+   u_core_registers.u_register_gate.u_icg             182    336.8   +16.4    +8.2   +22.9
+   u_input.u_slot_gate.u_icg                          848    332.7   +12.3    -1.0   +27.2
 
-The script's mean was 358.0 ps against sign-off's 331.0 ps, a difference
-that was not traced; its offset for ``output_done``, +58.1 ps, is within
-2 ps of sign-off's +56.2 ps, and the ranking of the registers agrees.
+The script's mean equals sign-off's register mean on the ninth build at SS
+(320.40 ps), FF (203.03 ps) and TT (244.40 ps), and its latency at each of
+the 9,476 registers equals sign-off's to within 0.001 ps at SS on both builds.
+
+An earlier analysis outside the project gave 358.0 ps for the eighth build,
+against sign-off's 331.0 ps. It counted the same 9,476 flop clock pins on the
+same SPEF at SS, because both leave out the clock gates, the macros and the
+lockup latch, which is on ``reg_clk``. The difference is in what is taken as
+the arrival. That analysis took the timer's late arrival at each pin, and
+sign-off takes the latency midway between the early and the late arrival. The
+late arrival carries the 5% late derate and loads each pin with the top of its
+Liberty capacitance range, where the early arrival takes the bottom (2.25
+against 1.64 fF on a rising ``BUFx16f`` input). It is therefore 19.4 to
+32.0 ps above the midpoint at each register, and 27.1 ps on the mean.
+
+.. list-table:: Eighth build, mean clock arrival of the 9,476 ``clk`` registers at SS (ps)
+   :header-rows: 1
+
+   * - Arrival
+     - As timed
+     - Derates set to 1.0
+   * - early
+     - 303.9
+     - 319.9
+   * - midway (sign-off and ``clock_tree_arrivals``)
+     - 331.0
+     - 330.5
+   * - late (the earlier analysis)
+     - 358.0
+     - 341.0
+
+Of the 27.1 ps, the derates give 16.5 ps and the capacitance ranges 10.5 ps.
 
 All 382 port registers that the timer's paths from and to the data ports
 find (sign-off counts 402; the other 20 were not traced) sit
 in two trees: 119 in the color converter's, at +12.4 to +58.1 ps, and 263 in
-the register tree, at -9.4 to +40.4 ps. Both trees were late as a whole, and
+the register tree, at -9.4 to +40.4 ps. These port register figures came from
+a second analysis outside the project, on late arrivals against their own
+mean, and are not reproduced. Both trees were late as a whole, and
 each tree's own span of port registers (46 and 50 ps) fits the bound's 94 ps
 window. So the clock tree stage now moves each of these two trees whole,
 right after the tree is built: the clock gate's clock pin, or the register
