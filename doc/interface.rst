@@ -231,7 +231,9 @@ Registers
 ~~~~~~~~~
 
 Addresses are word addresses on ``csr_addr``. Registers not listed read as zero
-and ignore writes.
+and ignore writes. The reset values are those of release 1.2. Release 1.1 and
+the base of release 1.2 reset ``CTRL`` to ``0x00000001``, so that the decoder
+was enabled after a core reset, and ``STATUS`` then read ``0x00000001``.
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +251,13 @@ and ignore writes.
    * - 0x01
      - ``CTRL``
      - RW
-     - ``0x00000001``
+     - ``0x00000000``
      - bit 0 ``ENABLE``, bit 1 ``IRQ_TILE_EN``, bit 2 ``IRQ_ERROR_EN``; other bits
        read 0
    * - 0x02
      - ``STATUS``
      - RO
-     - ``0x00000001``
+     - ``0x00000009``
      - bit 0 ``HUNTING``, bit 1 ``TILE_ACTIVE``, bit 2 ``OUTPUT_ACTIVE``, bit 3
        ``INPUT_HOLD``
    * - 0x03
@@ -311,8 +313,8 @@ The status bits mean:
 * ``TILE_ACTIVE``: a tile's layer 0 header has been parsed and the tile's last
   beat has not been sent.
 * ``OUTPUT_ACTIVE``: a tile's color conversion is running.
-* ``INPUT_HOLD``: the input is holding the first beat of a new tile (enable clear
-  or the tile ahead not yet in color conversion).
+* ``INPUT_HOLD``: the input is between tiles and takes no new tile (enable clear
+  or the tile ahead not yet in color conversion), whether or not a beat waits.
 
 ``TILE_DONE`` is set when the last beat of a tile is transferred. ``ERROR`` is
 set whenever any error counter counts, also when it is saturated. ``irq`` is
@@ -379,9 +381,12 @@ A core reset abandons every tile in the decoder, empties the chunk buffer and
 both header slots, and returns ``CTRL``, ``IRQ_STATUS``, the counters and
 ``LAST_TILE`` to their reset values. The pixel stream stops in the middle of a
 tile if one is being sent, and the next tile sent starts with ``px_tuser[0]``.
-After the reset the input hunts (specification, *Hunting*), so the source can
-go on from anywhere: a header that follows at once is taken, and the rest of a
-packet that was cut is discarded.
+After the reset ``CTRL.ENABLE`` is clear, so the input takes no beat and
+``STATUS.INPUT_HOLD`` is set. Software must write ``CTRL``
+after every core reset. From the edge after that write is performed, the input
+hunts (specification, *Hunting*), so the source can go on from anywhere: a
+header that waits is taken, and the rest of a packet that was cut is
+discarded.
 
 The register domain goes on. A read of ``ID`` is answered at once. A transfer
 to a core register that is in progress or starts during the core reset completes

@@ -3,7 +3,9 @@
 SIGNOFF_OUT ?= build/signoff_final
 # Set to --record to renew the record check's figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
-VIEWS ?= $(BUILD)/views
+# The hand-off views come from the functional ECO's database
+VIEW_BUILD ?= $(ECO_BUILD)
+VIEWS ?= $(VIEW_BUILD)/views
 
 .PHONY: cts global-route route eco finish finish-unrepaired views signoff
 cts: $(BUILD)/6_cts.odb
@@ -155,7 +157,7 @@ endef
 VIEW_FILES := tile_decoder.gds tile_decoder.lef tile_decoder_SS.lib tile_decoder_FF.lib \
 	tile_decoder.v tile_decoder_SS.spef tile_decoder_FF.spef tile_decoder_func.sdc \
 	tile_decoder_shift.sdc south_edge_pins.txt
-VIEW_SESSION = BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=$(1) $(OPENROAD) -log $(BUILD)/logs/views_$(1).log $(VIEWS)/view.tcl
+VIEW_SESSION = BUILD_DIR=$(VIEW_BUILD) VIEWS_DIR=$(VIEWS) VIEW=$(1) $(OPENROAD) -log $(VIEW_BUILD)/logs/views_$(1).log $(VIEWS)/view.tcl
 
 .PHONY: check-views
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -167,37 +169,50 @@ $(VIEWS)/view.tcl: FORCE | $(VIEWS)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: view.tcl changed"; fi
 $(VIEWS)/func_model.sdc: constraints/func.sdc constraints/flow.sdc | $(VIEWS)
 	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell\|^set_load' constraints/flow.sdc; } > $@
-$(VIEWS)/tile_decoder_%.lib $(VIEWS)/tile_decoder_%.spef: $(BUILD)/6_final.odb $(VIEWS)/view.tcl $(VIEWS)/func_model.sdc
+$(VIEWS)/tile_decoder_%.lib $(VIEWS)/tile_decoder_%.spef: $(VIEW_BUILD)/6_final.odb $(VIEWS)/view.tcl $(VIEWS)/func_model.sdc
 	$(call VIEW_SESSION,$*)
-$(VIEWS)/tile_decoder_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/view.tcl constraints/%.sdc constraints/flow.sdc $(VIEWS)/tile_decoder_SS.spef
+$(VIEWS)/tile_decoder_%.sdc: $(VIEW_BUILD)/6_final.odb $(VIEWS)/view.tcl constraints/%.sdc constraints/flow.sdc $(VIEWS)/tile_decoder_SS.spef
 	$(call VIEW_SESSION,$*)
-$(VIEWS)/tile_decoder.lef: $(BUILD)/6_final.odb $(VIEWS)/view.tcl
+$(VIEWS)/tile_decoder.lef: $(VIEW_BUILD)/6_final.odb $(VIEWS)/view.tcl
 	$(call VIEW_SESSION,lef)
-$(VIEWS)/tile_decoder.gds: $(BUILD)/6_final.odb | $(VIEWS)
-	cp $(BUILD)/6_final.gds $@
-$(VIEWS)/tile_decoder.v: $(BUILD)/6_final.odb | $(VIEWS)
-	cp $(BUILD)/6_final.v $@
-$(VIEWS)/south_edge_pins.txt: $(BUILD)/6_final.odb | $(VIEWS)
-	cp $(BUILD)/south_edge_pins.txt $@
+$(VIEWS)/tile_decoder.gds: $(VIEW_BUILD)/6_final.odb | $(VIEWS)
+	cp $(VIEW_BUILD)/6_final.gds $@
+$(VIEWS)/tile_decoder.v: $(VIEW_BUILD)/6_final.odb | $(VIEWS)
+	cp $(VIEW_BUILD)/6_final.v $@
+$(VIEWS)/south_edge_pins.txt: $(VIEW_BUILD)/6_final.odb | $(VIEWS)
+	cp $(VIEW_BUILD)/south_edge_pins.txt $@
 
 # Read the views back
 check-views:
-	BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) scripts/check_views.sh
+	BUILD_DIR=$(VIEW_BUILD) VIEWS_DIR=$(VIEWS) scripts/check_views.sh
 
 # Sign-off
-# The command runs on the final build, then the project's own checks, which
-# check_all.sh runs in one pass. A failed ECO fails the target, but the final
-# files are then written from the unrepaired routing and judged all the same.
+# The base and the functional ECO are built, with views of both, and each is
+# judged by its own configuration and the project's checks. The two sign-off
+# runs share the cores. A failed timing ECO of the base fails the target, but
+# the final files are then written from the unrepaired routing and judged all
+# the same.
+ECO_SIGNOFF_OUT ?= build/signoff_eco
 signoff:
 	@status=0; \
-	if ! $(MAKE) --no-print-directory views; then \
+	if ! $(MAKE) --no-print-directory VIEW_BUILD=$(BUILD) views; then \
 	  status=1; \
 	  if [ ! -f $(BUILD)/8_eco.odb ]; then \
 	    echo "signoff: the ECO failed, so sign-off judges the routing without it"; \
 	    $(MAKE) --no-print-directory finish-unrepaired || exit 1; \
 	  fi; \
 	fi; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory eco-synth || status=1; \
+	mkdir -p build; \
+	echo "signoff: judging the base and the ECO, logs in build/signoff_base.log and build/signoff_eco.log"; \
+	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_base.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff_base.log build/signoff_eco.log; \
 	echo "signoff: running the project's checks on $(BUILD)"; \
 	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \
+	echo "signoff: running the project's checks on $(ECO_BUILD)"; \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SPARES_USED=$(ECO_BUILD)/spares_used.txt scripts/check_all.sh $(ECO_BUILD) || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.result
 begin=$SECONDS
-steps="model function bench_l8 synth floorplan scan pdn global_place check_flow early check_floorplan"
+steps="model function bench_l8 eco_bench synth floorplan scan pdn spares global_place check_flow early check_floorplan"
 
 # Share the 15 cores
 # The flow's stages take 8. signoff starts a 4-core bench build as soon as one
@@ -37,11 +37,13 @@ $(tail -n 25 "build/ci/$name.log")"
   echo "$report"
 }
 
-# Check the model, the lock, the design, the bench and the mutants
+# Check the model, the lock, the design, the bench and the mutants, then the
+# ECO's patched bench
 (
   step model make model
   step function make function SIGNOFF_JOBS=$bench_jobs
   step bench_l8 make bench-l8 SIGNOFF_JOBS=$bench_jobs
+  step eco_bench make eco-bench SIGNOFF_JOBS=$bench_jobs
 ) &
 bench_lane=$!
 
@@ -51,6 +53,7 @@ step synth make synth
 step floorplan make floorplan
 step scan make scan
 step pdn make pdn
+step spares make spares
 step global_place make global-place
 wait $bench_lane
 

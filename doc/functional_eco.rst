@@ -1,0 +1,106 @@
+CTRL reset ECO
+==============
+
+Release 1.2 changes one rule of the register map in metal only: ``CTRL`` resets
+to ``0x00000000``, so after a core reset the decoder takes no new tile until
+software sets ``CTRL.ENABLE``. The frozen RTL, its scripts and its database stay
+as they are. The change is a patch that is applied to a copy of the RTL and the
+testbench, and a script that edits the routed database of the base.
+
+Base and patch
+--------------
+
+The base of release 1.2 is the frozen RTL of release 1.1 built with the spare
+cells of the specification (*Floorplan*, *Spare cells*). ``make`` builds it in
+``build/flow`` as before.
+
+``eco/`` holds two patches, which ``make eco-source`` applies to a copy of
+``rtl/`` and ``tb/`` in ``build/eco/source``:
+
+* ``ctrl_reset_rtl.patch`` changes the reset value of ``control`` in
+  ``td_core_registers`` from ``3'b001`` to ``3'b000``.
+* ``ctrl_reset_tb.patch`` makes every test that needs the decoder enabled
+  write ``CTRL`` after each core reset, expects the new reset value, and adds
+  the run ``+test=ctrl_reset``.
+
+``eco/design.json`` names the patched copy as the ECO's design. ``make
+eco-synth`` synthesizes the patched RTL with the flow's settings into
+``build/eco/synth``, for equivalence.
+
+Logic change
+------------
+
+``CTRL.ENABLE`` is held by the flop ``u_core_registers.control[0]``. In the
+base, its next state is driven by a ``NAND2`` whose other input is the core
+reset, low in reset, so the flop loads 1 in reset. The ECO puts one spare
+``AND2x2`` between that gate and the flop's D pin, with the same reset net on
+its other input. In reset the flop then loads 0, and out of reset it loads
+what it loaded before. The script finds the flop, the gate and the reset net by
+query, and stops if the gate is not a ``NAND2`` or no gate input comes from the
+core reset synchronizer through buffers.
+
+.. list-table:: Cells and nets of the ECO
+   :header-rows: 1
+
+   * - Object
+     - Change
+   * - spare ``AND2x2`` of the cluster nearest the flop
+     - inputs taken off the cluster's tie net, output connected
+   * - next-state net of the flop
+     - drives the spare's B input instead of the flop's D pin
+   * - core reset net at the ``NAND2``
+     - gains the spare's A input
+   * - new net ``eco_enable_next_state``
+     - from the spare's Y to the flop's D pin
+   * - the cluster's tie net
+     - loses the spare's two inputs
+
+No cell is added, removed, moved or resized, and the four nets above are the
+only ones whose wires are destroyed and routed again. The spare stays marked
+do-not-touch after it is connected.
+
+Routing and timing
+------------------
+
+``make eco`` runs ``flow/functional_eco.tcl`` on ``build/flow/6_final.odb``.
+It opens incremental global routing, makes the edit, destroys the wires of the
+four nets, ends the incremental global route and runs the detailed router,
+which must leave no marker. ``flow/finish.tcl`` then writes the ECO's database,
+DEF, netlist and GDS into ``build/eco``, with the same checks as the base. No
+threshold-voltage swap or resize is allowed, because either changes the base
+layers, so timing after the ECO rests on the spare's place and the routing.
+
+The new gate adds one AND2 delay (about 20 ps at SS) and the wire to the
+cluster, at most about 20 um, to the paths into the flop's D pin. Those paths
+start at core-clock registers, the reset synchronizer among them, and end at a
+flop on the gated register-block clock, whose slack sign-off reports after the
+ECO.
+
+Sign-off
+--------
+
+``signoff/tile_decoder_eco.toml`` includes the specification's limits and the
+settings shared with the base. It reads the patched copy as its design and the
+patched RTL's synthesis for equivalence, and judges ``build/eco``. Its
+``[frozen]`` table starts from the base's final database and keeps the base
+layers, ports, pin shapes, pin order, outline and clock tree. Only the signal
+metals M1 to M7 and their vias V1 to V6 may change. Its goals are:
+
+.. list-table:: Goals of the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - cells added, removed, moved, resized
+     - 0
+   * - nets rerouted
+     - at most 4
+   * - workload power
+     - at most 48.7 mW
+   * - tile time
+     - at most 13,239 cycles
+
+Hold buffers (at most 4,600), the SLVT share (at most 25%) and the spare cells
+are held by the project's own checks on ``build/eco``. A fault in the
+configuration reverses the RTL patch in a copy, and the run ``test=ctrl_reset``
+must then fail.

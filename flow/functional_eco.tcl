@@ -1,0 +1,116 @@
+# CTRL reset ECO in metal
+
+set base [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/flow"}]
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/eco"}]
+file mkdir $build
+read_db $base/6_final.odb
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# Find the flop that holds ENABLE
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_registers.control\\\[0\\\]*} [$inst getName]]} { lappend flops $inst }
+}
+if {[llength $flops] != 1} { error "eco: expected one ENABLE flop, found [llength $flops]" }
+set flop [lindex $flops 0]
+set next_state [[$flop findITerm D] getNet]
+puts "eco: ENABLE is held by [$flop getName] ([[$flop getMaster] getName]), next state on [$next_state getName]"
+
+# Find the reset input of its next-state gate
+# The frozen logic forces the next state high in reset through a NAND2 whose
+# other input is the core reset, low in reset. Gating that next state with the
+# same reset net in an AND2 gives a reset value of 0 and leaves the rest as is.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+proc from_core_reset {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return 0 }
+  if {[string match {u_core_reset.rst*} [$driver getName]]} { return 1 }
+  if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+  return [from_core_reset [[$driver findITerm A] getNet]]
+}
+set gate [driver_of $next_state]
+if {$gate eq "NULL" || ![string match NAND2* [[$gate getMaster] getName]]} {
+  error "eco: the next state of ENABLE is not driven by a NAND2, so the plan does not apply"
+}
+set reset ""
+foreach iterm [$gate getITerms] {
+  if {[$iterm isInputSignal] && [from_core_reset [$iterm getNet]]} { set reset [$iterm getNet] }
+}
+if {$reset eq ""} { error "eco: no input of [$gate getName] comes from the core reset synchronizer" }
+puts "eco: next-state gate [$gate getName] ([[$gate getMaster] getName]), core reset on [$reset getName]"
+
+# Take the free AND2 spare nearest the gate and the flop
+# The spare sits between them, so the wire from the gate through the spare to
+# the flop is counted.
+lassign [$flop getLocation] flop_x flop_y
+lassign [$gate getLocation] gate_x gate_y
+set spare ""
+set nearest 1e12
+foreach inst [$block getInsts] {
+  if {![string match {spare_*_AND2x2} [$inst getName]]} continue
+  if {[[$inst findITerm Y] getNet] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y) + abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$distance < $nearest} {
+    set nearest $distance
+    set spare $inst
+  }
+}
+if {$spare eq ""} { error "eco: no free AND2 spare" }
+set tie [[$spare findITerm A] getNet]
+puts [format "eco: spare %s, %.1f um from the gate and the flop together, tied to %s" [$spare getName] [expr {$nearest / [$block getDbUnitsPerMicron]}] [$tie getName]]
+
+# Connect the spare
+# Global routing is opened before the edit, so that it reroutes only the nets
+# whose wires are destroyed below.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+$spare setDoNotTouch 0
+$tie setDoNotTouch 0
+[$spare findITerm A] disconnect
+[$spare findITerm B] disconnect
+[$flop findITerm D] disconnect
+set gated [odb::dbNet_create $block eco_enable_next_state]
+[$spare findITerm A] connect $reset
+[$spare findITerm B] connect $next_state
+[$spare findITerm Y] connect $gated
+[$flop findITerm D] connect $gated
+$spare setDoNotTouch 1
+$tie setDoNotTouch 1
+puts "eco: [$spare getName] A on [$reset getName], B on [$next_state getName], Y drives [$gated getName] to [$flop getName]/D"
+
+# Destroy the wires of the touched nets
+set touched [list $next_state $reset $gated $tie]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $touched] nets to reroute: [join [lmap net $touched {$net getName}] {, }]"
+
+# Route the touched nets
+global_route -end_incremental
+detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1
+set markers 0
+if {[file exists $build/7_eco_drc.rpt]} {
+  set report [open $build/7_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "eco: $markers router markers left"
+if {$markers} { error "eco: the router left $markers markers, see $build/7_eco_drc.rpt" }
+
+# Record the spares taken
+set file [open $build/spares_used.txt w]
+puts $file [$spare getName]
+close $file
+
+puts "eco: [expr {[clock seconds] - $stage_start}] s"
+write_db $build/7_eco.odb
