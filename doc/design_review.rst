@@ -9,7 +9,11 @@ changed the accumulator, and was reviewed the same way before the change. Rows 9
 to 13 come from a review of the macro clock gates of release 1.1, made before
 their RTL was written, by the same method with the kit's Liberty tables and
 timing queries on release 1.0's final database. Rows 14 and 15 come from the
-same kind of review of the header slot gate, before it was committed. Each row gives the failing case, its severity, the fix or the
+same kind of review of the header slot gate, before it was committed. Rows 16
+to 26 come from a review of the plan of release 1.2 (the spare cells and the
+metal-only ECO that changes the reset value of ``CTRL``), made before the base
+was rebuilt, on the requirements, the specification and the plan alone, with
+the sign-off command's help and the kit's LEF. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), and run records are in ``runs/``.
 
@@ -194,6 +198,98 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
      - minor
      - The section *Clock gates* names the reset as well.
      - ``core_reset``
+
+   * - 16
+     - The ECO's ``[frozen]`` table listed M1 to M7 and V1 to V6 under
+       ``layers``, which names the layers that must stay unchanged. Every new
+       wire of the ECO would have failed the check.
+     - major
+     - ``layers`` names the grid layers M8, M9, V7 and V8. The signal metals are
+       free, and ``base_layers`` holds the cells and fill.
+     - ECO sign-off, ``frozen``
+   * - 17
+     - The spare gates and tie nets are marked do-not-touch, and the database
+       refuses to connect or disconnect their pins (ODB-0369, ODB-0370,
+       ODB-0372), so the ECO would stop at its first edit.
+     - major
+     - The ECO clears the mark on the spare it takes and on its tie net, makes
+       the edit, and sets the mark again.
+     - ECO stage log (``make eco-layout``)
+   * - 18
+     - The bound of 4 rerouted nets has no margin, and the detailed router can
+       move other nets than the four it is given.
+     - major
+     - On a trial database the router, given the base's guides, routed the
+       whole block again. The ECO now clears the guides of every net but the
+       four touched ones before detailed routing, so the rest of the wiring
+       stands. The bound stays at 4.
+     - ECO sign-off, ``frozen`` figure ``nets_rerouted``
+   * - 19
+     - The interface said that after a core reset a waiting header is taken at
+       once. With ``CTRL.ENABLE`` clear after reset, that contradicts the rule
+       that no new tile is taken while it is clear.
+     - major
+     - The input holds ``bs_tready`` low between tiles while ``ENABLE`` is
+       clear, hunting included, so nothing is taken. The interface now says so,
+       and gives ``STATUS`` as ``0x00000009`` after reset (``HUNTING`` and
+       ``INPUT_HOLD``).
+     - ``ctrl_reset``: three core resets, 2000 cycles with ``bs_tready`` low
+       each, then the tile decoded exactly
+   * - 20
+     - A fault that only restores the old reset value is caught by a plain read
+       of ``CTRL``, so it proves nothing about the hold-off after reset.
+     - minor
+     - A second fault lets the input ignore ``ENABLE`` while it hunts, and
+       ``ctrl_reset`` must fail on it too.
+     - ECO sign-off, ``faults``
+   * - 21
+     - Routed wire runs in x and y, so a cluster centre can be 22 um from a row
+       site, and the path runs from the gate to the spare and on to the flop,
+       up to about 48 um, not 20.
+     - minor
+     - The plan gives those figures, and the ECO takes the spare with the
+       least sum of distances from the gate and the flop.
+     - ECO stage log, ECO sign-off ``slack``
+   * - 22
+     - Destroying the reset net's wire reroutes it whole, so every sink of that
+       net sees new wire, not only the ENABLE flop.
+     - minor
+     - None in the plan. Sign-off times every path of the ECO's database on its
+       own extraction.
+     - ECO sign-off, ``slack``
+   * - 23
+     - The plan's 1.2% share was taken against 9,500 um2 of logic cells, which
+       no other figure of the specification gives.
+     - minor
+     - The share is given against the cells at the spare stage (after the
+       synthesis buffers are removed) and against release 1.1's routed
+       10,496 um2 (1.1%).
+     - spare stage log
+   * - 24
+     - The specification says scan is full, with only the reset synchronizers
+       outside the chains. A spare flop stitched into a chain with its clock
+       tied would stop that chain.
+     - major
+     - The stitcher takes only flops whose clock reaches a clock port, and the
+       spares' clocks are tied. The chain checks leave the ``spare_`` prefix
+       out and count the spares apart, and the specification lists the spare
+       flops outside the chains.
+     - ``check_scan_chains``, ``check_floorplan`` (``scan_chains``),
+       ``check_spare_cells``
+   * - 25
+     - A fix that takes a spare flop as a pipeline stage adds a clock sink,
+       which ``keep clock_tree`` fails, and needs a chain change, a reset gate
+       and an inverter, since the flop has only QN.
+     - minor
+     - The specification lists what such an ECO needs.
+     - none; no such ECO is planned
+   * - 26
+     - A ``CTRL`` write acknowledged just before a core reset is lost, and the
+       decoder then silently takes no tile.
+     - minor
+     - The integration notes say that software writes ``CTRL`` after every core
+       reset.
+     - ``core_reset``, ``ctrl_reset``
 
 What held up
 ------------

@@ -56,25 +56,35 @@ core reset synchronizer through buffers.
      - loses the spare's two inputs
 
 No cell is added, removed, moved or resized, and the four nets above are the
-only ones whose wires are destroyed and routed again. The spare stays marked
-do-not-touch after it is connected.
+only ones whose wires are destroyed and routed again. The database refuses to
+change the pins of a protected cell, so the script clears the do-not-touch mark
+on the spare and its tie net for the edit and sets it again afterwards. The
+spare is the free ``AND2x2`` with the least sum of distances from the gate and
+the flop, and its name is written to ``build/eco/spares_used.txt`` for the
+spare check.
 
 Routing and timing
 ------------------
 
-``make eco`` runs ``flow/functional_eco.tcl`` on ``build/flow/6_final.odb``.
-It opens incremental global routing, makes the edit, destroys the wires of the
-four nets, ends the incremental global route and runs the detailed router,
-which must leave no marker. ``flow/finish.tcl`` then writes the ECO's database,
+``make eco-layout`` runs ``flow/functional_eco.tcl`` on
+``build/flow/6_final.odb``. It opens incremental global routing, makes the
+edit, destroys the wires of the four nets and ends the incremental global
+route. The base's database keeps the global routing guides of every net, and
+the detailed router routes every net that has guides, so given them all it
+would route the whole block again. The script therefore clears the guides of
+every net but the four touched ones before it runs the detailed router, which
+then routes those four among the standing wires and must leave no marker.
+``make eco-finish`` then runs ``flow/finish.tcl``, which writes the ECO's database,
 DEF, netlist and GDS into ``build/eco``, with the same checks as the base. No
 threshold-voltage swap or resize is allowed, because either changes the base
 layers, so timing after the ECO rests on the spare's place and the routing.
 
-The new gate adds one AND2 delay (about 20 ps at SS) and the wire to the
-cluster, at most about 20 um, to the paths into the flop's D pin. Those paths
-start at core-clock registers, the reset synchronizer among them, and end at a
-flop on the gated register-block clock, whose slack sign-off reports after the
-ECO.
+The new gate adds one AND2 delay (about 20 ps at SS) and the wire from the
+gate through the spare to the flop, at most about 48 um, to the paths into the
+flop's D pin. Those paths start at core-clock registers, the reset synchronizer
+among them, and end at a flop on the gated register-block clock. The reset
+net is routed again whole, so its other sinks see new wire too. Sign-off times
+every path of the ECO's database on its own extraction.
 
 Sign-off
 --------
@@ -83,8 +93,9 @@ Sign-off
 settings shared with the base. It reads the patched copy as its design and the
 patched RTL's synthesis for equivalence, and judges ``build/eco``. Its
 ``[frozen]`` table starts from the base's final database and keeps the base
-layers, ports, pin shapes, pin order, outline and clock tree. Only the signal
-metals M1 to M7 and their vias V1 to V6 may change. Its goals are:
+layers (cells, places and fill), ports, pin shapes, pin order, outline and
+clock tree, and the grid layers M8, M9, V7 and V8. Only the signal metals M1 to
+M7 and their vias may change. Its goals are:
 
 .. list-table:: Goals of the ECO
    :header-rows: 1
@@ -101,6 +112,6 @@ metals M1 to M7 and their vias V1 to V6 may change. Its goals are:
      - at most 13,239 cycles
 
 Hold buffers (at most 4,600), the SLVT share (at most 25%) and the spare cells
-are held by the project's own checks on ``build/eco``. A fault in the
-configuration reverses the RTL patch in a copy, and the run ``test=ctrl_reset``
-must then fail.
+are held by the project's own checks on ``build/eco``. Two faults in the
+configuration must fail the run ``test=ctrl_reset``: one reverses the RTL
+patch in a copy, and one lets the input ignore ``ENABLE`` while it hunts.

@@ -173,6 +173,15 @@ domains only. The block synchronizes both, so you can drive them from any reset
 source. The block takes effect at the third clock edge after a pin falls, and
 the interface document gives the exact edges and what each reset alone does.
 
+From release 1.2, ``CTRL`` resets to ``0x00000000``. After every core reset the
+decoder takes no beat until software writes ``CTRL`` with ``ENABLE`` set, so
+your boot sequence must program the decoder, including any interrupt enables,
+before it lets traffic through, and must write ``CTRL`` again after each later
+core reset. A ``CTRL`` write that is acknowledged just before a core reset is
+lost with the reset. While the decoder waits, ``STATUS`` reads ``0x00000009``
+(``HUNTING`` and ``INPUT_HOLD``) and ``bs_tready`` stays low. Release 1.1 and
+the base of release 1.2 reset ``CTRL`` to ``0x00000001``.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -526,8 +526,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The base carries spare cells, so that a late fix of the control logic can be
-made in metal only. They stand in clusters of 16 cells in two stacked rows,
-about 3.8 x 0.54 um, placed and fixed before global placement:
+made in metal only. They stand in clusters of 17 cells in two stacked rows,
+about 3.9 x 0.54 um, placed and fixed before global placement:
 
 .. list-table:: Cells of a spare cluster
    :header-rows: 1
@@ -544,13 +544,15 @@ about 3.8 x 0.54 um, placed and fixed before global placement:
      - a polarity or a compare bit
    * - ``SDFHx1``
      - a state bit or a pipeline stage
-   * - ``TIELOx1``
-     - holds every input of the cluster low
+   * - ``TIELOx1`` (2)
+     - holds the inputs of its row low
 
-A cluster takes 7.24 um of rows, or 1.95 um2. The clusters sit at the centres
+A cluster takes 7.40 um of rows, or 2.00 um2. The clusters sit at the centres
 of a grid laid over each standard-cell region, with equal steps of at most
-23 um each way, so that every row site lies within 18 um of a cluster centre.
-That is a wire of about 20 um to a cluster, a few picoseconds at SS.
+23 um each way, so that every row site lies within 18 um of a cluster centre
+in a straight line, or 22 um along x and y. A fix that puts a spare between a
+gate and a flop therefore adds at most about 48 um of wire to the path, some
+10 ps at SS.
 
 .. list-table:: Spare clusters by region
    :header-rows: 1
@@ -576,13 +578,20 @@ That is a wire of about 20 um to a cluster, a few picoseconds at SS.
      - 1 x 4
      - 16 in all
 
-The 57 clusters hold 912 cells and 111.4 um2, 1.2% of the 9,500 um2 of logic
-cells at placement. Their outputs are left open. A spare flop's clock, data,
-scan input and scan enable are tied low, so it stands on no scan chain and in
-no clock tree. The gates and the tie nets are marked do-not-touch, so that no
+The 57 clusters hold 969 cells and 113.9 um2. That is 1.2% of the 9,500 um2
+of logic cells at the spare stage, once the synthesis buffers are removed, and
+about 1.1% of the 10,496 um2 of cells that release 1.1 routed. Each row of a
+cluster has its own tie cell, so a tie drives at most 22 inputs, within the
+flow's fanout bound of 24. The outputs are left open. A spare flop's clock,
+data, scan input and scan enable are tied low, so it stands on no scan chain
+and in no clock tree. The chain stitcher takes only flops whose clock reaches a
+clock port, and the chain checks leave the ``spare_`` cells out. The gates and the tie nets are marked do-not-touch, so that no
 repair sizes, buffers, moves or removes them. The flops are left unmarked,
 because the tree builder stops on a protected flop, and no repair reaches them,
-since they have no timing path.
+since they have no timing path. A fix that takes a spare flop as a state bit
+must join it to a clock leaf, which adds a sink to the tree, and may stitch it
+into a chain, which moves the balance of the chains by one flop. Its output is
+QN only, and a synchronous reset needs a gate from the same cluster.
 
 South-edge pin order
 ~~~~~~~~~~~~~~~~~~~~
@@ -715,7 +724,7 @@ within one flop, stitched by location after placement, with a lockup latch where
 a chain passes from one clock domain to the other. Once the tree is built, each
 chain's core-clock flops are put in order a clock leaf at a time, because a hop
 between two leaves needs hold buffers and a hop inside one does not. The reset
-synchronizers are outside the chains.
+synchronizers and the spare flops are outside the chains.
 
 Power
 -----

@@ -69,10 +69,16 @@ if {$spare eq ""} { error "eco: no free AND2 spare" }
 set tie [[$spare findITerm A] getNet]
 puts [format "eco: spare %s, %.1f um from the gate and the flop together, tied to %s" [$spare getName] [expr {$nearest / [$block getDbUnitsPerMicron]}] [$tie getName]]
 
+# Refresh the pin access points
+# The router is run below without its own pin access step, which crashed while
+# writing the points back to this database. The points are made here, on the
+# whole block, before any net is held.
+set_routing_layers -signal M2-M7 -clock M4-M7
+pin_access
+
 # Connect the spare
 # Global routing is opened before the edit, so that it reroutes only the nets
 # whose wires are destroyed below.
-set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 $spare setDoNotTouch 0
 $tie setDoNotTouch 0
@@ -95,9 +101,59 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets to reroute: [join [lmap net $touched {$net getName}] {, }]"
 
-# Route the touched nets
+# Hold every other net's wiring
+# The detailed router reroutes the regular nets it meets, neighbours and clock
+# trunks included, and given the base's guides it routes the whole block
+# again. For the run, each other routed net is made special, with its shapes
+# as special wires, and its own wire is set aside. Afterwards the special
+# wires are removed and each net takes its own wire back unchanged.
 global_route -end_incremental
-detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held {}
+set shapes 0
+foreach net [$block getNets] {
+  if {$net in $touched || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  lappend held [list $net $wire $swire]
+}
+foreach net $touched {
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$terms > 1 && ![llength [$net getGuides]]} { error "eco: global routing left [$net getName] without guides" }
+}
+puts "eco: [llength $held] nets held as special wiring ($shapes shapes)"
+
+# Route the touched nets
+detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1 -no_pin_access
+
+# Give the held nets their own wires back
+foreach item $held {
+  lassign $item net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
+puts "eco: [llength $held] nets given their own wires back"
 set markers 0
 if {[file exists $build/7_eco_drc.rpt]} {
   set report [open $build/7_eco_drc.rpt]
