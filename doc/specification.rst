@@ -526,8 +526,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The base carries spare cells, so that a late fix of the control logic can be
-made in metal only. They stand in clusters of 17 cells in two stacked rows,
-about 3.9 x 0.54 um, placed and fixed before global placement:
+made in metal only. They stand in clusters of 16 cells in two stacked rows,
+about 3.8 x 0.54 um, placed and fixed before global placement:
 
 .. list-table:: Cells of a spare cluster
    :header-rows: 1
@@ -544,10 +544,10 @@ about 3.9 x 0.54 um, placed and fixed before global placement:
      - a polarity or a compare bit
    * - ``SDFHx1``
      - a state bit or a pipeline stage
-   * - ``TIELOx1`` (2)
-     - holds the inputs of its row low
+   * - ``TIELOx1``
+     - holds every input of the cluster low
 
-A cluster takes 7.40 um of rows, or 2.00 um2. The clusters sit at the centres
+A cluster takes 7.24 um of rows, or 1.95 um2. The clusters sit at the centres
 of a grid laid over each standard-cell region, with equal steps of at most
 23 um each way, so that every row site lies within 18 um of a cluster centre
 in a straight line, or 22 um along x and y. A fix that puts a spare between a
@@ -578,11 +578,12 @@ gate and a flop therefore adds at most about 48 um of wire to the path, some
      - 1 x 4
      - 16 in all
 
-The 57 clusters hold 969 cells and 113.9 um2. That is 1.2% of the 9,500 um2
+The 57 clusters hold 912 cells and 111.4 um2. That is 1.2% of the 9,500 um2
 of logic cells at the spare stage, once the synthesis buffers are removed, and
-about 1.1% of the 10,496 um2 of cells that release 1.1 routed. Each row of a
-cluster has its own tie cell, so a tie drives at most 22 inputs, within the
-flow's fanout bound of 24. The outputs are left open. A spare flop's clock,
+about 1.1% of the 10,496 um2 of cells that release 1.1 routed. One tie cell
+holds the cluster's 37 inputs. That is beyond the flow's fanout bound of 24,
+which is set for the slew of switching nets, and the tie net is protected, so
+no repair splits it. The outputs are left open. A spare flop's clock,
 data, scan input and scan enable are tied low, so it stands on no scan chain
 and in no clock tree. The chain stitcher takes only flops whose clock reaches a
 clock port, and the chain checks leave the ``spare_`` cells out. The gates and the tie nets are marked do-not-touch, so that no

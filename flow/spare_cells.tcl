@@ -141,10 +141,10 @@ foreach centre $centres {
   }
   if {!$found} { error "spares: no free place for $name near [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] um" }
 
-  # Create the cells, placed and fixed, with a tie net for each row
+  # Create the cells, placed and fixed
+  set tie [odb::dbNet_create $block ${name}_tie]
   set number 0
   foreach row_masters $masters line {0 1} orient $orients {
-    set tie [odb::dbNet_create $block ${name}_tie$line]
     set cell_x $x
     set cell_y [expr {$y + $line * $row_height}]
     foreach master $row_masters {
@@ -166,8 +166,8 @@ foreach centre $centres {
 
       if {![string match SDFH* [$master getName]]} { lappend protected $inst }
     }
-    lappend protected $tie
   }
+  lappend protected $tie
   lappend placed [list $name $kind [expr {$x + $cluster_width / 2}] [expr {$y + $row_height}]]
   incr index
 }

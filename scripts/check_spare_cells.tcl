@@ -42,15 +42,11 @@ if {[dict size $clusters] != $spare_clusters} {
 set planned [concat {*}$spare_rows]
 set centres {}
 set checked 0
-set planned_rows {}
-foreach names $spare_rows line {0 1} {
-  foreach name $names { lappend planned_rows $line }
-}
 dict for {cluster cells} $clusters {
+  set tie "${cluster}_tie"
   set box ""
   for {set number 0} {$number < [llength $planned]} {incr number} {
     set expected [lindex $planned $number]$spare_suffix
-    set tie "${cluster}_tie[lindex $planned_rows $number]"
     if {![dict exists $cells $number]} {
       lappend faults "$cluster has no cell $number ($expected)"
       continue
