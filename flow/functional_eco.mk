@@ -26,7 +26,7 @@ $(ECO_SYNTH)/1_synth.odb: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory BUILD=$(ECO_SYNTH) VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" synth
 
 # Edit and route the base's final database, then write the final files
-ECO_LAYOUT_INPUTS := flow/functional_eco.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/6_final.odb
+ECO_LAYOUT_INPUTS := flow/functional_eco.tcl flow/pin_access.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/6_final.odb
 $(ECO_BUILD)/eco.sum: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/eco.sum

@@ -3,8 +3,18 @@
 set base [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/flow"}]
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/eco"}]
 file mkdir $build
-read_db $base/6_final.odb
-source [file join [file dirname [info script]] setup.tcl]
+set script_dir [file dirname [info script]]
+
+# Refresh the pin access points
+# The router runs below without its own pin access step, which crashed while
+# writing the points back to this database. The points are made in a session
+# of their own, since a session that made them routes the whole block again.
+set ::env(PIN_ACCESS_SOURCE) $base/6_final.odb
+set ::env(PIN_ACCESS_OUTPUT) $build/7_eco_access.odb
+set threads [expr {[info exists ::env(TD_THREADS)] ? $::env(TD_THREADS) : 8}]
+exec openroad -no_init -threads $threads -exit [file join $script_dir pin_access.tcl] > $build/7_eco_access.log 2>@1
+read_db $build/7_eco_access.odb
+source [file join $script_dir setup.tcl]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set block [ord::get_db_block]
@@ -69,13 +79,7 @@ if {$spare eq ""} { error "eco: no free AND2 spare" }
 set tie [[$spare findITerm A] getNet]
 puts [format "eco: spare %s, %.1f um from the gate and the flop together, tied to %s" [$spare getName] [expr {$nearest / [$block getDbUnitsPerMicron]}] [$tie getName]]
 
-# Refresh the pin access points
-# The router is run below without its own pin access step, which crashed while
-# writing the points back to this database. The points are made here, on the
-# whole block, before any net is held.
 set_routing_layers -signal M2-M7 -clock M4-M7
-pin_access
-
 # Connect the spare
 # Global routing is opened before the edit, so that it reroutes only the nets
 # whose wires are destroyed below.

@@ -62,3 +62,33 @@ an ``AND2x2`` and a tie placed where a filler stood next to the ENABLE flop.
   took 50 s and left no marker, and sign-off's ``frozen`` check on the result
   passed with no cell added, removed, moved or resized and 3 nets rerouted
   (the stand-in's tie net had no other pin).
+
+A later trial of the ECO made the pin access points in the same session as
+the edit. Its router then kept the design as it had read it for pin access,
+with every net regular and guided, and routed the whole block again at 27 GB
+(52 violations at half of its first pass). The points are now made in a
+session of their own, whose database the ECO reads.
+
+Tenth build
+-----------
+
+The tenth build (commit 55d0840, ``make finish`` on a fresh clone) had a tie
+cell for each row of a cluster, 969 spare cells, a change made after the plan
+was judged at placement. It placed with setup at -39.2 ps, on the lane 0
+loop (``run_mode`` to ``delta``) and on paths from ``px_tready`` into the
+color converter:
+
+.. code-block:: text
+
+   placement: worst setup slack at slow -39.175606 ps
+   clock tree repair: worst setup slack at slow -64.446556 ps
+   clock tree repair: worst hold slack at fast 2.912503 ps
+   global route repair: worst setup slack at slow -60.797035 ps
+   global route repair: worst hold slack at fast 12.881113 ps
+
+A second clone at six threads gave the same global placement to the last
+digit (-604.446411 ps before legalization), so the thread count was not the
+cause, and it was stopped. The tenth build's detailed routing was then killed
+by the kernel's out-of-memory killer, because the ECO trial above ran beside it
+at 27 GB. The plan returned to one tie cell a cluster, the version judged at
+placement, for the eleventh build.
