@@ -6,7 +6,7 @@ ECO_PATCHES := eco/ctrl_reset_rtl.patch eco/ctrl_reset_tb.patch
 
 .PHONY: eco-source eco-synth eco-layout eco-finish eco-bench
 eco-source: $(ECO_SOURCE)/applied
-eco-synth: $(ECO_SYNTH)/1_synth.odb
+eco-synth: $(ECO_SYNTH)/synthesized
 eco-layout: $(ECO_BUILD)/7_eco.odb
 eco-finish: $(ECO_BUILD)/6_final.odb
 
@@ -22,8 +22,9 @@ $(ECO_SOURCE)/applied: $(ECO_BUILD)/source.sum
 
 # Synthesize the patched RTL for equivalence
 # The files are listed in a second make, once the copy exists.
-$(ECO_SYNTH)/1_synth.odb: $(ECO_SOURCE)/applied
+$(ECO_SYNTH)/synthesized: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory BUILD=$(ECO_SYNTH) VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" synth
+	touch $@
 
 # Edit and route the base's final database, then write the final files
 ECO_LAYOUT_INPUTS := flow/functional_eco.tcl flow/pin_access.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/6_final.odb
