@@ -220,9 +220,10 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        move other nets than the four it is given.
      - major
      - On a trial database the router, given the base's guides, routed the
-       whole block again. The ECO now clears the guides of every net but the
-       four touched ones before detailed routing, so the rest of the wiring
-       stands. The bound stays at 4.
+       whole block again. The ECO now holds every other net as special wiring
+       while the router runs and gives each its own wire back afterwards, so
+       the rest of the wiring stands (3 nets rerouted on the trial). The bound
+       stays at 4.
      - ECO sign-off, ``frozen`` figure ``nets_rerouted``
    * - 19
      - The interface said that after a core reset a waiting header is taken at

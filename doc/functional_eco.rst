@@ -67,13 +67,16 @@ Routing and timing
 ------------------
 
 ``make eco-layout`` runs ``flow/functional_eco.tcl`` on
-``build/flow/6_final.odb``. It opens incremental global routing, makes the
-edit, destroys the wires of the four nets and ends the incremental global
-route. The base's database keeps the global routing guides of every net, and
-the detailed router routes every net that has guides, so given them all it
-would route the whole block again. The script therefore clears the guides of
-every net but the four touched ones before it runs the detailed router, which
-then routes those four among the standing wires and must leave no marker.
+``build/flow/6_final.odb``. A session of its own first makes the router's pin
+access points, because a session that made them routes the whole block again.
+The script then opens incremental global routing, makes the edit, destroys
+the wires of the four nets and ends the incremental global route. The detailed
+router reroutes any regular net it meets, and given the base's guides it routes
+the whole block again, so for its run every other routed net is made special,
+with its shapes as special wires, and its own wire is set aside. The router
+then routes the four nets among fixed shapes and must leave no marker.
+Afterwards the special wires are removed and each net takes its own wire back
+unchanged.
 ``make eco-finish`` then runs ``flow/finish.tcl``, which writes the ECO's database,
 DEF, netlist and GDS into ``build/eco``, with the same checks as the base. No
 threshold-voltage swap or resize is allowed, because either changes the base
