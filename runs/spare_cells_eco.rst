@@ -92,3 +92,8 @@ cause, and it was stopped. The tenth build's detailed routing was then killed
 by the kernel's out-of-memory killer, because the ECO trial above ran beside it
 at 27 GB. The plan returned to one tie cell a cluster, the version judged at
 placement, for the eleventh build.
+
+``check_flow`` was seen to fail on a bad input: with one spare flop's clock
+pin taken off its tie, on the placed database of a CI run, it printed
+``FAIL constrained: Warning: There are 57 unclocked register/latch pins. 1 of
+them not tied.`` and left the other 56 out.

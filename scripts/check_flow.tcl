@@ -45,7 +45,9 @@ foreach warning [regexp -all -inline -line {^Warning:.*(?:\n\s+\S.*)*} $report] 
     }
     lappend kept $line
   }
-  if {[llength $lines] == 1 || [llength $kept]} { lappend setup [join [concat [list [lindex $lines 0]] $kept] "\n"] }
+  set header [lindex $lines 0]
+  if {[llength $kept] < [llength $lines] - 1} { append header " [llength $kept] of them not tied." }
+  if {[llength $lines] == 1 || [llength $kept]} { lappend setup [join [concat [list $header] $kept] "\n"] }
 }
 set setup [join $setup "\n"]
 puts "check_flow: $tied tied pins left out of check_setup"
