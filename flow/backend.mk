@@ -214,5 +214,6 @@ signoff:
 	echo "signoff: running the project's checks on $(BUILD)"; \
 	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \
 	echo "signoff: running the project's checks on $(ECO_BUILD)"; \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SPARES_USED=$(ECO_BUILD)/spares_used.txt scripts/check_all.sh $(ECO_BUILD) || status=1; \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SPARES_USED=$(ECO_BUILD)/spares_used.txt FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+	  scripts/check_all.sh $(ECO_BUILD) || status=1; \
 	exit $$status
