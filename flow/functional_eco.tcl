@@ -115,10 +115,21 @@ global_route -end_incremental
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+# The nets on the flop's other pins stay regular, with their guides, so that
+# the router keeps the spacing between them and the new wire into the D pin.
+# Held as special, the flop's clock leaf ended 0.04 um from the new wire on M3,
+# a corner spacing that the router did not see.
+set neighbours {}
+foreach iterm [$flop getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || $net in $touched || $net in $neighbours} continue
+  lappend neighbours $net
+}
+puts "eco: [llength $neighbours] nets on the flop's other pins left to the router: [join [lmap net $neighbours {$net getName}] {, }]"
 set held {}
 set shapes 0
 foreach net [$block getNets] {
-  if {$net in $touched || [$net isSpecial]} continue
+  if {$net in $touched || $net in $neighbours || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set swire [odb::dbSWire_create $net ROUTED]

@@ -36,9 +36,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The four nets of the edit and the four on the ENABLE flop's other pins
+# (clock, scan input, scan enable and output), which the router may move to
+# keep its spacing (CTRL reset ECO, Routing and timing)
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 8
 
 # The goals of release 1.1
 [[goal]]
