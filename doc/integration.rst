@@ -8,6 +8,13 @@ and it is controlled through a register port on the west edge. This document giv
 you need to place the block, feed it, clock it and test it. The ports and
 their behaviour are in the interface document (*Tile decoder interface*).
 
+Release 1.2 adds spare cells to the base and changes the reset value of
+``CTRL`` by a metal-only ECO (*Clocks and resets* below). Its outline, pins,
+grid and port budgets are those of release 1.1, and its views come from the
+eleventh release build's ECO database, which gave SIGNOFF PASS (run record
+*Spare cells and the CTRL reset ECO*); the figures below that name an earlier
+build were not read again on it, except where a table says so.
+
 Release 1.1 gates each SRAM's clock on its own accesses and the bitstream
 input's header slots on header beats, and keeps the outline, the pins, the
 grid and the port budgets of release 1.0. Its insertion delays, power and drop
@@ -28,8 +35,9 @@ table of measured figures names the run that made it.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database, after the ECO, into
-``build/flow/views``. ``scripts/check_views.sh`` reads them back as you will,
+``make views`` builds every view from the final database of release 1.2's
+CTRL reset ECO into ``build/eco/views`` (``VIEW_BUILD=build/flow`` gives the
+base's views in ``build/flow/views``). ``scripts/check_views.sh`` reads them back as you will,
 and ``make signoff`` runs it (run record *Hand-off views and their read-back
 check*). The Liberty views carry no OCV, because the tool that writes them
 sets the derates aside. Apply the chip's own derates to the block's arcs, and

@@ -1,6 +1,94 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the register map: ``CTRL`` resets to
+``0x00000000``, so that after a core reset the decoder takes no tile until
+software sets ``ENABLE`` (*Tile decoder interface*, *Core reset alone*). The
+RTL stays frozen. The base of release 1.2 is the frozen RTL built with 57
+clusters of spare cells (*Tile decoder specification*, *Spare cells*), and
+the change is a metal-only ECO on that base's routed database, which connects
+one spare ``AND2x2`` in front of the ENABLE flop (*CTRL reset ECO*). The base
+and the ECO each have a sign-off configuration of their own, and the hand-off
+views come from the ECO's database.
+
+The eleventh release build (commit 6c0b084 for the base, 1ffed7c for the ECO)
+built the base with ``make finish`` on a fresh clone in an empty build folder
+with the lock beside it, and ``make signoff SIGNOFF_FLAGS=--record`` then ran
+on the same folder. The first such run's ECO failed sign-off's routing check
+on a corner spacing between the new wire and a clock net that the router had
+been given as fixed shapes. Commit 1ffed7c left the nets on the ENABLE flop's
+other pins to the router and set the bound on rerouted nets to 8 before the
+second run, whose results are below (run record *Spare cells and the CTRL
+reset ECO*).
+
+Both configurations gave SIGNOFF PASS: the base with 30 checks, the ECO with
+31, each with the goals of release 1.1, and the ECO with its own goals of no
+cell added, removed, moved or resized and 4 nets rerouted against a bound of
+8. The project's checks ran on both databases, and ``make views`` wrote the
+hand-off views from the ECO's database and read them back.
+
+.. list-table:: Release 1.2 against release 1.1 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 base
+     - Release 1.2 ECO
+   * - ``CTRL`` after a core reset
+     - ``0x00000001``
+     - ``0x00000001``
+     - ``0x00000000``
+   * - power in the workload at SS (estimate)
+     - 36.28 mW
+     - 36.27 mW
+     - 36.24 mW
+   * - cells in the final database, cell area
+     - 80,306, 10,496 um2
+     - 80,929, 10,580 um2 (912 spare cells)
+     - the same
+   * - hold buffers in the final database
+     - 2,288
+     - 2,035
+     - 2,035
+   * - project checks on the final files
+     - 10 of 10
+     - 11 of 11
+     - 11 of 11
+   * - setup at SS
+     - +2.8 ps
+     - +15.6 ps
+     - +15.6 ps
+   * - hold at FF, functional and shift
+     - +4.7 ps, +2.7 ps
+     - +3.6 ps, +1.6 ps
+     - +3.6 ps, +1.6 ps
+   * - port skew at SS, TT, FF
+     - 31.3, 35.6, 39.1 ps
+     - 26.7, 25.6, 26.9 ps
+     - the same
+   * - clock-pin slew at TT
+     - 24.0 ps
+     - 42.9 ps
+     - 42.9 ps
+   * - static drop at SS
+     - 1.45%
+     - 1.61%
+     - 1.61%
+   * - tile time
+     - 13,239 cycles
+     - 13,239 cycles
+     - 13,239 cycles
+
+The two hold figures are thinner than release 1.1's. Both worst paths are
+the same scan hop, from ``g_lane[2].u_dequantizer.delta_held[11]`` to the scan
+input of ``g_lane[3].u_lane.chunk_slot[123]``, which the timing ECO left at
++1.6 ps because it repairs hold only below its target of 1 ps. The spares
+moved the placement, and with it the scan order and the tree, so the hop is
+a new one. The setup figure is thicker than release 1.1's.
+
 Release 1.1
 -----------
 

@@ -451,7 +451,9 @@ against 1.64 fF on a rising ``BUFx16f`` input). It is therefore 19.4 to
 Of the 27.1 ps, the derates give 16.5 ps and the capacitance ranges 10.5 ps.
 
 All 382 port registers that the timer's paths from and to the data ports
-find (sign-off counts 402; the other 20 were not traced) sit
+find (sign-off counts 402; the other 20 are scan chain ends, timed against
+the scan ports, which the stage's list of data ports left out, and from
+release 1.2 the stage finds them all) sit
 in two trees: 119 in the color converter's, at +12.4 to +58.1 ps, and 263 in
 the register tree, at -9.4 to +40.4 ps. These port register figures came from
 a second analysis outside the project, on late arrivals against their own

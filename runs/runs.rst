@@ -327,3 +327,44 @@ Runs
      - 0
      - pass, 0 router markers
      - 10,496 (80,306 cells)
+   * - `Spare cells and the CTRL reset ECO <spare_cells_eco.rst>`_, tenth
+       build
+     - a tie cell for each row of a spare cluster: placement, clock tree and
+       global route; detailed routing killed by the out-of-memory killer
+       beside an ECO trial
+     - -60.8 (SS, global route repair)
+     - not read
+     - +12.9 (FF, global route repair)
+     - 0
+     - not routed
+     - not written
+   * - `Spare cells and the CTRL reset ECO <spare_cells_eco.rst>`_, eleventh
+       build (release 1.2 base)
+     - from an empty build folder: 57 spare clusters, GDS, views; SIGNOFF
+       PASS, 30 checks
+     - +15.6 (SS, sign-off)
+     - 0
+     - +3.6 (FF, func); +1.6 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 10,580 (80,929 cells)
+   * - `Spare cells and the CTRL reset ECO <spare_cells_eco.rst>`_, ECO
+       first routing
+     - one spare ``AND2x2`` connected, 4 nets rerouted; two corner-spacing
+       markers on M3 in sign-off's routing check
+     - +15.6 (SS, sign-off)
+     - 0
+     - +3.6 (FF, func); +1.6 (shift, FF)
+     - 0
+     - fail, 2 markers
+     - 10,580 (80,929 cells)
+   * - `Spare cells and the CTRL reset ECO <spare_cells_eco.rst>`_, ECO
+       second routing (release 1.2)
+     - the flop's other nets left to the router; 4 nets rerouted, no cell
+       changed; SIGNOFF PASS, 31 checks
+     - +15.6 (SS, sign-off)
+     - 0
+     - +3.6 (FF, func); +1.6 (shift, FF)
+     - 0
+     - pass, 0 markers
+     - 10,580 (80,929 cells)

@@ -1,16 +1,31 @@
 name,figure,value
 tile_decoder,bench_tile_cycles,13239
-tile_decoder,cell_area_um2,10495.9
+tile_decoder,cell_area_um2,10580.1
 tile_decoder,core_area_um2,37102.7
 tile_decoder,die_area_um2,37962.6
 tile_decoder,die_aspect,1.59161
 tile_decoder,excepted_endpoints,812
 tile_decoder,exceptions,14
-tile_decoder,hold_slack_ns,0.002656
+tile_decoder,hold_slack_ns,0.00158
 tile_decoder,max_delays_ns,10.943
 tile_decoder,period_ns,0.943
-tile_decoder,power_mw,36.2754
-tile_decoder,setup_slack_ns,0.002782
+tile_decoder,power_mw,36.2675
+tile_decoder,setup_slack_ns,0.015646
 tile_decoder,synth_cells,76082
 tile_decoder,timed_endpoints,40650
-tile_decoder,wire_length_um,572902
+tile_decoder,wire_length_um,573841
+tile_decoder_eco,bench_tile_cycles,13239
+tile_decoder_eco,cell_area_um2,10580.1
+tile_decoder_eco,core_area_um2,37102.7
+tile_decoder_eco,die_area_um2,37962.6
+tile_decoder_eco,die_aspect,1.59161
+tile_decoder_eco,excepted_endpoints,812
+tile_decoder_eco,exceptions,14
+tile_decoder_eco,hold_slack_ns,0.00158
+tile_decoder_eco,max_delays_ns,10.943
+tile_decoder_eco,period_ns,0.943
+tile_decoder_eco,power_mw,36.242
+tile_decoder_eco,setup_slack_ns,0.015646
+tile_decoder_eco,synth_cells,76051
+tile_decoder_eco,timed_endpoints,40650
+tile_decoder_eco,wire_length_um,573859

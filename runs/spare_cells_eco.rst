@@ -97,3 +97,127 @@ placement, for the eleventh build.
 pin taken off its tie, on the placed database of a CI run, it printed
 ``FAIL constrained: Warning: There are 57 unclocked register/latch pins. 1 of
 them not tied.`` and left the other 56 out.
+
+Eleventh build (release 1.2)
+----------------------------
+
+The eleventh build ran ``make finish`` on a fresh clone of commit 099c836
+(whose flow equals 6c0b084's) in an empty build folder with the lock beside
+it, from 23:20 to 01:06 on 2026-12-25, with eight threads. Its placement and
+clock tree equal the trial's to the last digit:
+
+.. code-block:: text
+
+   placement: worst setup slack at slow 10.371981 ps
+   clock tree repair: worst setup slack at slow 2.721379 ps
+   clock tree repair: worst hold slack at fast 12.00208 ps
+   global route repair: worst setup slack at slow 4.116818 ps
+   global route repair: worst hold slack at fast 13.655854 ps
+   route: 0 router markers left
+   eco: 0 swaps for setup and 1 for hold
+   eco: after, worst setup 15.6 ps, worst hold 1.6 ps
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran on the same folder at
+6c0b084. It wrote the base's views, ran the CTRL reset ECO, and judged both
+configurations side by side. The base passed. The ECO failed one check:
+
+.. code-block:: text
+
+   eco: spare spare_11_06_AND2x2, 19.0 um from the gate and the flop together, tied to spare_11_tie
+   eco: 4 nets to reroute: _011396_, net10119, eco_enable_next_state, spare_11_tie
+   eco: 81254 nets held as special wiring (1410098 shapes)
+   eco: 0 router markers left
+   FAIL  routing      5 of 6 items passed, 1050 s
+     fail rules/Corner_Spacing/M3: 2 in build/signoff_eco/routing/violations.txt:
+       clknet_4_14__leaf_u_core_registers.register_clk and eco_enable_next_state at 8.703 36.282 um
+   SIGNOFF FAIL tile_decoder_eco (not signed off): 30 passed; failed: routing
+
+Every other check of the ECO passed, ``frozen`` with 4 nets rerouted. The
+router keeps the spacing rules against special wiring that it would keep
+against a grid, and the corner spacing of M3 is not among them, so the new
+wire into the flop's D pin ended at a corner of a held clock wire. Commit
+1ffed7c leaves the four nets on the ENABLE flop's other pins (its clock leaf,
+output, scan input and scan enable) to the router with their guides, and sets
+the bound on rerouted nets to 8 before the next run. The run was stopped
+during the base's faults check and started again at 1ffed7c; every base stage
+was up to date, and only the ECO's stages ran again:
+
+.. code-block:: text
+
+   eco: 4 nets on the flop's other pins left to the router: clknet_4_12__leaf_u_core_registers.register_clk, _002560_, net11521, _002538_
+   eco: 81250 nets held as special wiring (1409865 shapes)
+   eco: 81250 nets given their own wires back
+   eco: 0 router markers left
+   eco: 85 s
+   PASS  frozen       10 of 10 items passed, 278 s
+   PASS  routing      6 of 6 items passed, 744 s
+   PASS  faults       2 of 2 items passed, 66 s
+   SIGNOFF PASS tile_decoder_eco: 31 passed; not applicable: antenna, levels, record
+   PASS  faults       12 of 12 items passed, 246 s
+   SIGNOFF PASS tile_decoder: 30 passed; not applicable: frozen, antenna, levels, record
+
+The router moved none of the four neighbours: ``frozen`` counts 4 nets
+rerouted, no cell added, removed, moved or resized, and no change to the base
+layers, ports, pins, pin order, outline, clock tree or the M8, M9, V7 and V8
+shapes. The violating clock net of the first run (``clknet_4_14``) was held in
+the second run too; the new wire took another course.
+
+.. list-table:: Release 1.1 against the base and the ECO of release 1.2 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Ninth build (1.1)
+     - Base (1.2)
+     - ECO (1.2)
+   * - verdict
+     - PASS, 29 checks
+     - PASS, 30 checks
+     - PASS, 31 checks
+   * - setup at SS, hold at FF func and shift
+     - +2.8, +4.7, +2.7 ps
+     - +15.6, +3.6, +1.6 ps
+     - +15.6, +3.6, +1.6 ps
+   * - port skew at SS, TT, FF
+     - 31.3, 35.6, 39.1 ps
+     - 26.7, 25.6, 26.9 ps
+     - 26.7, 25.6, 26.9 ps
+   * - clock-pin slew at TT, register mean at SS
+     - 24.0 ps, 320.4 ps
+     - 42.9 ps, 330.7 ps
+     - 42.9 ps, 330.7 ps
+   * - power, leakage
+     - 36.28, 2.22 mW
+     - 36.27, 2.25 mW
+     - 36.24, 2.25 mW
+   * - cells, cell area
+     - 80,306, 10,496 um2
+     - 80,929, 10,580 um2
+     - 80,929, 10,580 um2
+   * - wire length, router markers
+     - 572,902 um, 0
+     - 573,841 um, 0
+     - 573,859 um, 0
+   * - static drop at SS
+     - 1.45%
+     - 1.61%
+     - 1.61%
+   * - tile time
+     - 13,239
+     - 13,239
+     - 13,239
+   * - ECO cells added, removed, moved, resized; nets rerouted
+     - not applicable
+     - not applicable
+     - 0, 0, 0, 0; 4
+
+The ECO's power is 0.03 mW lower. Its workload run is the patched bench's,
+which writes ``CTRL`` after reset, so every tile starts 75 cycles later; the
+difference was not traced further.
+Both hold figures are thinner than the ninth build's. The worst hold path in
+both modes at FF is one scan hop, from
+``g_lane[2].u_dequantizer.delta_held[11]`` to the scan input of
+``g_lane[3].u_lane.chunk_slot[123]``, which the timing ECO leaves above its
+1 ps target; the spares moved the placement and with it the chain order and
+the tree. The clock-pin slew at TT rose to 42.9 ps on
+``u_coef.u_color_converter.captured_word[337]``, within the bound of 60 ps;
+its cause was not traced.

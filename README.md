@@ -11,132 +11,133 @@ cycle out on a second 128-bit AXI4-Stream. The core clock is 1.06 GHz
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final database of the ninth release build, release 1.1
-(`runs/power_recovery.rst`), made by `scripts/placement_image.tcl`: the
-eight SRAM macros in one row along the north edge with the pairs facing
-across their channels, the bitstream pins at the south-west and the pixel
-pins at the south-east, and the register port, clocks, resets and scan on the
-west edge. Colours are routing layers.
+The picture is the final database of release 1.2's ECO, from the eleventh
+release build (`runs/spare_cells_eco.rst`), made by
+`scripts/placement_image.tcl`: the eight SRAM macros in one row along the
+north edge with the pairs facing across their channels, the bitstream pins at
+the south-west and the pixel pins at the south-east, and the register port,
+clocks, resets and scan on the west edge. Colours are routing layers.
 
 ## Targets and results
 
-Release 1.0 (commit 146744a) is signed off: `signoff` gave SIGNOFF PASS on
-the seventh release build, `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone in an empty build folder, and the project's checks passed
-(`runs/release_build.rst`, *Seventh build*).
+Release 1.2 is signed off. Its base is the frozen RTL of release 1.1 built
+with 57 clusters of spare cells, and a metal-only ECO on the base's routed
+database connects one spare `AND2x2` so that `CTRL` resets to `0x00000000`
+(`doc/functional_eco.rst`). In the eleventh release build, `make finish` on a
+fresh clone of 6c0b084 in an empty build folder with the lock beside it built
+the base, and `make signoff SIGNOFF_FLAGS=--record` on that folder at commit
+1ffed7c built the ECO and gave SIGNOFF PASS for the base
+(`signoff/tile_decoder.toml`, 30 checks) and for the ECO
+(`signoff/tile_decoder_eco.toml`, 31 checks), and the project's checks passed
+on both databases. An earlier `make signoff` on the same folder, at 6c0b084,
+passed the base and failed the ECO on two corner-spacing markers; 1ffed7c
+changed only the ECO script and its bound on rerouted nets
+(`runs/spare_cells_eco.rst`). `runs/signoff.csv` holds both configurations'
+figures as the second run wrote them. Release 1.1 (commit 0bc651b, ninth
+build) and release 1.0 (commit 146744a, seventh build) were signed off before,
+and `doc/release.rst` keeps their figures.
 
-Release 1.1 (commit 0bc651b, with the pending list cleared by 0fe9a98) is
-signed off. It gates each SRAM's clock on its own accesses and the input's
-header slots on header beats, reorders the scan chains by clock leaf, repairs
-hold with the kit's hold cells, times the ECO as sign-off does, and balances
-the two clock trees that hold port registers to the register mean. The ninth
-release build, `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
-0bc651b in an empty build folder with the lock beside it, passed every check
-but failed on its three stale pending rows, whose clock items now passed;
-with the rows removed, `make signoff SIGNOFF_FLAGS=--record` on the same build
-folder, where every stage was up to date, gave SIGNOFF PASS, and the project's
-checks passed 10 of 10 (`runs/power_recovery.rst`, *Ninth release build*).
-`runs/signoff.csv` holds the ninth build's figures as that run wrote them.
-The eighth build (commit 99d087d) had failed the `clocks` check on port skew
-and clock-pin slew (*The clock check*). The 1.1 column comes from the ninth
-build and the 1.0 column from the seventh, unless the last column names
-another run.
-
-| Target | Specification or goal | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | seventh, ninth build |
-| Power, workload at SS | reported; goal of 1.1 at most 48.7 mW | 54.1 mW (estimate) | 36.3 mW (estimate), pass | sign-off `power`, `goals` |
-| Macro power, each macro's share | reported | 40.0 mW, 9.2% each | 24.4 mW (16.0 fixed); chunk RAMs 6.2%, banks 9.2% each on the eighth build | `scripts/power_report.py` |
-| Macro clock edges against accesses | at most 1% of cycles over | every cycle (check fails) | equal, pass | `check_macro_clocks` |
-| Hold buffers in the final database | goal of 1.1 at most 4,600 | 9,222 (`BUFx2`) | 2,288 (2,286 `HB4xp67`), pass | `count_hold_buffers` |
-| Cells at synthesis, final | about 48,000 (estimate), at most 144,000 | 76,296, 87,421 | 76,082, 80,306 | synthesis report, sign-off |
-| Cell area, leakage | reported | 11,094 um2, 2.38 mW | 10,496 um2, 2.22 mW | sign-off |
-| Lanes | 4 to 8, nearest 48,000 cells | 4 | 4 | `runs/lane_count.rst` |
-| Tile time, three layers, sustained | 16,000 cycles at 4 lanes; goal of 1.1 at most 13,239 | 13,239 | 13,239, pass | bench `workload` |
-| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um, pass | the same, pass | `goals` |
-| Testbench | every run passes | 13 of 13 (4 lanes), 9 of 9 (8 lanes) | 13 of 13; 9 of 9 at 8 lanes in CI | sign-off `bench`, `make bench-l8` |
-| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.9%, 99.75% | 99.9%, 99.75% | sign-off `coverage` |
-| Gate-level bench, equivalence, RTL match | pass | pass | pass | sign-off |
-| Setup at SS | no violation | +10.5 ps; shift +4.29 ns | +2.8 ps; shift +4.28 ns | sign-off `slack` |
-| Hold at FF, SS and TT | no violation | +5.7 ps func, +3.7 ps shift at FF | +4.7 ps func, +2.7 ps shift at FF | sign-off `slack` |
-| Slew, capacitance, fanout | within Liberty and the SDC | 0 misses | 0 misses | sign-off `electrical` |
-| Clock tree | clock-pin slew at most 60 ps, port skew at most 47.2 ps | 36.4 ps, 33.0 ps | 24.0 ps at TT; 31.3 ps at SS, 35.6 ps at TT, 39.1 ps at FF: pass (eighth build: 77.3 ps and 56.2 ps, fail) | sign-off `clocks` |
-| Macro clock pins against the mean register arrival | within 47.2 ps | pass | pass | `check_clock_tree` |
-| Clock insertion, `clk` registers | reported | 302.3 ps SS, 191.1 ps FF | 320.4 ps SS, 203.0 ps FF (sign-off's means) | `scripts/report_clock_insertion.tcl` |
-| Global route overflow, router markers | none | 0, 0 | 0, 0 | ninth build |
-| SLVT share of cells | at most 25% | 5.98% | 6.14% | `check_slvt_share` |
-| DRC, LVS | stock-block classes only, pass | pass | pass | sign-off |
-| Static IR drop at SS | 2% per rail | 1.57% VDD, 1.45% VSS | 1.04% VDD, 1.45% VSS | sign-off `ir` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written and read back | written and read back | `make views`, `check_views` |
-| Project checks on the final files | pass | 8 of 8 | 10 of 10 | `scripts/check_all.sh` |
+| Target | Specification or goal | Release 1.1 | Release 1.2 base | Release 1.2 ECO | Run |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks | ninth, eleventh build |
+| `CTRL` after a core reset | `0x00000000` from release 1.2 | `0x00000001` | `0x00000001` | `0x00000000` | bench `registers`, `ctrl_reset` |
+| ECO cells added, removed, moved, resized | 0 | not applicable | not applicable | 0, 0, 0, 0 | sign-off `frozen` |
+| ECO nets rerouted | at most 8 (the ECO plan) | not applicable | not applicable | 4 | sign-off `frozen` |
+| Power, workload at SS | at most 48.7 mW | 36.3 mW (estimate) | 36.3 mW (estimate) | 36.2 mW (estimate) | sign-off `power`, `goals` |
+| Hold buffers in the final database | at most 4,600 | 2,288 | 2,035 | 2,035 | `count_hold_buffers` |
+| Cells at synthesis, final | about 48,000 (estimate), at most 144,000 | 76,082, 80,306 | 76,082, 80,929 (912 spare) | 76,051 (patched RTL), 80,929 | synthesis report, sign-off |
+| Spare cells | 1 to 2% of the cell area, every row site within 18 um of a cluster | none | 57 clusters, 111.4 um2 (1.2%), 16.0 um | the same, one `AND2x2` taken | `check_spare_cells` |
+| Cell area, leakage | reported | 10,496 um2, 2.22 mW | 10,580 um2, 2.25 mW | 10,580 um2, 2.25 mW | sign-off |
+| Tile time, three layers, sustained | at most 13,239 cycles | 13,239 | 13,239 | 13,239 | bench `workload` |
+| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um | the same | the same | `goals` |
+| Testbench | every run passes | 13 of 13 | 13 of 13 | 14 of 14 (patched bench, `ctrl_reset` added) | sign-off `bench` |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.9%, 99.75% | 99.9%, 99.75% | 99.9%, 99.75% | sign-off `coverage` |
+| Gate-level bench, equivalence, RTL match | pass | pass | pass | pass | sign-off |
+| Faults planted in copies | each caught | none listed | 12 of 12 | 2 of 2 | sign-off `faults` |
+| Setup at SS | no violation | +2.8 ps; shift +4.28 ns | +15.6 ps; shift +4.30 ns | +15.6 ps; shift +4.30 ns | sign-off `slack` |
+| Hold at FF | no violation | +4.7 ps func, +2.7 ps shift | +3.6 ps func, +1.6 ps shift | +3.6 ps func, +1.6 ps shift | sign-off `slack` |
+| Clock tree | clock-pin slew at most 60 ps, port skew at most 47.2 ps | 24.0 ps; 31.3, 35.6, 39.1 ps | 42.9 ps; 26.7, 25.6, 26.9 ps | the same | sign-off `clocks` (SS, TT, FF) |
+| Router markers, routing check | none | 0, pass | 0, pass | 0, pass | route stage, ECO stage, sign-off |
+| SLVT share of cells | at most 25% | 6.14% | 6.37% | 6.37% | `check_slvt_share` |
+| DRC, LVS | stock-block classes only, pass | pass | pass | pass | sign-off |
+| Static IR drop at SS | 2% per rail | 1.45% | 1.61% | 1.61% | sign-off `ir` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written and read back | written and read back | written and read back (the release's views) | `make views`, `check_views` |
+| Project checks on the final files | pass | 10 of 10 | 11 of 11 | 11 of 11 | `scripts/check_all.sh` |
 
 ## Status
 
 RTL freeze: the RTL was frozen at commit 39a3685 with `LANES` = 4 and a die
 of 245.808 x 154.440 um. Release 1.1 made two RTL changes after it, each
 with its reason from the power report and its design review
-(`runs/rtl_freeze.rst`, `doc/design_review.rst` rows 9 to 15).
+(`runs/rtl_freeze.rst`, `doc/design_review.rst` rows 9 to 15). Release 1.2
+changes no file of `rtl/` or `tb/`: its RTL and bench changes are patches in
+`eco/` that `make eco-source` applies to a copy in `build/eco/source`.
 
-Closed: the specification, the interface and the review table; the reference
-model and its generated cases; the full RTL at four lanes, its testbench
-(locked) at four and eight lanes, mutants and coverage, all in CI; the
-constraints by mode; the whole flow to GDS; the power report of release 1.0
-and the two clock-gating changes it justified; the macro clock gates, each
-fed with its twin from one buffer per pair and balanced to the register mean;
-the scan chains reordered by clock leaf after the tree (6,119 hops between
-leaves to 915); hold repair with the kit's hold cells only; the core-clock
-inputs' hold repaired before routing; the two clock trees that hold port
-registers (the color converter's gated tree and the register tree) moved
-whole to the register mean, and the registers left on trunk nets moved to
-leaves, which closed sign-off's port skew and clock-pin slew; the ECO, which times both modes at SS,
-TT and FF one corner and mode a session and equals sign-off's slacks to
-0.001 ps on release 1.0's final database; the power goal (36.3 mW) and the
-hold-buffer goal (2,288); release 1.1 signed off; the hand-off views and their read-back; the
-integration notes with the new insertion delays and power
-(`doc/integration.rst`); the release notes of 1.0 and 1.1
-(`doc/release.rst`); CI (`make test`).
+Closed: the specification, the interface and the review table (release 1.2's
+plan reviewed in rows 16 to 26); the reference model; the full RTL at four
+lanes, its testbench (locked) at four and eight lanes, mutants and coverage,
+all in CI; the constraints by mode; the whole flow to GDS; the macro and
+header-slot clock gates of release 1.1; the spare cells, placed and fixed
+before global placement and checked on the final files
+(`scripts/check_spare_cells.tcl`); the clock tree stage's port registers,
+found as sign-off finds them (the 20 that it missed were scan chain ends) and
+stopping the stage when none is found; the CTRL reset ECO, its patched bench
+with the run `ctrl_reset`, its own sign-off configuration with a `[frozen]`
+table and two faults that the new run must catch, and its run in CI
+(`make eco-bench`); a fault for each own check that reads the final files
+(`signoff/tile_decoder.toml`); the per-tree clock arrival table, now from
+`scripts/clock_tree_arrivals.tcl`, whose mean equals sign-off's; release 1.2
+signed off with its hand-off views from the ECO's database; the integration
+notes and the release notes of 1.0, 1.1 and 1.2; CI (`make test`).
 
 Open or not done:
 
-- Setup at SS (+2.8 ps) and hold in shift at FF (+2.7 ps) are thinner than in
-  release 1.0 (+10.5 and +3.7 ps): the macro gates and their pin buffers cost
-  the macros' write paths about 6 ps, and the ECO now repairs to sign-off's
-  figure plus 1 ps instead of an 8 ps allowance. On the ninth build the ECO
-  found nothing under its 1 ps target and left the routing unchanged.
-- Port skew at FF is 39.1 ps against the bound of 47.2 ps. The two balanced
-  trees are centred at SS only, on the clock tree stage's estimates.
-- The clock tree stage finds 382 port registers from the timer's paths to and
-  from the data ports, which it names in `flow/cts.tcl`; sign-off counts 402,
-  and the other 20 were not traced. The stage does not stop if it finds none.
-- The register tree was not tightened inside: only two trees were moved as a
-  whole. The other gated trees stay where the tree builder put them (slice 0
-  was 17 ps early at SS on the eighth build), since moving them too drove the
-  mean up.
+- Hold at FF (+3.6 ps functional, +1.6 ps in shift) is thinner than in
+  release 1.1 (+4.7, +2.7 ps). Both are one scan hop, from
+  `g_lane[2].u_dequantizer.delta_held[11]` to the scan input of
+  `g_lane[3].u_lane.chunk_slot[123]`, which the timing ECO leaves alone
+  above its 1 ps target; the spares moved the placement and the chain order
+  (`doc/release.rst`, *Release 1.2*). Setup is thicker (+15.6 ps against
+  +2.8 ps).
+- The clock-pin slew at TT rose to 42.9 ps (bound 60), from 24.0 ps, on the
+  color converter's tree; it was not traced.
+- The ECO's first routing held every other net as fixed special wiring, and
+  the router did not see a corner spacing against a held clock net (two
+  markers in sign-off's routing check). The second leaves the nets on the
+  ENABLE flop's pins to the router. A held net next to a new wire elsewhere
+  could still meet the same blind spot; sign-off's routing check is what
+  catches it.
+- The clock tree stage balances its trees on late arrivals, where sign-off
+  takes the midpoint of the early and late arrival; the two differ by 19 to
+  32 ps from register to register (`runs/power_recovery.rst`).
+  `scripts/clock_arrival_spread.tcl` takes late arrivals too, so its mean in
+  the power record (206.4 ps at FF) is not sign-off's (191.1 ps).
+- The own check `check_macro_clocks` has no fault, because it reads the
+  sign-off folder of the same run.
+- A spare flop used by a later ECO adds a clock sink and a scan change; the
+  specification lists what that needs, and no such ECO was tried.
 - A mutant that holds a clock gate open cannot be seen by the functional
-  bench. The design review names the header slot gate's reset term as such
-  a case (row 14); in the eighth and ninth builds' mutant runs none survived there.
-- The lane mutant that raises `done` one cycle early survives
-  (`runs/mutants.rst`).
-- The ECO that buffers and routes again in detail ran out of memory on the
-  fifth build; the ECO swaps threshold voltages only.
+  bench (design review row 14). The lane mutant that raises `done` one cycle
+  early survives (`runs/mutants.rst`), also on the patched bench.
 - The Liberty views carry no OCV.
 - Power, drop and every path through an SRAM are estimates, since the SRAM
   has a typical view only.
 
 CI (`.ci/run`, which runs `make test`) runs the flow from synthesis through
-global placement on 8 cores. The model's checks, `make function` and
-`make bench-l8` run beside it on 4 cores. When both are done, the flow check,
-the early sign-off and the floorplan check run side by side on the placed
-database. Every step keeps its log in `build/ci`, and a step that fails or
-leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of
-`make function`, `make bench-l8` and `make early`, and `CHECK_THREADS` those
-of `make check-flow` and `make check-floorplan` (8 unless given).
+global placement on 8 cores, the spare cell stage included. The model's
+checks, `make function`, `make bench-l8` and `make eco-bench` (the ECO
+configuration's lock, design and patched bench) run beside it on 4 cores.
+When both are done, the flow check, the early sign-off and the floorplan
+check run side by side on the placed database. Every step keeps its log in
+`build/ci`, and a step that fails or leaves no result is counted as failed.
+`SIGNOFF_JOBS` sets the cores of the sign-off steps, and `CHECK_THREADS`
+those of `make check-flow` and `make check-floorplan` (8 unless given).
 
-On 2026-12-24 CI passed with an empty `HOME` on a clean clone of commit
-8c0c14d in 11.5 minutes (688 s), 11 of 11 steps, with nothing else running.
-Earlier that day it passed on 14e8f40 in 627 s. The commits after 8c0c14d
-change only the power record and this README.
+On 2026-12-25 CI passed with an empty `HOME` on a clean clone of commit
+24ed091 in 12 minutes (723 s), 13 of 13 steps, beside the eleventh build's
+detailed routing. The later commits change the sign-off recipe, the ECO
+script and its bound on rerouted nets, the run records and the documents.
 
 ## Using it
 
@@ -151,8 +152,10 @@ which is the project's sign-off and is needed for `make test` and
 | `make model` | the reference model's own checks |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
 | `make global-route` | every stage through global routing and its repair, to judge a change before detailed routing |
-| `make signoff` | every stage to GDS (routing, the ECO on the routed database, then the final files), the views, `signoff` and the project's own checks |
-| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the south-edge pin order |
+| `make signoff` | the base to GDS in `build/flow` (routing, the timing ECO, the final files), the CTRL reset ECO in `build/eco`, the views of both, `signoff` on both configurations side by side, and the project's own checks on both databases |
+| `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-finish` | the ECO's steps: the patched copy, its synthesis for equivalence, the metal-only edit and routing on the base's final database, the ECO's final files |
+| `make eco-bench` | `signoff` on the ECO configuration's lock, design and patched bench |
+| `make views` | the hand-off views in `build/eco/views`, from the ECO's database: GDS, abstract LEF, Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the south-edge pin order (`VIEW_BUILD=build/flow` gives the base's) |
 | `make check-views` | reads the views back as their users will (`scripts/check_views.sh`, also run by `make signoff`) |
 | `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, renewing the record figures in `runs/signoff.csv` |
 | `make unit-size` | a second synthesis with every module kept, into `build/unit_size`, and a report of the cells, flops and area of each unit (*Unit size at synthesis*) |
