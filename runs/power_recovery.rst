@@ -287,8 +287,8 @@ Eighth release build
 --------------------
 
 The eighth release build is ``make global-route`` and then ``make signoff
-SIGNOFF_FLAGS=--record`` on a fresh clone of commit 99d087d, with the project's
-shared folder beside it so that sign-off compared the lock, in an empty build
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 99d087d, with the locked
+limits beside it so that sign-off compared the lock, in an empty build
 folder. The two commands were split only so that its detailed routing waited
 for the trial build's router, and the build ran from 06:39 to 09:08 on
 2026-12-24 with that wait of 22 minutes. The router left no marker. The ECO
@@ -492,7 +492,7 @@ Ninth release build
 -------------------
 
 The ninth release build is ``make signoff SIGNOFF_FLAGS=--record`` on a
-fresh clone of commit 0bc651b, with the project's shared folder beside it so
+fresh clone of commit 0bc651b, with the locked limits beside it so
 that sign-off compared the lock, in an empty build folder, alone on the
 machine. It ran from 14:57 to 17:10 on 2026-12-24. Its placement database
 was byte for byte the eighth build's, and its clock tree stage gave the same
