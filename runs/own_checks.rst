@@ -480,3 +480,24 @@ Not covered
 * The scan and four-state checks ran on the final netlist of the finish
   stage. The netlist after the ECO is checked by the run that
   *Release build* reports last.
+
+Faults in the sign-off configuration
+------------------------------------
+
+From release 1.2, each own check that reads the final files has a
+``[[fault]]`` in ``signoff/tile_decoder.toml``: a build command writes a
+damaged copy of the file that it reads into the fault's copy of the project,
+and the check must fail with the line that the entry names. The eleventh
+build's sign-off run caught all 12 (``PASS faults 12 of 12 items passed,
+246 s``): a cut scan hop and a closed lane gate (``check_scan_shift``), an
+open reset tie (``check_x_state``), an SLVT share over the cap
+(``check_slvt_share``), a late macro clock pin (``check_clock_tree``), a
+moved south pin (``check_south_pins``), a wire on M8 (``check_floorplan``), a
+scan enable tied low (``check_shift_crossings``), swapped pins in the LEF and
+a shifted Liberty arc (``check_views``), hold buffers over the goal
+(``count_hold_buffers``), and a loaded spare gate (``check_spare_cells``).
+
+``check_macro_clocks`` has no fault, because it reads the sign-off folder of
+the same run, which the fault's copy does not hold whole. ``check_flow`` and
+``check_floorplan`` on the placed database run in CI, not in sign-off, and
+were each seen to fail by hand as the sections above say.
