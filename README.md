@@ -135,9 +135,8 @@ check run side by side on the placed database. Every step keeps its log in
 those of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-25 CI passed with an empty `HOME` on a clean clone of commit
-24ed091 in 12 minutes (723 s), 13 of 13 steps, beside the eleventh build's
-detailed routing. The later commits change the sign-off recipe, the ECO
-script and its bound on rerouted nets, the run records and the documents.
+683ab91 in 13 minutes (789 s), 13 of 13 steps. The later commits change only
+run records and this README.
 
 ## Using it
 
