@@ -2,6 +2,7 @@
 
 BUILD ?= build/flow
 TD_LANES ?= 4
+export TD_LANES
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit
 SIGNOFF_CONFIG := signoff/tile_decoder.toml
@@ -122,9 +123,6 @@ model:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_function
 
-bench-l8:
-	signoff run $(SIGNOFF_CONFIG) -D design=designs/tile_decoder_l8.json -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench_l8
-
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out build/signoff_bench
 
@@ -145,3 +143,6 @@ clean:
 
 # Functional ECO
 -include flow/functional_eco.mk
+
+# Eight-lane derivative
+-include flow/derivative.mk

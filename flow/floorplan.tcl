@@ -22,13 +22,18 @@ foreach inst [$block getInsts] {
 }
 
 # Fix the outline
-# The outline was frozen with the RTL: the core that 54% utilization of cells
-# and macros gave at 1.6 : 1 on the frozen netlist (8,828.4 um2 of cells and
-# 11,235.8 um2 of macros), rounded to whole rows and sites. The stage stops if
-# the netlist no longer fills it to between 52% and 56%.
+# Each outline is the core that 54% utilization of cells and macros gave at
+# 1.6 : 1 on its lane count's first netlist, rounded to whole rows and sites:
+# the base's frozen netlist (8,828.4 um2 of cells and 11,235.8 um2 of macros),
+# and the eight-lane derivative's patched netlist (11,073.8 and 11,235.8 um2).
+# The stage stops if the netlist no longer fills it to between 52% and 56%.
 set site_width 0.054
-set core_width 243.648
-set core_height 152.280
+set lanes [expr {[info exists ::env(TD_LANES)] ? $::env(TD_LANES) : 4}]
+switch -- $lanes {
+  4 { lassign {243.648 152.280} core_width core_height }
+  8 { lassign {257.040 160.650} core_width core_height }
+  default { error "floorplan: no outline for $lanes lanes" }
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]

@@ -17,7 +17,9 @@ set spare_suffix _ASAP7_75t_L
 set spare_pitch 23.0
 set spare_distance 18.0
 
-# Planned clusters on the frozen outline
-# The band south of the macro row takes 11 x 3, the strips west and east of it
-# 1 x 4 each, and the four macro channels 1 x 4 each.
-set spare_clusters 57
+# Planned clusters on each outline
+# On the base's, the band south of the macro row takes 11 x 3, the strips west
+# and east of it 1 x 4 each, and the four macro channels 1 x 4 each. On the
+# eight-lane derivative's, the band takes 12 x 4 and the strips 2 x 4 each.
+set spare_lanes [expr {[info exists ::env(TD_LANES)] ? $::env(TD_LANES) : 4}]
+set spare_clusters [dict get {4 57 8 80} $spare_lanes]

@@ -1,7 +1,6 @@
 include = ["signoff/tile_decoder.limits.toml", "signoff/tile_decoder_common.toml"]
 design = "$design"
 
-# The eight-lane variant runs the same bench: -D design=designs/tile_decoder_l8.json
 [vars]
 design = "design.json"
 

@@ -1,0 +1,124 @@
+include = ["signoff/tile_decoder_l8.limits.toml", "signoff/tile_decoder_common.toml"]
+
+# The eight-lane derivative on the patched copy of the RTL and testbench under
+# build/eco/source (make eco-source)
+design = "designs/tile_decoder_l8.json"
+
+[files]
+synth = "build/l8/1_2_yosys.v"
+odb = "build/l8/6_final.odb"
+gds = "build/l8/6_final.gds"
+
+[[rebuilt]]
+committed = "views/south_edge_pins.txt"
+built = "build/l8/south_edge_pins.txt"
+
+# The base's reset value must fail the new test
+[[fault]]
+patch = "eco/faults/base_ctrl_reset.patch"
+fails = "bench:run/test=ctrl_reset"
+
+# The input must hold a waiting header off while it hunts after a core reset
+[[fault]]
+patch = "eco/faults/hunt_ignores_enable.patch"
+fails = "bench:run/test=ctrl_reset"
+
+# Own checks of scripts/check_all.sh, each failed by a damaged copy of the
+# final file that it reads. The macro clock check has none, because it reads
+# the sign-off folder of this same run.
+
+# Scan chain cut, found by the trace
+[[fault]]
+name = "scan_hop_cut"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.v openroad -no_init -exit tests/faults/scan_hop_cut.tcl"
+command = "BUILD_DIR=build/l8 scripts/check_scan_shift.sh build/l8/6_final.v"
+says = "FAIL check_scan_shift: the chains do not trace from scan_in to scan_out"
+needs = ["build/l8/6_final.odb", "build/l8/6_final.v"]
+
+# Lane clock gate closed in shift, found by the simulation
+[[fault]]
+name = "scan_gate_closed"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.v openroad -no_init -exit tests/faults/scan_gate_closed.tcl"
+command = "BUILD_DIR=build/l8 scripts/check_scan_shift.sh build/l8/6_final.v"
+says = "FAIL check_scan_shift: SHIFT FAIL in"
+needs = ["build/l8/6_final.odb", "build/l8/6_final.v"]
+
+# Core reset left unknown
+[[fault]]
+name = "reset_tie_open"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.v openroad -no_init -exit tests/faults/reset_tie_open.tcl"
+command = "BUILD_DIR=build/l8 scripts/check_x_state.sh build/l8/6_final.v"
+says = "X_STATE FAIL"
+needs = ["build/l8/6_final.odb", "build/l8/6_final.v"]
+
+# SLVT share over the cap
+[[fault]]
+name = "slvt_swap"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.odb openroad -no_init -exit tests/faults/slvt_swap.tcl"
+command = "BUILD_DIR=build/l8 DATABASE=build/l8/6_final.odb openroad -no_init -exit scripts/check_slvt_share.tcl"
+says = "cells SLVT, 30.00% against 25%"
+needs = ["build/l8/6_final.odb"]
+
+# Macro clock pin late, timed on placement estimates
+[[fault]]
+name = "macro_clock_delayed"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.odb openroad -no_init -exit tests/faults/macro_clock_delayed.tcl"
+command = "BUILD_DIR=build/l8 DATABASE=build/l8/6_final.odb openroad -no_init -exit scripts/check_clock_tree.tcl"
+says = "FAIL check_clock_tree: macro clock pins off the register arrival"
+needs = ["build/l8/6_final.odb"]
+
+# South pin out of order
+[[fault]]
+name = "south_pin_moved"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.odb openroad -no_init -exit tests/faults/south_pin_moved.tcl"
+command = "BUILD_DIR=build/l8 DATABASE=build/l8/6_final.odb openroad -no_init -exit scripts/check_south_pins.tcl"
+says = "positions differ from views/south_edge_pins.txt"
+needs = ["build/l8/6_final.odb"]
+
+# Signal wire on M8
+[[fault]]
+name = "signal_above_m7"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.odb openroad -no_init -exit tests/faults/signal_above_m7.tcl"
+command = "BUILD_DIR=build/l8 PLACED_DB=build/l8/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL layers: fault_above_m7 is routed above M7"
+needs = ["build/l8/2_floorplan.odb", "build/l8/6_final.odb"]
+
+# Crossing flop that captures in shift
+[[fault]]
+name = "scan_enable_tied_low"
+build = "TD_THREADS=4 FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.odb openroad -no_init -exit tests/faults/scan_enable_tied_low.tcl"
+command = "BUILD_DIR=build/l8 TD_THREADS=4 DATABASE=build/l8/6_final.odb openroad -no_init -exit scripts/check_shift_crossings.tcl"
+says = "FAIL check_shift_crossings: 1 fault;"
+needs = ["build/l8/6_final.odb"]
+
+# South pins swapped in the LEF view
+[[fault]]
+name = "lef_south_pins_swapped"
+build = "FAULT_SOURCE=build/l8/views/tile_decoder.lef FAULT_OUTPUT=build/l8/views/tile_decoder.lef openroad -no_init -exit tests/faults/lef_south_pins_swapped.tcl"
+command = "BUILD_DIR=build/l8 scripts/check_views.sh"
+says = "FAIL check_views south_order"
+needs = ["build/l8/6_final.odb", "build/l8/views/*"]
+
+# Output arc shifted in the FF Liberty view
+[[fault]]
+name = "liberty_arc_shifted"
+build = "FAULT_SOURCE=build/l8/views/tile_decoder_FF.lib FAULT_OUTPUT=build/l8/views/tile_decoder_FF.lib openroad -no_init -exit tests/faults/liberty_arc_shifted.tcl"
+command = "BUILD_DIR=build/l8 scripts/check_views.sh"
+says = "FAIL check_views arcs"
+needs = ["build/l8/6_final.odb", "build/l8/views/*"]
+
+# Hold buffers past the count
+[[fault]]
+name = "hold_buffers_added"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.v openroad -no_init -exit tests/faults/hold_buffers_added.tcl"
+command = "BUILD_DIR=build/l8 python3 scripts/count_hold_buffers.py build/l8/6_final.v"
+says = "FAIL count_hold_buffers: 4601 hold buffers"
+needs = ["build/l8/6_final.odb", "build/l8/6_final.v"]
+
+# Spare cell loaded
+[[fault]]
+name = "spare_output_loaded"
+build = "FAULT_SOURCE=build/l8/6_final.odb FAULT_OUTPUT=build/l8/6_final.odb openroad -no_init -exit tests/faults/spare_output_loaded.tcl"
+command = "TD_LANES=8 BUILD_DIR=build/l8 DATABASE=build/l8/6_final.odb openroad -no_init -exit scripts/check_spare_cells.tcl"
+says = "FAIL check_spare_cells"
+needs = ["build/l8/6_final.odb"]
