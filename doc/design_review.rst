@@ -223,7 +223,12 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        whole block again. The ECO now holds every other net as special wiring
        while the router runs and gives each its own wire back afterwards, so
        the rest of the wiring stands (3 nets rerouted on the trial). The bound
-       stays at 4.
+       was first set at 4, the nets of the edit. The first release routing then
+       failed sign-off on a corner spacing between a new wire and the ENABLE
+       flop's clock leaf, which was held as special wiring. Before the second
+       routing, the four nets on that flop's other pins were left to the
+       router, and the bound was raised to 8 to allow them. That routing
+       rerouted 4 nets.
      - ECO sign-off, ``frozen`` figure ``nets_rerouted``
    * - 19
      - The interface said that after a core reset a waiting header is taken at
