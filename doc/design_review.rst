@@ -13,7 +13,10 @@ same kind of review of the header slot gate, before it was committed. Rows 16
 to 26 come from a review of the plan of release 1.2 (the spare cells and the
 metal-only ECO that changes the reset value of ``CTRL``), made before the base
 was rebuilt, on the requirements, the specification and the plan alone, with
-the sign-off command's help and the kit's LEF. Each row gives the failing case, its severity, the fix or the
+the sign-off command's help and the kit's LEF. Rows 27 to 34 come from a
+review of the eight-lane derivative's plan, made before its layout work, on the
+requirements, the specification and the plan, with the flow scripts, the RTL
+at eight lanes and the derivative's first synthesis. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), and run records are in ``runs/``.
 
@@ -296,6 +299,76 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
      - The integration notes say that software writes ``CTRL`` after every core
        reset.
      - ``core_reset``, ``ctrl_reset``
+   * - 27
+     - The eight-lane plan put the product wire in a cycle before the fixed
+       cycle, but the adder rows take the dequantizers' product registers
+       directly. A product left in the west lanes is about 274 um from the row
+       under component 2, about 230 ps after the edge, within 30 ps of the
+       macro's read word.
+     - major
+     - The product leg is budgeted in the fixed cycle (about 320 um of wire at
+       most), and the placement stage reports it on its own. The products are
+       registered again beside each row only if that report shows them setting
+       the cycle.
+     - ``5_place_products.rpt`` of the derivative's placement, sign-off
+       ``slack``
+   * - 28
+     - The eight-lane drop estimate of 1.9% scaled the base's figure by cell
+       area alone, leaving out the workload's 1.6 times higher activity a cycle,
+       which gives 1.90% to 2.09%.
+     - major
+     - The base's worst drops lie in the macro row (1.61% VSS at a channel
+       clock buffer), whose contents do not change with the lane count, and
+       the band dropped 0.53%. The plan now scales the band's figure with
+       activity, to about 0.8%, and narrows the M9 pitch if a rail fails.
+     - sign-off ``ir`` on the derivative's first full pass
+   * - 29
+     - The plan gave 119 west pins at 1.296 um with ``clk`` at 88.4 um. The
+       floorplan places 103 at 1.488 um, ``clk`` at 77.868 um.
+     - minor
+     - Figures corrected, trunk about 169 um.
+     - floorplan log, ``check_floorplan`` ``west_pins``
+   * - 30
+     - The clock tree stage balances on late arrivals, while the plan said the
+       midpoint that sign-off uses.
+     - minor
+     - The tree stage now measures the midpoint of early and late arrivals.
+     - sign-off ``clocks`` on the derivative, ``check_clock_tree``
+   * - 31
+     - The lanes, dequantizers and bitstream input need about 9,700 um2 at the
+       placement density, the whole band west of x = 130 um, which lifting
+       slice 0 shares. The plan's lane region and 100 um chunk distance were
+       too small.
+     - minor
+     - The region is restated to about x = 155 um and the chunk distance to
+       about 170 um (110 ps, about 450 ps to spare).
+     - derivative's placement picture and setup report
+   * - 32
+     - At eight lanes a layer at 64 chunks a substream needs a chunk read and a
+       write every cycle, all that the two single-port chunk RAMs give, so it
+       cannot pass in 1,536 cycles. A tile of three such layers is estimated at
+       10,000 to 10,800 cycles, and no bench case measures it.
+     - minor
+     - The specification states the bound and the estimate. The bench is
+       locked, so no dense case can be added to it, and the estimate stays
+       unmeasured.
+     - none; listed as open
+   * - 33
+     - The band is 8.4 um taller than the base's, not 6.3. The rows at each end
+       of the macro row are 27.6 um once the halo is cut, not 28.5. Each
+       product feeds three adders, not six.
+     - minor
+     - Figures corrected.
+     - spare stage region log
+   * - 34
+     - The derivative had no sign-off configuration of its own, and the
+       flow's lane count defaulted to four in the checks, so the spare check
+       would expect 57 clusters.
+     - minor
+     - ``signoff/tile_decoder_l8.toml`` includes the derivative's limits, and
+       the derivative's targets pass ``TD_LANES`` = 8 to the flow and the
+       checks.
+     - ``make bench-l8``, ``make signoff-l8``
 
 What held up
 ------------
@@ -319,3 +392,10 @@ shift forces every gate open as before. In the review of the header slot gate,
 the enable is high in exactly the cycles in which a slot field could change,
 no input port lies on its path, and a release never names the slot being
 written.
+
+In the review of the eight-lane derivative, the outline (257.040 x 160.650 um
+core, 54.03%, die aspect 1.592), the macro row and channel coordinates, the
+south pin positions, the 80 spare clusters and their 14.2 um reach, the fixed
+cycle from macro to macro, the paths from the banks to the color converter and
+of the lanes' fetch handshake, the tile time of about 8,540 cycles, the strap
+count and the lane-count parameters of the RTL held up.

@@ -734,3 +734,202 @@ Cell rails run on M1 and M2. The grid straps are on M8 and M9 and reach the rail
 and the macros' M4 supply pins by via stacks. Signals use M1 to M7 only. Each
 macro is counted at 2.0 mW. The static drop is at most 2% of the supply on each
 rail at the slow corner.
+
+Eight-lane derivative
+---------------------
+
+The derivative is the same decoder with ``TD_LANES`` = 8, built from the
+release 1.2 function (``CTRL`` resets to ``0x00000000``, as the functional ECO
+gives it) on an outline of its own. Its ports, clocks, modes, budgets, scan,
+clock gating, routing layers, drop limit and SLVT cap are the base's. Its tile
+time must be at most 11,000 cycles, against about 8,540 in the cycle budget
+above and 8,576 in the bench's workload run. The base and its ECO are
+unchanged by it.
+
+The cycle budget assumes that the lanes never wait for chunks. At eight lanes a
+layer whose substreams all hold the bound of 64 chunks needs a chunk read and
+a chunk write in every cycle of a 1,536-cycle pass, which is all that the two
+single-port chunk RAMs give, and reads go first. Such a layer is estimated to
+pass in about 2,300 cycles, and a tile of three such layers in 10,000 to
+10,800 cycles, under the limit with little margin. The bench's cases are less
+dense, so none measures it.
+
+Outline
+~~~~~~~
+
+The outline is sized from the first synthesis of the patched RTL at eight lanes,
+with the settings of the base, by the base's rule: 54% utilization of cells and
+macros, width 1.6 times the height, rounded to whole rows (0.270 um) and sites
+(0.054 um). The floorplan stage measures the cell area as it does for the base,
+without the synthesis buffers, which it removes.
+
+.. list-table:: First synthesis of the patched RTL
+   :header-rows: 1
+
+   * - Figure
+     - Eight lanes
+     - Four lanes
+   * - cells, macros included
+     - 99,727
+     - 76,059
+   * - flops (``DFFHQNx1`` and two ``DFFASRHQNx1``)
+     - 11,458
+     - 9,530
+   * - clock gates
+     - 23
+     - 19
+   * - SLVT cells
+     - 11,280 (11.3%)
+     - 10,074 (13.2%)
+   * - cell area without the synthesis buffers
+     - 11,073.8 um2
+     - 8,579.9 um2
+   * - macro area
+     - 11,235.8 um2
+     - 11,235.8 um2
+
+Cells and macros take 22,309.6 um2, so 54% asks for a core of 41,314 um2, or
+257.1 x 160.7 um at 1.6 : 1. Rounded to 595 rows and 4,760 sites, the core is
+257.040 x 160.650 um (41,293.5 um2, 54.03%). With the base's margin of 1.080 um
+on every side, the die is 259.200 x 162.810 um (42,200.4 um2), at a width 1.592
+times its height. The floorplan stage stops if the netlist fills the core to
+less than 52% or more than 56%, and the project's floorplan check measures the
+starting utilization on the floorplan's database.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage is the base's, with the outline chosen by the lane count.
+The eight macros stand in the same order in one row along the north edge, as
+four pairs of 49.44 um. The row is 197.76 um wide and is centred, so it starts
+29.646 um from the west edge of the core (x = 30.726 um). That leaves 27.6 um
+of rows at each end once the halo is cut, clear of the 14 um that the tap rule
+needs. The macros span y = 77.7 to 161.7 um, which leaves a band of about
+74.6 um of rows south of the row's halo, 8.4 um more than the base.
+
+.. list-table:: Macro pairs, west to east
+   :header-rows: 1
+
+   * - Pair
+     - x (um)
+     - Channel (um)
+   * - chunk RAM 0 and 1
+     - 30.726 to 80.166
+     - 47.446 to 63.446
+   * - component 0, banks 0 and 1
+     - 80.166 to 129.606
+     - 96.886 to 112.886
+   * - component 1
+     - 129.606 to 179.046
+     - 146.326 to 162.326
+   * - component 2
+     - 179.046 to 228.486
+     - 195.766 to 211.766
+
+The bitstream input sits in the south-west beside the ``bs_`` pins, which run
+from x = 3.1 to 96.7 um. Its chunk router writes the chunk RAMs in the chunk
+channel, and the chunk RAMs' read word goes to all eight lanes. The eight lanes
+and their dequantizers therefore sit in the west part of the band, between the
+bitstream input to the south and the chunk channel to the north. With the
+bitstream input they take about 6,300 um2 after scan, or about 9,700 um2 at a
+placement density of 0.65. That is the whole band west of x = 130 um, which
+lifting slice 0 shares, so the lanes will spread to about x = 155 um. A lane's
+chunk register is then up to about 170 um of wire from the chunk RAMs' read
+pins, about 110 ps at SS, in a cycle that has about 620 ps after the macro's
+derated read delay, uncertainty and setup.
+
+The products are registered at the dequantizers, and their wire to the adder
+rows lies in the fixed cycle, beside the macro's read delay. A product must
+reach its adder no later than the old word does, about 260 ps after the edge
+with the bank select. After about 50 ps of clock-to-output that leaves about
+210 ps, or about 320 um of repeated wire at SS. The placer can put each
+product register between the three rows that it feeds, which it reaches
+across at most 110 um, but a register left in the west lanes is up to about
+270 um from the row under component 2. The placement stage reports the product
+paths to the macros' write pins on their own. If they set the cycle, the
+products are registered again beside each adder row, which adds a cycle of
+latency to the pass. Each coefficient pair keeps its own adder row and lifting
+slice in and under its channel. The color converter reads all
+three components and sits in the south-east beside the ``px_`` pins, which run
+from x = 161.1 to 256.1 um. The register block, the reset synchronizers and the
+scan ports stay at the west edge.
+
+Fixed cycle at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed cycle is the base's: from the macro's read word, through a position's
+two-way bank select, its 16-bit add and the write-data select, to the same
+macro's data pins. At eight lanes every position has its own lane, so the
+sweep term of the clear select is constant and drops out. The logic depth is
+no greater than at four lanes. The budget is the base's.
+
+.. list-table:: Fixed cycle at SS with OCV
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 943
+   * - setup uncertainty
+     - 28
+   * - macro read delay, with its 10% derate
+     - about 240
+   * - macro setup at the data pins, derated
+     - about 55
+   * - left for wire, two selects and the add
+     - about 620
+
+The adder rows stand in the same channels as in the base, with the same macro
+and pin geometry, so their wire does not change with the lane count. Each
+product now feeds one adder in each row, three in all, against six at four
+lanes. The product leg is given above under Floorplan.
+
+Clocking
+~~~~~~~~
+
+The clocks are the base's. ``clk`` enters the west edge at y = 77.9 um and is
+buffered to the centre of the band, about (129.6, 38.4) um, before the tree, a
+trunk of about 169 um, 9 um longer than in the base. The tree has about 20% more sinks (11,458
+flops and 23 clock gates at synthesis). The tree stage balances the port
+registers and the macro clock pins on the midpoint of their early and late
+arrivals, the measure that sign-off uses for port skew. The port skew bound and
+the clock slew bound are the base's.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's: rails on M1 and M2, M9 straps of 1.6 um at a pitch of
+10.8 um over the whole core, M8 straps over the macros, and via stacks down to
+the rails and the macros' M4 supply pins. The wider core gets about 24 straps a
+rail, against 22 and 23 in the base. Release 1.2 dropped 1.61% on VSS and
+1.04% on VDD at SS, both in the macro row: at a clock buffer in the channel of
+component 1 and at a coefficient macro's supply pin. In the band south of the
+macros the worst drop was 0.53% and 0.62%. The channels hold the same adder
+rows, slices and clock buffers at eight lanes, and each macro is taken at
+2.0 mW at either lane count, so the macro row is expected near 1.6% again.
+The band takes the extra lanes. At the workload's activity the cells are
+expected to draw about 19 to 20 mW against 14.1 mW, because the same tiles pass
+in about 1.6 times fewer cycles. Over 11% more core that is 24% to 30% more
+current a unit area, about 0.8% in the band. The first full pass measures both.
+If a rail exceeds the limit, the M9 pitch is narrowed before any other change.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is the base's: the same 16-cell cluster at a pitch of at most
+23 um in every standard-cell region, with every row site within 18 um of a
+cluster centre. On the derivative's outline the band south of the macro row
+takes 12 x 4 clusters, the strips west and east of the row 2 x 4 each, and the
+four macro channels 1 x 4 each. That is 80 clusters, 1,280 cells and 156 um2,
+1.4% of the cell area at synthesis. The farthest row site is about 14.2 um from
+a cluster centre.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pin order and layers are the base's. On the south edge the ``bs_`` pins
+start at x = 3.132 um and the ``px_`` pins end at x = 256.092 um, each group at
+a pitch of 0.720 um, with 64.3 um between the groups. The ``px_`` pins thus start
+at x = 161.052 um, against 147.660 um in the base. On the west edge the 103
+pins are spread from y = 159.7 um down to 7.9 um at a pitch of 1.488 um,
+``clk`` at y = 77.868 um. Nothing is on the north or east edges.

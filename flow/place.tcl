@@ -51,3 +51,11 @@ report_checks -path_delay max -scenes slow -to $lane_window \
   -fields {fanout capacitance slew} -digits 1 > $build/5_place_lane_loop.rpt
 report_checks -path_delay max -scenes slow -from $coef_macros -to $write_pins \
   -fields {fanout capacitance slew} -digits 1 > $build/5_place_accumulator.rpt
+
+# Keep the product leg of the accumulator cycle
+# The products leave their registers in the same cycle as the macro read, so a
+# product that crosses the band to a far adder row can set the cycle.
+set products [get_cells -quiet {*g_lane*u_dequantizer.product*}]
+if {![llength $products]} { error "place: no product registers found" }
+report_checks -path_delay max -scenes slow -from $products -to $write_pins \
+  -fields {fanout capacitance slew} -digits 1 > $build/5_place_products.rpt
