@@ -326,7 +326,8 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
      - The plan gave 119 west pins at 1.296 um with ``clk`` at 88.4 um. The
        floorplan places 103 at 1.488 um, ``clk`` at 77.868 um.
      - minor
-     - Figures corrected, trunk about 169 um.
+     - Figures corrected. On the final outline (below) the pitch is 1.536 um,
+       ``clk`` at 76.044 um, and the trunk about 168 um.
      - floorplan log, ``check_floorplan`` ``west_pins``
    * - 30
      - The clock tree stage balances on late arrivals, while the plan said the
@@ -358,7 +359,8 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        of the macro row are 27.6 um once the halo is cut, not 28.5. Each
        product feeds three adders, not six.
      - minor
-     - Figures corrected.
+     - Figures corrected, on the final outline a band 9.2 um taller and 28.3 um
+       of rows at each end.
      - spare stage region log
    * - 34
      - The derivative had no sign-off configuration of its own, and the
@@ -393,9 +395,14 @@ the enable is high in exactly the cycles in which a slot field could change,
 no input port lies on its path, and a release never names the slot being
 written.
 
-In the review of the eight-lane derivative, the outline (257.040 x 160.650 um
-core, 54.03%, die aspect 1.592), the macro row and channel coordinates, the
+In the review of the eight-lane derivative, the outline's arithmetic (a
+257.040 x 160.650 um core at 54.03% from the synthesis report's areas, die
+aspect 1.592), the macro row and channel coordinates, the
 south pin positions, the 80 spare clusters and their 14.2 um reach, the fixed
 cycle from macro to macro, the paths from the banks to the color converter and
 of the lanes' fetch handshake, the tile time of about 8,540 cycles, the strap
 count and the lane-count parameters of the RTL held up.
+The derivative's first floorplan then measured its cells at 11,302.1 um2 from
+their LEF sizes, 2% above the synthesis report, which filled that core to 54.6%.
+The outline was derived again from the floorplan's own measure, as the base's
+was, to a 258.336 x 161.460 um core at 54.03%, and the plan's figures follow it.

@@ -760,8 +760,9 @@ Outline
 The outline is sized from the first synthesis of the patched RTL at eight lanes,
 with the settings of the base, by the base's rule: 54% utilization of cells and
 macros, width 1.6 times the height, rounded to whole rows (0.270 um) and sites
-(0.054 um). The floorplan stage measures the cell area as it does for the base,
-without the synthesis buffers, which it removes.
+(0.054 um). The cell area is the one that the floorplan stage measures, from
+the cells' LEF sizes and without the synthesis buffers, which it removes. It is
+2% larger than the synthesis report's Liberty areas.
 
 .. list-table:: First synthesis of the patched RTL
    :header-rows: 1
@@ -781,17 +782,20 @@ without the synthesis buffers, which it removes.
    * - SLVT cells
      - 11,280 (11.3%)
      - 10,074 (13.2%)
-   * - cell area without the synthesis buffers
+   * - cell area without the synthesis buffers, Liberty
      - 11,073.8 um2
      - 8,579.9 um2
+   * - the same, as the floorplan stage measures it
+     - 11,302.1 um2
+     - 8,803.6 um2 (frozen RTL)
    * - macro area
      - 11,235.8 um2
      - 11,235.8 um2
 
-Cells and macros take 22,309.6 um2, so 54% asks for a core of 41,314 um2, or
-257.1 x 160.7 um at 1.6 : 1. Rounded to 595 rows and 4,760 sites, the core is
-257.040 x 160.650 um (41,293.5 um2, 54.03%). With the base's margin of 1.080 um
-on every side, the die is 259.200 x 162.810 um (42,200.4 um2), at a width 1.592
+Cells and macros take 22,537.9 um2, so 54% asks for a core of 41,737 um2, or
+258.4 x 161.5 um at 1.6 : 1. Rounded to 598 rows and 4,784 sites, the core is
+258.336 x 161.460 um (41,711.0 um2, 54.03%). With the base's margin of 1.080 um
+on every side, the die is 260.496 x 163.620 um (42,622.4 um2), at a width 1.592
 times its height. The floorplan stage stops if the netlist fills the core to
 less than 52% or more than 56%, and the project's floorplan check measures the
 starting utilization on the floorplan's database.
@@ -802,10 +806,10 @@ Floorplan
 The floorplan stage is the base's, with the outline chosen by the lane count.
 The eight macros stand in the same order in one row along the north edge, as
 four pairs of 49.44 um. The row is 197.76 um wide and is centred, so it starts
-29.646 um from the west edge of the core (x = 30.726 um). That leaves 27.6 um
+30.294 um from the west edge of the core (x = 31.374 um). That leaves 28.3 um
 of rows at each end once the halo is cut, clear of the 14 um that the tap rule
-needs. The macros span y = 77.7 to 161.7 um, which leaves a band of about
-74.6 um of rows south of the row's halo, 8.4 um more than the base.
+needs. The macros span y = 78.5 to 162.5 um, which leaves a band of about
+75.4 um of rows south of the row's halo, 9.2 um more than the base.
 
 .. list-table:: Macro pairs, west to east
    :header-rows: 1
@@ -814,17 +818,17 @@ needs. The macros span y = 77.7 to 161.7 um, which leaves a band of about
      - x (um)
      - Channel (um)
    * - chunk RAM 0 and 1
-     - 30.726 to 80.166
-     - 47.446 to 63.446
+     - 31.374 to 80.814
+     - 48.094 to 64.094
    * - component 0, banks 0 and 1
-     - 80.166 to 129.606
-     - 96.886 to 112.886
+     - 80.814 to 130.254
+     - 97.534 to 113.534
    * - component 1
-     - 129.606 to 179.046
-     - 146.326 to 162.326
+     - 130.254 to 179.694
+     - 146.974 to 162.974
    * - component 2
-     - 179.046 to 228.486
-     - 195.766 to 211.766
+     - 179.694 to 229.134
+     - 196.414 to 212.414
 
 The bitstream input sits in the south-west beside the ``bs_`` pins, which run
 from x = 3.1 to 96.7 um. Its chunk router writes the chunk RAMs in the chunk
@@ -851,7 +855,7 @@ products are registered again beside each adder row, which adds a cycle of
 latency to the pass. Each coefficient pair keeps its own adder row and lifting
 slice in and under its channel. The color converter reads all
 three components and sits in the south-east beside the ``px_`` pins, which run
-from x = 161.1 to 256.1 um. The register block, the reset synchronizers and the
+from x = 162.3 to 257.4 um. The register block, the reset synchronizers and the
 scan ports stay at the west edge.
 
 Fixed cycle at eight lanes
@@ -887,9 +891,9 @@ lanes. The product leg is given above under Floorplan.
 Clocking
 ~~~~~~~~
 
-The clocks are the base's. ``clk`` enters the west edge at y = 77.9 um and is
-buffered to the centre of the band, about (129.6, 38.4) um, before the tree, a
-trunk of about 169 um, 9 um longer than in the base. The tree has about 20% more sinks (11,458
+The clocks are the base's. ``clk`` enters the west edge at y = 76.0 um and is
+buffered to the centre of the band, about (130.2, 38.8) um, before the tree, a
+trunk of about 168 um, 8 um longer than in the base. The tree has about 20% more sinks (11,458
 flops and 23 clock gates at synthesis). The tree stage balances the port
 registers and the macro clock pins on the midpoint of their early and late
 arrivals, the measure that sign-off uses for port skew. The port skew bound and
@@ -909,7 +913,7 @@ rows, slices and clock buffers at eight lanes, and each macro is taken at
 2.0 mW at either lane count, so the macro row is expected near 1.6% again.
 The band takes the extra lanes. At the workload's activity the cells are
 expected to draw about 19 to 20 mW against 14.1 mW, because the same tiles pass
-in about 1.6 times fewer cycles. Over 11% more core that is 24% to 30% more
+in about 1.6 times fewer cycles. Over 12% more core that is 24% to 30% more
 current a unit area, about 0.8% in the band. The first full pass measures both.
 If a rail exceeds the limit, the M9 pitch is narrowed before any other change.
 
@@ -921,15 +925,15 @@ The spare plan is the base's: the same 16-cell cluster at a pitch of at most
 cluster centre. On the derivative's outline the band south of the macro row
 takes 12 x 4 clusters, the strips west and east of the row 2 x 4 each, and the
 four macro channels 1 x 4 each. That is 80 clusters, 1,280 cells and 156 um2,
-1.4% of the cell area at synthesis. The farthest row site is about 14.2 um from
+1.4% of the cell area at synthesis. The farthest row site is about 14.3 um from
 a cluster centre.
 
 Pin positions
 ~~~~~~~~~~~~~
 
 The pin order and layers are the base's. On the south edge the ``bs_`` pins
-start at x = 3.132 um and the ``px_`` pins end at x = 256.092 um, each group at
-a pitch of 0.720 um, with 64.3 um between the groups. The ``px_`` pins thus start
-at x = 161.052 um, against 147.660 um in the base. On the west edge the 103
-pins are spread from y = 159.7 um down to 7.9 um at a pitch of 1.488 um,
-``clk`` at y = 77.868 um. Nothing is on the north or east edges.
+start at x = 3.132 um and the ``px_`` pins end at x = 257.388 um, each group at
+a pitch of 0.720 um, with 65.6 um between the groups. The ``px_`` pins thus start
+at x = 162.348 um, against 147.660 um in the base. On the west edge the 103
+pins are spread from y = 160.5 um down to 3.9 um at a pitch of 1.536 um,
+``clk`` at y = 76.044 um. Nothing is on the north or east edges.

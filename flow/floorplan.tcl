@@ -25,13 +25,13 @@ foreach inst [$block getInsts] {
 # Each outline is the core that 54% utilization of cells and macros gave at
 # 1.6 : 1 on its lane count's first netlist, rounded to whole rows and sites:
 # the base's frozen netlist (8,828.4 um2 of cells and 11,235.8 um2 of macros),
-# and the eight-lane derivative's patched netlist (11,073.8 and 11,235.8 um2).
+# and the eight-lane derivative's patched netlist (11,302.1 and 11,235.8 um2).
 # The stage stops if the netlist no longer fills it to between 52% and 56%.
 set site_width 0.054
 set lanes [expr {[info exists ::env(TD_LANES)] ? $::env(TD_LANES) : 4}]
 switch -- $lanes {
   4 { lassign {243.648 152.280} core_width core_height }
-  8 { lassign {257.040 160.650} core_width core_height }
+  8 { lassign {258.336 161.460} core_width core_height }
   default { error "floorplan: no outline for $lanes lanes" }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
