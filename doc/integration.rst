@@ -39,11 +39,30 @@ Hand-off views
 CTRL reset ECO into ``build/eco/views`` (``VIEW_BUILD=build/flow`` gives the
 base's views in ``build/flow/views``). ``scripts/check_views.sh`` reads them back as you will,
 and ``make signoff`` runs it (run record *Hand-off views and their read-back
-check*). The Liberty views carry no OCV, because the tool that writes them
-sets the derates aside. Apply the chip's own derates to the block's arcs, and
-note that a cell-delay derate does not reach the block's setup and hold
-checks. A Liberty view gives one clock-to-output per edge, the late one, so
-the chip's hold check at the block's outputs is made on the late delay.
+check*).
+
+The Liberty views carry the block's own OCV, the 5% derate of its constraints
+(10% on the SRAM): every setup, hold and clock-to-output value is flat timing
+of the final database with those derates. A table holds one value, so each
+corner has two views. Read ``tile_decoder_SS.lib`` with ``read_liberty -max``
+and ``tile_decoder_SS_early.lib`` with ``read_liberty -min``, and the FF views
+in the same way. Your setup checks then take the late clock-to-output and
+your hold checks the early one. Both views give setup as late data against
+the early clock and hold as the reverse. A chip that reads only the late view
+makes its hold checks at the block's outputs on the late delay, which at SS
+is about 68 ps later than the early one on ``px_tdata[64]``.
+
+Do not derate the block's arcs again. Your global cell-delay derate also
+reaches the block's instance, so set the block's cell back to 1.0:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */tile_decoder]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */tile_decoder]
+
+What you add is your own OCV and uncertainty on the clock and data paths up
+to the block's pins, the clock tree to its ``clk`` and ``reg_clk`` pins
+included.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +74,8 @@ the chip's hold check at the block's outputs is made on the late delay.
    * - LEF
      - the abstract for placement and routing at the chip level
    * - Liberty at SS and FF
-     - timing of the block's ports, one file a corner, each written in a session
-       with that corner alone
+     - timing of the block's ports with its OCV, a late and an early view a
+       corner, each corner written in a session with that corner alone
    * - Verilog netlist
      - the final netlist, scan included
    * - SPEF

@@ -63,7 +63,6 @@ finish-unrepaired: $(BUILD)/7_route.odb
 # constraints have no driving cell, which would otherwise be counted into
 # every arc, and no output load, which write_timing_model would count twice
 # (once in the arrival and again on the table's load axis, 12 ps at SS).
-# write_timing_model also sets the derates aside, so the views carry no OCV.
 define VIEW_TCL
 set build $$::env(BUILD_DIR)
 set views $$::env(VIEWS_DIR)
@@ -131,32 +130,155 @@ write_spef $$views/tile_decoder_$$corner.spef
 read_spef $$views/tile_decoder_$$corner.spef
 
 # Write the timing model
-read_sdc $$views/func_model.sdc
+# write_timing_model sets the port delays and the derates aside, so the model
+# is written from constraints without port delays, and its values are then
+# timed again with the derates.
+read_sdc $$views/liberty_model.sdc
 write_timing_model -library_name tile_decoder_$$corner -cell_name tile_decoder $$views/tile_decoder_$$corner.lib.full
+set file [open $$views/tile_decoder_$$corner.lib.full]
+set text [read $$file]
+close $$file
+file delete $$views/tile_decoder_$$corner.lib.full
+
+# List the model's arcs
+set pin ""
+set related ""
+set checks {}
+set delays {}
+set loads {}
+foreach line [split $$text "\n"] {
+  regexp {^\s*pin\("([^"]+)"\)} $$line -> pin
+  regexp {related_pin\s*:\s*"([^"]+)"} $$line -> related
+  if {[regexp {^\s*index_1\("([^"]+)"\)} $$line -> index]} {
+    lappend loads {*}[lmap load [split $$index ","] { string trim $$load }]
+  }
+  if {![regexp {timing_type\s*:\s*(\w+)} $$line -> type]} continue
+  switch -- $$type {
+    setup_rising - hold_rising {
+      if {![dict exists $$checks $$related] || $$pin ni [dict get $$checks $$related]} { dict lappend checks $$related $$pin }
+    }
+    rising_edge {
+      if {[dict exists $$delays $$pin]} { error "views: $$pin has clock-to-output arcs from two clocks" }
+      dict set delays $$pin $$related
+    }
+    min_clock_tree_path - max_clock_tree_path {}
+    default { error "views: the model has a $$type arc on $$pin, which is not timed with the derates" }
+  }
+}
+set loads [lsort -unique -real $$loads]
+puts "views: [llength [lsort -unique [concat {*}[dict values $$checks]]]] inputs with checks and [dict size $$delays] outputs with delays in the model"
+
+# Time the input checks with the derates
+# Each input is launched at the port by the clock that captures it, as the
+# model launches it from an ideal arrival, so that the clock-crossing
+# exceptions drop no arc. A setup arc is the late data against the early
+# clock plus the register's setup, a hold arc the late clock against the early
+# data plus the hold. With the derates unset, these figures and the delays
+# below equal the model's own to 0.01 ps. Both clocks warn of no common
+# period on every search.
+suppress_message STA 1010
+set figures {}
+dict for {clock pins} $$checks {
+  set inputs [get_ports $$pins]
+  set_input_delay 0 -clock $$clock $$inputs
+  foreach pin $$pins {
+    foreach edge {rise fall} {
+      foreach {check side} {setup max hold min} {
+        foreach end [find_timing_paths -$${edge}_from [get_ports $$pin] -path_delay $$side -group_path_count 10000 -endpoint_path_count 1] {
+          if {[get_name [$$end target_clk]] ne $$clock} continue
+          set path [$$end path]
+          set delay [expr {[$$path arrival] - [[$$path start_path] arrival]}]
+          set latency [$$end target_clk_delay]
+          set value [expr {$$side eq "max" ? $$delay - $$latency + [$$end margin] : $$latency - $$delay + [$$end margin]}]
+          set key [list $$pin $$clock $$check $$edge]
+          if {![dict exists $$figures $$key] || $$value > [dict get $$figures $$key]} { dict set figures $$key $$value }
+        }
+      }
+    }
+  }
+  unset_input_delay -clock $$clock $$inputs
+}
+
+# Time the clock-to-output delays with the derates
+# Every output is timed at each load of the model's tables, late for the view
+# that a chip reads with read_liberty -max and early for the view that it
+# reads with -min.
+dict for {pin clock} $$delays {
+  set_output_delay 0 -clock $$clock [get_ports $$pin]
+}
+foreach load $$loads {
+  set_load $$load [get_ports [dict keys $$delays]]
+  dict for {pin clock} $$delays {
+    foreach edge {rise fall} {
+      foreach {arrival side} {late max early min} {
+        set end [lindex [find_timing_paths -from [get_clocks $$clock] -$${edge}_to [get_ports $$pin] -path_delay $$side] 0]
+        if {$$end ne ""} { dict set figures [list $$pin $$clock $$arrival $$edge $$load] [[$$end path] arrival] }
+      }
+    }
+  }
+}
+
+# Put the derated figures in
+# One table holds one value, so a chip gets two views of each corner: the late
+# clock-to-output in tile_decoder_CORNER.lib for its setup checks and the
+# early one in tile_decoder_CORNER_early.lib for its hold checks. Both carry
+# the same setup and hold arcs, so that either view alone never passes a
+# check at the inputs that flat timing with the derates fails. The transition
+# tables keep the model's values, since the derates change no slew, and so do
+# the clock tree paths, which serve the chip's tree builder and not its checks.
+proc figure {args} {
+  if {![dict exists $$::figures $$args]} { error "views: no flat timing with the derates for $$args" }
+  return [format %.5f [expr {1e12 * [dict get $$::figures $$args]}]]
+}
+set late {}
+set early {}
+set group ""
+foreach line [split $$text "\n"] {
+  regexp {^\s*pin\("([^"]+)"\)} $$line -> pin
+  regexp {related_pin\s*:\s*"([^"]+)"} $$line -> related
+  regexp {timing_type\s*:\s*(\w+)} $$line -> type
+  regexp {^\s*(\w+)\(\w*\)\s*\{} $$line -> group
+  regexp {^\s*index_1\("([^"]+)"\)} $$line -> index
+  if {[regexp {^(\s*values\(")[^"]*("\).*)$$} $$line -> head tail]} {
+    set edge [lindex [split $$group _] [expr {[string match cell_* $$group] ? 1 : 0}]]
+    if {$$group in {rise_constraint fall_constraint} && $$type in {setup_rising hold_rising}} {
+      set check [expr {$$type eq "setup_rising" ? "setup" : "hold"}]
+      set line "$$head[figure $$pin $$related $$check $$edge]$$tail"
+    } elseif {$$group in {cell_rise cell_fall} && $$type eq "rising_edge"} {
+      foreach arrival {late early} {
+        set values [lmap load [split $$index ","] { figure $$pin $$related $$arrival $$edge [string trim $$load] }]
+        lappend $$arrival "$$head[join $$values ","]$$tail"
+      }
+      continue
+    }
+  }
+  lappend late $$line
+  lappend early $$line
+}
 
 # Give the supplies as power pins
 # write_timing_model lists VDD and VSS as plain inputs. They are rewritten as
 # the kit's cells give them, as power and ground pins at the corner's voltage.
-set file [open $$views/tile_decoder_$$corner.lib.full]
-set text [read $$file]
-close $$file
-regexp {nom_voltage\s*:\s*([0-9.]+)} $$text -> voltage
-set found [regsub {(\n\s*nom_voltage\s*:[^\n]*)} $$text "\\1\n  voltage_map (VDD, $$voltage);\n  voltage_map (VSS, 0);" text]
-foreach {net type} {VDD primary_power VSS primary_ground} {
-  incr found [regsub "pin\\(\"$$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}" $$text \
-    "pg_pin($$net) {\n      pg_type : $$type;\n      voltage_name : \"$$net\";\n    }" text]
+foreach {name lines} [list tile_decoder_$$corner $$late tile_decoder_$${corner}_early $$early] {
+  set text [join $$lines "\n"]
+  regsub "^library \\(tile_decoder_$$corner\\)" $$text "library ($$name)" text
+  regexp {nom_voltage\s*:\s*([0-9.]+)} $$text -> voltage
+  set found [regsub {(\n\s*nom_voltage\s*:[^\n]*)} $$text "\\1\n  voltage_map (VDD, $$voltage);\n  voltage_map (VSS, 0);" text]
+  foreach {net type} {VDD primary_power VSS primary_ground} {
+    incr found [regsub "pin\\(\"$$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}" $$text \
+      "pg_pin($$net) {\n      pg_type : $$type;\n      voltage_name : \"$$net\";\n    }" text]
+  }
+  if {$$found != 3} { error "views: $$name.lib has no nominal voltage or no plain VDD and VSS pins" }
+  set file [open $$views/$$name.lib w]
+  puts -nonewline $$file $$text
+  close $$file
 }
-if {$$found != 3} { error "views: tile_decoder_$$corner.lib has no nominal voltage or no plain VDD and VSS pins" }
-set file [open $$views/tile_decoder_$$corner.lib w]
-puts -nonewline $$file $$text
-close $$file
-file delete $$views/tile_decoder_$$corner.lib.full
-puts "views: wrote tile_decoder_$$corner.lib and tile_decoder_$$corner.spef"
+puts "views: wrote tile_decoder_$$corner.lib, tile_decoder_$${corner}_early.lib and tile_decoder_$$corner.spef"
 endef
 
 VIEW_FILES := tile_decoder.gds tile_decoder.lef tile_decoder_SS.lib tile_decoder_FF.lib \
-	tile_decoder.v tile_decoder_SS.spef tile_decoder_FF.spef tile_decoder_func.sdc \
-	tile_decoder_shift.sdc south_edge_pins.txt
+	tile_decoder_SS_early.lib tile_decoder_FF_early.lib tile_decoder.v tile_decoder_SS.spef \
+	tile_decoder_FF.spef tile_decoder_func.sdc tile_decoder_shift.sdc south_edge_pins.txt
 VIEW_SESSION = BUILD_DIR=$(VIEW_BUILD) VIEWS_DIR=$(VIEWS) VIEW=$(1) $(OPENROAD) -log $(VIEW_BUILD)/logs/views_$(1).log $(VIEWS)/view.tcl
 
 .PHONY: check-views
@@ -169,7 +291,9 @@ $(VIEWS)/view.tcl: FORCE | $(VIEWS)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: view.tcl changed"; fi
 $(VIEWS)/func_model.sdc: constraints/func.sdc constraints/flow.sdc | $(VIEWS)
 	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell\|^set_load' constraints/flow.sdc; } > $@
-$(VIEWS)/tile_decoder_%.lib $(VIEWS)/tile_decoder_%.spef: $(VIEW_BUILD)/6_final.odb $(VIEWS)/view.tcl $(VIEWS)/func_model.sdc
+$(VIEWS)/liberty_model.sdc: $(VIEWS)/func_model.sdc
+	grep -v '^set_input_delay\|^set_output_delay' $< > $@
+$(VIEWS)/tile_decoder_%.lib $(VIEWS)/tile_decoder_%_early.lib $(VIEWS)/tile_decoder_%.spef: $(VIEW_BUILD)/6_final.odb $(VIEWS)/view.tcl $(VIEWS)/liberty_model.sdc
 	$(call VIEW_SESSION,$*)
 $(VIEWS)/tile_decoder_%.sdc: $(VIEW_BUILD)/6_final.odb $(VIEWS)/view.tcl constraints/%.sdc constraints/flow.sdc $(VIEWS)/tile_decoder_SS.spef
 	$(call VIEW_SESSION,$*)

@@ -194,3 +194,181 @@ minutes, and ``check_all.sh`` read them back in 85 s::
 This ECO swapped two cells on input port paths to RVT, the buffer after
 ``scan_in[10]`` and a hold buffer on ``px_tready``. Neither is among the 24
 arcs that the check compares, whose worst difference is the fifth build's.
+
+Views with the block's OCV (release 1.2)
+----------------------------------------
+
+The views above carry no OCV. write_timing_model sets the constraints'
+derates aside: on release 1.2's ECO database at SS, a model written with the
+functional derates, one written with them unset, and one with a late derate
+of 1.05 on every instance were the same file byte for byte. A chip cannot
+make up for it. Its cell-delay derates reach the block's clock-to-output arcs
+but not the setup and hold arcs, and the one table of each output held the
+late delay, which the chip's hold checks then took as the early one. Against
+flat timing with the derates, release 1.2's views were optimistic on every
+arc of the check (table below): by 23 to 25 ps on the setup and hold of
+``bs_tdata[64]`` at SS, and by 46 ps at SS and 27 ps at FF on the early
+clock-to-output of ``px_tdata[64]``. Of those 46 ps, 25 ps come without any
+derate, because the kit's pin capacitance ranges give the early path smaller
+loads.
+
+Each corner now has two Liberty views, both written in the corner's own
+session. write_timing_model still gives the pins, the arcs and the tables,
+from the model constraints without their port delays (``liberty_model.sdc``
+in the views folder), which the tool sets aside in any case and which came
+out the same model. Every value in the tables is then timed again flat on the
+final database with the derates kept. A setup arc is the late data against
+the early clock plus the register's setup, and a hold arc the late clock
+against the early data plus the hold, with each input launched at the port by
+the clock that captures it. Each clock-to-output is timed at the seven loads
+of its table, late into ``tile_decoder_SS.lib`` and early into
+``tile_decoder_SS_early.lib`` (and so for FF). Both views carry the same setup
+and hold arcs. A chip reads the first with ``read_liberty -max`` and the
+second with ``-min``, so its setup checks take late arrivals and its hold
+checks early ones, and neither passes a path that flat timing with the
+derates fails. The transition tables keep the model's values, since a derate
+changes no slew, and so do the clock tree paths, which serve the chip's tree
+builder rather than its checks. With the derates unset, the same timing gave
+the model's own values to within 0.0001 ps on the checks and 0.01 ps on the
+delay tables (SS), so it measures what the tool measures.
+
+The check now times its arcs twice at each corner: as before without the
+derates, for the die, ports, straps and mode constraints, and again with them
+(``scripts/check_views.tcl`` with ``FLAT_CORNER`` set). It reads the four
+views into the chip top with ``-max`` and ``-min`` and compares 32 arcs: the
+setup and hold of ``bs_tdata[64]`` and ``csr_addr[0]``, and the late and
+early clock-to-output of ``px_tdata[64]`` and ``irq`` at 4 fF, each edge at
+each corner. Each must come within 0.5 ps of flat timing with the derates, in
+place of the earlier 1% or 0.5 ps.
+
+Commands
+~~~~~~~~
+
+The scratch folder ``BUILD`` held links to the final database, GDS, netlist
+and pin order of release 1.2's ECO from the eleventh release build. Every
+OpenROAD session ran on 4 threads.
+
+.. code-block:: sh
+
+   make -o $BUILD/6_final.odb views VIEW_BUILD=$BUILD VIEWS=$BUILD/views \
+     OPENROAD="openroad -no_init -threads 4 -exit"
+   make -o $BUILD/6_final.odb check-views VIEW_BUILD=$BUILD VIEWS=$BUILD/views
+
+The views took 4 minutes 27 seconds in five sessions, and the check 2 minutes
+31 seconds, of which 71 s and 75 s were the two flat sessions of SS and FF.
+
+.. list-table:: Release 1.2's views against flat timing with the derates
+   :header-rows: 1
+
+   * - Arc, rising edge
+     - View before (ps)
+     - Flat with derates (ps)
+     - View after (ps)
+   * - SS ``bs_tdata[64]`` setup
+     - -112.107
+     - -89.390
+     - -89.390
+   * - SS ``bs_tdata[64]`` hold
+     - 151.328
+     - 174.451
+     - 174.451
+   * - SS ``csr_addr[0]`` setup
+     - 63.348
+     - 69.752
+     - 69.752
+   * - SS ``px_tdata[64]`` late
+     - 449.327
+     - 471.510
+     - 471.788
+   * - SS ``px_tdata[64]`` early
+     - 449.327
+     - 402.870
+     - 403.121
+   * - FF ``bs_tdata[64]`` hold
+     - 115.122
+     - 129.652
+     - 129.652
+   * - FF ``px_tdata[64]`` late
+     - 272.477
+     - 285.967
+     - 286.096
+   * - FF ``px_tdata[64]`` early
+     - 272.477
+     - 245.551
+     - 245.667
+
+The views before are release 1.2's as its check read them in the eleventh
+build, where one view served both the late and the early paths. Their input
+arcs had matched flat timing without the derates to 0.001 ps.
+
+The check's output
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS check_views gds: top cells tile_decoder, extent 245.808 x 154.440 um at (0.000, 0.000) against the die 245.808 x 154.440 um
+   PASS check_views pins: 367 signal pins on the west and south edges, VDD and VSS on 22 and 23 M9 straps, macro 245.808 x 154.440 um
+   PASS check_views south_order: 264 south pins in the LEF, 0 positions differ from views/south_edge_pins.txt
+   PASS check_views ports: 367 netlist ports, with their directions, in the final database, the LEF and the four Liberty views, and VDD and VSS as supplies
+     SS px_tdata[64] late  rise on clk     Liberty   471.788 ps, flat   471.510 ps
+     SS px_tdata[64] early rise on clk     Liberty   403.121 ps, flat   402.870 ps
+     SS irq          late  rise on clk     Liberty   432.610 ps, flat   432.290 ps
+   PASS check_views arcs: 32 of 32 port arcs at SS and FF within 0.5 ps of flat timing with the derates, worst 0.320 ps off
+   PASS check_views sdc: func (clk 943.0 reg_clk 10000.0 ps), shift (clk 10000.0 reg_clk 10000.0 ps) read back on the final database without a warning
+
+The input arcs agree to 0.001 ps, and the clock-to-output arcs are 0.11 to
+0.32 ps later in the views, as before.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each bad input was put into a folder of links to the new views, as in
+*Failing inputs* above, and read back by ``scripts/check_views.sh``. Each run
+exited with status 1, and every other line passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failing output
+   * - release 1.2's ``tile_decoder_SS.lib``, written without the derates, as
+       the late SS view
+     - ``SS bs_tdata[64] setup fall on clk Liberty -73.635 ps, flat -48.777
+       ps, off by -24.858 ps``, ``FAIL check_views arcs: 24 of 32 port arcs
+       at SS and FF within 0.5 ps of flat timing with the derates, worst
+       24.858 ps off``
+   * - ``liberty_arc_shifted.tcl`` on the late FF view
+     - ``FF px_tdata[64] late rise on clk Liberty 291.096 ps, flat 285.967
+       ps, off by 5.129 ps``, ``FAIL check_views arcs: 31 of 32 port arcs at
+       SS and FF within 0.5 ps of flat timing with the derates, worst 5.129
+       ps off``
+   * - ``lef_south_pins_swapped.tcl``
+     - ``FAIL check_views south_order: 264 south pins in the LEF, 2 positions
+       differ from views/south_edge_pins.txt``
+   * - ``liberty_early_delays_late.tcl``: the early SS view written from the
+       late one
+     - ``SS px_tdata[64] early rise on clk Liberty 471.788 ps, flat 402.870
+       ps, off by 68.918 ps``, ``FAIL check_views arcs: 28 of 32 port arcs at
+       SS and FF within 0.5 ps of flat timing with the derates, worst 68.918
+       ps off``
+
+With the view written without the derates, the eight SS arcs of setup and of
+the late delay failed, and the hold arcs passed, because the chip top takes
+hold from the early view.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The hold arcs of the late views and the setup arcs of the early views,
+  which a chip that reads both does not use. They are written from the same
+  figures as the ones it uses, and are not compared.
+- Arcs other than the 32 listed, although every arc of the four views is
+  timed in the same way.
+- The transition tables of the early views, which keep the late path's
+  slews.
+- Sign-off on the rebuilt views. Neither ``make signoff`` nor
+  ``scripts/check_all.sh`` was run, and the new fault has no entry in the
+  sign-off configuration yet.
+
+Hold at the block's outputs, listed above as not checked, is now covered by
+the early views.

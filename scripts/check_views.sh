@@ -11,13 +11,13 @@ work=$build/checks/views
 threads=${CHECK_THREADS:-4}
 python=${PYTHON_EXE:-python3}
 mkdir -p "$work"
-rm -f "$work"/figures_*.txt
+rm -f "$work"/figures_*.txt "$work"/derated_*.txt
 status=0
 echo "check_views: views in $views, database $build/6_final.odb"
 
 # Take the flat figures at each corner
 for corner in SS FF; do
-  echo "check_views: flat timing at $corner"
+  echo "check_views: flat timing at $corner without the derates"
   start=$SECONDS
   if ! BUILD_DIR=$build VIEWS_DIR=$views VIEW_CORNER=$corner FIGURES=$work/figures_$corner.txt \
        openroad -no_init -threads "$threads" -exit scripts/view_figures.tcl > "$work/figures_$corner.log" 2>&1; then
@@ -25,6 +25,13 @@ for corner in SS FF; do
     status=1
   fi
   grep -E '^view_figures: (SS|FF) ' "$work/figures_$corner.log"
+  echo "check_views: flat timing with the derates at $corner"
+  if ! BUILD_DIR=$build VIEWS_DIR=$views FIGURES_DIR=$work FLAT_CORNER=$corner \
+       openroad -no_init -threads "$threads" -exit scripts/check_views.tcl > "$work/derated_$corner.log" 2>&1; then
+    grep -E '^FAIL' "$work/derated_$corner.log" || echo "FAIL check_views: flat timing with the derates at $corner stopped, see $work/derated_$corner.log"
+    status=1
+  fi
+  grep -E '^check_views: (SS|FF) ' "$work/derated_$corner.log"
   echo "check_views: flat timing at $corner took $((SECONDS - start)) s"
 done
 

@@ -1,6 +1,6 @@
 # Hand-off views read back
 
-# usage: BUILD_DIR=build/flow VIEWS_DIR=build/flow/views FIGURES_DIR=DIR openroad -no_init -exit scripts/check_views.tcl
+# usage: BUILD_DIR=build/flow VIEWS_DIR=build/flow/views FIGURES_DIR=DIR [FLAT_CORNER=SS] openroad -no_init -exit scripts/check_views.tcl
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 set work $::env(FIGURES_DIR)
@@ -9,13 +9,98 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corners {SS FF}
 set failed 0
 
+# Time the arcs flat with the derates
+# Run with FLAT_CORNER set, this session times the arcs of the flat figures
+# again on the final database, with the constraints' derates kept: setup as
+# late data against the early clock, hold as the reverse, and each output's
+# late and early arrival at the figures' load.
+if {[info exists ::env(FLAT_CORNER)]} {
+  set corner $::env(FLAT_CORNER)
+  foreach file [list $build/6_final.odb $views/tile_decoder_$corner.spef $views/func_model.sdc $work/figures_$corner.txt] {
+    if {![file exists $file]} {
+      puts "FAIL check_views: no file $file"
+      exit 1
+    }
+  }
+  set file [open $work/figures_$corner.txt]
+  set arcs {}
+  set load ""
+  foreach line [split [string trim [read $file]] "\n"] {
+    set rest [lassign $line key]
+    if {$key eq "arc"} { lappend arcs [lrange $rest 0 3] }
+    if {$key eq "load"} { set load [lindex $rest 0] }
+  }
+  close $file
+  if {![llength $arcs] || $load eq ""} {
+    puts "FAIL check_views: figures_$corner.txt has no arcs or no load"
+    exit 1
+  }
+
+  # Read the corner
+  puts "check_views: reading $build/6_final.odb at $corner"
+  read_db $build/6_final.odb
+  set lib_dir $platform/lib/NLDM
+  source $platform/liberty_suppressions.tcl
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_spef $views/tile_decoder_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $views/func_model.sdc
+  foreach arc $arcs {
+    if {[lindex $arc 1] eq "delay"} { set_load $load [get_ports [lindex $arc 0]] }
+  }
+
+  # Time each arc
+  set figures [open $work/derated_$corner.txt w]
+  foreach arc $arcs {
+    lassign $arc port check edge clock
+    if {$check eq "delay"} {
+      foreach {arrival side} {late max early min} {
+        set end [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side] 0]
+        if {$end eq "" || ![$end is_output_delay] || [get_name [$end target_clk]] ne $clock} {
+          puts "FAIL check_views: no $arrival path to $port on $clock at $corner"
+          exit 1
+        }
+        set value [expr {1e12 * [[$end path] arrival]}]
+        puts $figures [list arc $port $arrival $edge $clock [format %.3f $value]]
+        puts [format "check_views: %s %s %s %s %.3f ps with the derates" $corner $port $arrival $edge $value]
+      }
+      continue
+    }
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set worst ""
+    foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+      if {![$end is_check] || [get_name [$end target_clk]] ne $clock} continue
+      set path [$end path]
+      set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+      set latency [$end target_clk_delay]
+      set value [expr {1e12 * ($side eq "max" ? $delay - $latency + [$end margin] : $latency - $delay + [$end margin])}]
+      if {$worst eq "" || $value > $worst} { set worst $value }
+    }
+    if {$worst eq ""} {
+      puts "FAIL check_views: no $check check from $port on $clock at $corner"
+      exit 1
+    }
+    puts $figures [list arc $port $check $edge $clock [format %.3f $worst]]
+    puts [format "check_views: %s %s %s %s %.3f ps with the derates" $corner $port $check $edge $worst]
+  }
+  close $figures
+  exit
+}
+
 proc verdict {name pass text} {
   puts "[expr {$pass ? "PASS" : "FAIL"}] check_views $name: $text"
   if {!$pass} { set ::failed 1 }
 }
 
 foreach file [list $views/tile_decoder.v $views/tile_decoder.lef $views/tile_decoder_SS.lib $views/tile_decoder_FF.lib \
-  $work/figures_SS.txt $work/figures_FF.txt $order_file] {
+  $views/tile_decoder_SS_early.lib $views/tile_decoder_FF_early.lib $work/figures_SS.txt $work/figures_FF.txt \
+  $work/derated_SS.txt $work/derated_FF.txt $order_file] {
   if {![file exists $file]} {
     puts "FAIL check_views: no file $file"
     exit 1
@@ -23,6 +108,7 @@ foreach file [list $views/tile_decoder.v $views/tile_decoder.lef $views/tile_dec
 }
 
 # Load the flat figures
+# The arcs are taken with the derates, and the rest as timed without them.
 set figures {}
 set arcs {}
 set sdcs {}
@@ -35,13 +121,18 @@ foreach corner $corners {
   foreach line $lines {
     set rest [lassign $line key]
     switch -- $key {
-      arc { dict lappend arcs $corner $rest }
+      arc {}
       port { if {$corner eq "SS"} { dict set database_ports {*}$rest } }
       strap { if {$corner eq "SS"} { dict lappend straps [lindex $rest 0] [lrange $rest 1 end] } }
       sdc { dict lappend sdcs $corner $rest }
       default { dict set figures $corner $key $rest }
     }
   }
+  set file [open $work/derated_$corner.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[lindex $line 0] eq "arc"} { dict lappend arcs $corner [lrange $line 1 end] }
+  }
+  close $file
 }
 foreach corner $corners {
   foreach key {database die load} {
@@ -208,43 +299,47 @@ verdict south_order [expr {!$differences && [llength $placed]}] \
   "[llength $placed] south pins in the LEF, $differences positions differ from $order_file"
 
 # Read the Liberty views
+# As a chip reads them, the late view of each corner for the late paths and
+# the early view for the early ones.
 define_corners {*}$corners
 foreach corner $corners {
-  puts "check_views: reading $views/tile_decoder_$corner.lib"
-  if {[catch {read_liberty -corner $corner $views/tile_decoder_$corner.lib} message]} {
-    puts "FAIL check_views: tile_decoder_$corner.lib does not read: $message"
-    exit 1
-  }
-  set library [sta::find_liberty tile_decoder_$corner]
-  if {$library eq "NULL" || [$library find_liberty_cell tile_decoder] eq "NULL"} {
-    puts "FAIL check_views: tile_decoder_$corner.lib has no library tile_decoder_$corner with a cell tile_decoder"
-    exit 1
-  }
-  set liberty_ports {}
-  set liberty_supplies {}
-  set iterator [[$library find_liberty_cell tile_decoder] liberty_port_iterator]
-  while {[$iterator has_next]} {
-    set port [$iterator next]
-    set direction [sta::liberty_port_direction $port]
-    if {$direction in {power ground}} {
-      dict set liberty_supplies [get_name $port] $direction
-    } elseif {[$port is_bus]} {
-      set members [$port member_iterator]
-      while {[$members has_next]} { dict set liberty_ports [get_name [$members next]] $direction }
-      $members finish
-    } else {
-      dict set liberty_ports [get_name $port] $direction
+  foreach {name side} [list tile_decoder_$corner max tile_decoder_${corner}_early min] {
+    puts "check_views: reading $views/$name.lib with -$side"
+    if {[catch {read_liberty -corner $corner -$side $views/$name.lib} message]} {
+      puts "FAIL check_views: $name.lib does not read: $message"
+      exit 1
     }
-  }
-  $iterator finish
-  lappend faults {*}[port_faults "tile_decoder_$corner.lib" $liberty_ports $netlist_ports]
-  if {[lsort -stride 2 $liberty_supplies] ne {VDD power VSS ground}} {
-    lappend faults "tile_decoder_$corner.lib gives the supplies as {$liberty_supplies}"
+    set library [sta::find_liberty $name]
+    if {$library eq "NULL" || [$library find_liberty_cell tile_decoder] eq "NULL"} {
+      puts "FAIL check_views: $name.lib has no library $name with a cell tile_decoder"
+      exit 1
+    }
+    set liberty_ports {}
+    set liberty_supplies {}
+    set iterator [[$library find_liberty_cell tile_decoder] liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      set direction [sta::liberty_port_direction $port]
+      if {$direction in {power ground}} {
+        dict set liberty_supplies [get_name $port] $direction
+      } elseif {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} { dict set liberty_ports [get_name [$members next]] $direction }
+        $members finish
+      } else {
+        dict set liberty_ports [get_name $port] $direction
+      }
+    }
+    $iterator finish
+    lappend faults {*}[port_faults "$name.lib" $liberty_ports $netlist_ports]
+    if {[lsort -stride 2 $liberty_supplies] ne {VDD power VSS ground}} {
+      lappend faults "$name.lib gives the supplies as {$liberty_supplies}"
+    }
   }
 }
 foreach fault [lrange $faults 0 9] { puts "  $fault" }
 verdict ports [expr {![llength $faults]}] \
-  "[dict size $netlist_ports] netlist ports, with their directions, in the final database, the LEF and both Liberty views, and VDD and VSS as supplies"
+  "[dict size $netlist_ports] netlist ports, with their directions, in the final database, the LEF and the four Liberty views, and VDD and VSS as supplies"
 
 # Place the block in a chip
 # A top with the block's ports, one instance of the abstract and the Liberty
@@ -267,10 +362,13 @@ if {[catch {link_design views_top} message]} {
 
 # Time the port arcs
 # The clocks are propagated, as in a chip after its tree. With ideal clocks
-# the timer would take the views' clock tree paths off every arc.
+# the timer would take the views' clock tree paths off every arc. Each arc
+# must come within 0.5 ps of flat timing with the derates. The clock-to-output
+# tables read about 0.3 ps late where the chip interpolates them at the load.
 create_clock -name clk -period 943 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
+set tolerance 0.5
 set arc_faults 0
 set arc_count 0
 set worst 0.0
@@ -278,10 +376,10 @@ foreach corner $corners {
   set load [dict get $figures $corner load]
   foreach arc [dict get $arcs $corner] {
     lassign $arc port check edge clock flat
-    if {$check eq "delay"} {
+    if {$check in {late early}} {
       set_output_delay 0 -clock $clock [get_ports $port]
       set_load $load [get_ports $port]
-      set end [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay max -scenes $corner] 0]
+      set end [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay [expr {$check eq "late" ? "max" : "min"}] -scenes $corner] 0]
       set value [expr {$end eq "" ? "" : 1e12 * [[$end path] arrival]}]
     } else {
       set_input_delay 0 -clock $clock [get_ports $port]
@@ -296,14 +394,14 @@ foreach corner $corners {
     }
     set difference [expr {$value - $flat}]
     set worst [expr {max($worst, abs($difference))}]
-    set pass [expr {abs($difference) <= max(0.5, 0.01 * abs($flat))}]
+    set pass [expr {abs($difference) <= $tolerance}]
     if {!$pass} { incr arc_faults }
     puts [format "  %s %-12s %-5s %-4s on %-7s Liberty %9.3f ps, flat %9.3f ps%s" $corner $port $check $edge $clock $value $flat \
       [expr {$pass ? "" : ", off by [format %.3f $difference] ps"}]]
   }
 }
-verdict arcs [expr {$arc_count && !$arc_faults}] [format "%d of %d port arcs at SS and FF within 1%% or 0.5 ps of flat timing, worst %.3f ps off" \
-  [expr {$arc_count - $arc_faults}] $arc_count $worst]
+verdict arcs [expr {$arc_count && !$arc_faults}] [format "%d of %d port arcs at SS and FF within %.1f ps of flat timing with the derates, worst %.3f ps off" \
+  [expr {$arc_count - $arc_faults}] $arc_count $tolerance $worst]
 
 # Judge the mode constraints
 set sdc_faults {}

@@ -109,6 +109,14 @@ command = "scripts/check_views.sh"
 says = "FAIL check_views arcs"
 needs = ["build/flow/6_final.odb", "build/flow/views/*"]
 
+# Late delays in the early SS Liberty view
+[[fault]]
+name = "liberty_early_delays_late"
+build = "FAULT_SOURCE=build/flow/views/tile_decoder_SS.lib FAULT_OUTPUT=build/flow/views/tile_decoder_SS_early.lib openroad -no_init -exit tests/faults/liberty_early_delays_late.tcl"
+command = "scripts/check_views.sh"
+says = "FAIL check_views arcs"
+needs = ["build/flow/6_final.odb", "build/flow/views/*"]
+
 # Hold buffers past the count
 [[fault]]
 name = "hold_buffers_added"

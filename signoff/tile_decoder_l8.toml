@@ -107,6 +107,14 @@ command = "BUILD_DIR=build/l8 scripts/check_views.sh"
 says = "FAIL check_views arcs"
 needs = ["build/l8/6_final.odb", "build/l8/views/*"]
 
+# Late delays in the early SS Liberty view
+[[fault]]
+name = "liberty_early_delays_late"
+build = "FAULT_SOURCE=build/l8/views/tile_decoder_SS.lib FAULT_OUTPUT=build/l8/views/tile_decoder_SS_early.lib openroad -no_init -exit tests/faults/liberty_early_delays_late.tcl"
+command = "BUILD_DIR=build/l8 scripts/check_views.sh"
+says = "FAIL check_views arcs"
+needs = ["build/l8/6_final.odb", "build/l8/views/*"]
+
 # Hold buffers past the count
 [[fault]]
 name = "hold_buffers_added"
