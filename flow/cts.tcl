@@ -18,11 +18,37 @@ proc report_tree {} {
   }
 }
 
+# Take a clock arrival as sign-off does
+# Sign-off times one corner at a time and takes the midpoint of the early and
+# late arrival of the rising edge, under the same derates. With both corners
+# loaded, a pin's minimum arrival is the fast corner's, so the slow corner's
+# paths are read from the timing graph one by one. The late arrival is asked
+# for first, because it brings the arrivals up to date.
+proc clock_arrival {pin} {
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set found [dict create min {} max {}]
+  foreach side {min max} {
+    set iterator [$vertex path_iterator rise $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[regexp {^\d+ slow } [$path tag]]} { dict lappend found $side [sta::time_sta_ui [$path arrival]] }
+    }
+    $iterator finish
+  }
+  if {![llength [dict get $found min]] || ![llength [dict get $found max]]} {
+    error "cts: no early and late arrival at [get_full_name $pin] at the slow corner"
+  }
+  set early [tcl::mathfunc::min {*}[dict get $found min]]
+  set late [tcl::mathfunc::max {*}[dict get $found max]]
+  return [expr {($early + $late) / 2.0}]
+}
+
 # Mean arrival at the core clock's registers
 proc mean_register_arrival {} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend arrivals [clock_arrival $pin]
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
@@ -38,7 +64,7 @@ proc trunk_nets {} {
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL" || [buffered_from $input] ne "clk"} continue
     lassign [$inst getLocation] x y
-    lappend nets [list [[$inst findITerm Y] getNet] [get_property [get_pins $name/Y] arrival_max_rise] $x $y]
+    lappend nets [list [[$inst findITerm Y] getNet] [clock_arrival [get_pins $name/Y]] $x $y]
   }
   return $nets
 }
@@ -64,7 +90,7 @@ proc pair_error {feed mean pass} {
   set arrivals {}
   foreach {inst gate} [lrange $feed 1 end] {
     set pin [get_pins "[$inst getName]/clk"]
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [clock_arrival $pin]
     lappend arrivals $arrival
     puts [format "cts: pass %s, %s/clk at %.1f ps, %+.1f from the mean of %.1f, slew %.1f ps" $pass [$inst getName] \
       $arrival [expr {$arrival - $mean}] $mean [get_property $pin slew_max_rise]]
@@ -95,7 +121,7 @@ proc balance_macros {feeds} {
         dict set best $name [list $error $input]
       }
       if {abs($error) <= 10 || $pass == 6} continue
-      set target [expr {[get_property [get_pins $name/A] arrival_max_rise] - $error}]
+      set target [expr {[clock_arrival [get_pins $name/A]] - $error}]
       lassign [$buffer getLocation] x y
       set net [nearest_net $nets $x $y [expr {$target - 12}] [expr {$target + 12}] [dict get $tried $name]]
       if {$net eq ""} continue
@@ -268,6 +294,146 @@ foreach inst [$block getInsts] {
 puts "cts: $moved registers moved from trunk nets to leaves"
 estimate_parasitics -placement
 
+
+# Find the side of a macro on which a point stands
+proc macro_side {box x y} {
+  lassign $box left bottom right top
+  if {$y > $bottom && $y < $top} {
+    if {$x <= $left} { return west }
+    if {$x >= $right} { return east }
+  }
+  if {$x > $left && $x < $right} {
+    if {$y <= $bottom} { return south }
+    if {$y >= $top} { return north }
+  }
+  return ""
+}
+
+# Tell whether a macro stands between two points
+proc across_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    set sides [list [macro_side $box $x1 $y1] [macro_side $box $x2 $y2]]
+    if {$sides in {{west east} {east west} {south north} {north south}}} { return 1 }
+  }
+  return 0
+}
+
+# Split leaves that reach across a macro
+# The tree builder clusters sinks without regard to the macros. In release 1.2
+# one leaf of the color converter held four flops in the channel west of bank 5
+# and eight east of it. Its buffer, put at their middle over the macro, was
+# legalized 9 um south of the row, and the routed leaf reached the channel
+# flops over the macro through 62 um of wire, for a clock-pin slew of 42.9 ps
+# at TT. The sinks on one side of such a macro, the side away from the buffer
+# or else the smaller group, are moved to the nearest leaf of their own root
+# that no macro separates from them, if it is nearer than their own buffer.
+# The buffer is then put back at the middle of the sinks it keeps.
+set macro_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set split_leaves 0
+set moved 0
+dict for {root items} $leaves {
+  foreach item $items {
+    lassign $item net own_x own_y
+    set buffer ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if {$buffer eq "" || [llength $sinks] < 2} continue
+    lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+
+    # Find the sinks to move
+    set leaving {}
+    foreach box $macro_boxes {
+      set buffer_side [macro_side $box $buffer_x $buffer_y]
+      set sides [dict create]
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set side [macro_side $box $x $y]
+        if {$side ne ""} { dict lappend sides $side $iterm }
+      }
+      foreach {first second} {west east south north} {
+        if {![dict exists $sides $first] || ![dict exists $sides $second]} continue
+        set first_sinks [dict get $sides $first]
+        set second_sinks [dict get $sides $second]
+        if {$buffer_side eq $first} {
+          set group $second_sinks
+        } elseif {$buffer_side eq $second} {
+          set group $first_sinks
+        } else {
+          set group [expr {[llength $first_sinks] <= [llength $second_sinks] ? $first_sinks : $second_sinks}]
+        }
+        foreach iterm $group {
+          if {$iterm ni $leaving} { lappend leaving $iterm }
+        }
+      }
+    }
+    if {![llength $leaving]} continue
+
+    # Move each to a nearer leaf on its own side
+    set leaf_moved 0
+    foreach iterm $leaving {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
+      foreach other $items {
+        lassign $other candidate leaf_x leaf_y
+        if {$candidate eq $net || [llength [$candidate getITerms]] > 24 || [across_macro $leaf_x $leaf_y $x $y]} continue
+        set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$length < $best_distance} {
+          set best $candidate
+          set best_distance $length
+        }
+      }
+      set name [[$iterm getInst] getName]
+      if {$best eq ""} {
+        puts "cts: $name stays on [$net getName], since no leaf of its root on its side of the macro is nearer"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "cts: %s moved from %s across a macro to leaf %s, %.1f um away" $name [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+      incr leaf_moved
+    }
+    if {!$leaf_moved} continue
+    incr moved $leaf_moved
+
+    # Put the buffer back at the middle of its sinks
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$count} continue
+    set master [$buffer getMaster]
+    set x [expr {$sum_x / $count - [$master getWidth] / 2}]
+    set y [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s put at (%.1f, %.1f) for its %d sinks" [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+    incr split_leaves
+  }
+}
+puts "cts: $moved registers moved off $split_leaves leaves that reached across a macro"
+detailed_placement
+estimate_parasitics -placement
+
 # Find the registers on port paths
 # Sign-off holds the clock arrival at every register on a port path to within
 # 5% of the period of the register mean, at each corner. It counts the flops
@@ -318,7 +484,7 @@ proc top_tree_nets {} {
       lassign [$iterm getAvgXY] found x y
       if {$found} { lappend places [list $x $y] }
     }
-    lappend nets [list $net [get_property [get_pins $name/Y] arrival_max_rise] $places]
+    lappend nets [list $net [clock_arrival [get_pins $name/Y]] $places]
   }
   return $nets
 }
@@ -339,7 +505,7 @@ proc tree_error {root ports mean} {
   set arrivals {}
   set port_arrivals {}
   foreach pin [dict get $::tree_pins $root] {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [clock_arrival $pin]
     lappend arrivals $arrival
     if {[dict exists $ports [get_full_name $pin]]} { lappend port_arrivals $arrival }
   }
@@ -397,7 +563,7 @@ proc balance_trees {} {
         dict set best $name [list $error $input]
       }
       if {!$count || abs($error) <= 8 || $pass == 6} continue
-      set target [expr {[get_property [get_pins "$name/[dict get $inputs $root]"] arrival_max_rise] - $error}]
+      set target [expr {[clock_arrival [get_pins "$name/[dict get $inputs $root]"]] - $error}]
       lassign [$term getAvgXY] found x y
       set choice ""
       set choice_distance 1e18
@@ -524,11 +690,13 @@ foreach inst $macros gate $macro_gates {
 
 # Feed each pair through a buffer of its own
 # The pair's two gates hang on one buffer between them, so that the twins keep
-# a common clock path. The first feed is the nearest trunk net that arrives 130
-# to 190 ps before the flops' mean, since the feed buffer, the gate and the pin
-# buffer take about 90 ps at SS. Below the macro row, 85 um from the pin, a
-# macro pin's wire gave a slew of 166 ps at SS, so the feed reaches only the
-# pair's buffer.
+# a common clock path. The first feed is the nearest trunk net that arrives 115
+# to 175 ps before the flops' mean, since the feed buffer, the gate and the pin
+# buffer take about 85 ps at SS. The window of 130 to 190 ps, set on late
+# arrivals, took the register tree's root nets on the midpoint, and their
+# added load left that tree 20 ps late after it had been balanced. Below the
+# macro row, 85 um from the pin, a macro pin's wire gave a slew of 166 ps at
+# SS, so the feed reaches only the pair's buffer.
 set mean [mean_register_arrival]
 set nets [trunk_nets]
 puts [format "cts: mean flop arrival on clk %.1f ps, %d trunk nets" $mean [llength $nets]]
@@ -540,9 +708,9 @@ dict for {pair members} $pairs {
   lassign [[lindex $members 3] getLocation] x2 y2
   set x [expr {($x1 + $x2) / 2}]
   set y [expr {($y1 + $y2) / 2 - [$feed_master getHeight]}]
-  set source [nearest_net $nets $x $y [expr {$mean - 190}] [expr {$mean - 130}]]
+  set source [nearest_net $nets $x $y [expr {$mean - 175}] [expr {$mean - 115}]]
   if {$source eq ""} {
-    error "cts: no trunk net arrives 130 to 190 ps before the mean for the $pair"
+    error "cts: no trunk net arrives 115 to 175 ps before the mean for the $pair"
   }
   set feed_buffer [odb::dbInst_create $block $feed_master "clkbuf_macro_pair_$index"]
   [$feed_buffer findITerm A] connect $source
@@ -554,7 +722,8 @@ dict for {pair members} $pairs {
   }
   $feed_buffer setLocation $x $y
   $feed_buffer setPlacementStatus PLACED
-  puts "cts: $pair on clkbuf_macro_pair_$index, fed from [$source getName]"
+  set arrival [lindex [lsearch -inline -index 0 $nets $source] 1]
+  puts [format "cts: %s on clkbuf_macro_pair_%d, fed from %s at %.1f ps" $pair $index [$source getName] $arrival]
   lappend feeds [list $feed_buffer {*}$members]
   incr index
 }
