@@ -44,11 +44,16 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Take the late arrival alone
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
 # Mean arrival at the core clock's registers
-proc mean_register_arrival {} {
+proc mean_register_arrival {{measure clock_arrival}} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
-    lappend arrivals [clock_arrival $pin]
+    lappend arrivals [$measure $pin]
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
@@ -56,7 +61,7 @@ proc mean_register_arrival {} {
 # List the ungated tree's nets above the leaves
 # Each entry holds the net, the arrival at its driver's output and the
 # driver's place.
-proc trunk_nets {} {
+proc trunk_nets {{measure clock_arrival}} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -64,7 +69,7 @@ proc trunk_nets {} {
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL" || [buffered_from $input] ne "clk"} continue
     lassign [$inst getLocation] x y
-    lappend nets [list [[$inst findITerm Y] getNet] [clock_arrival [get_pins $name/Y]] $x $y]
+    lappend nets [list [[$inst findITerm Y] getNet] [$measure [get_pins $name/Y]] $x $y]
   }
   return $nets
 }
@@ -104,6 +109,10 @@ proc pair_error {feed mean pass} {
 # once for each pair, because the wire to a far net can overshoot and the moves
 # then cycle. Each pair returns to the best net it met, and its feed buffer is
 # then sized to close the rest. Every move is timed afresh.
+# The target is taken from the arrival at the driver of the pair's present
+# net, not at the feed buffer's input, because the feed stands about 100 um
+# from the trunk and that wire would count twice. Taken at the input, the
+# chunk pair stayed 41 ps early with no net in reach.
 proc balance_macros {feeds} {
   set best [dict create]
   set tried [dict create]
@@ -121,7 +130,9 @@ proc balance_macros {feeds} {
         dict set best $name [list $error $input]
       }
       if {abs($error) <= 10 || $pass == 6} continue
-      set target [expr {[clock_arrival [get_pins $name/A]] - $error}]
+      set present [lsearch -inline -index 0 $nets $input]
+      set source [expr {[llength $present] ? [lindex $present 1] : [clock_arrival [get_pins $name/A]]}]
+      set target [expr {$source - $error}]
       lassign [$buffer getLocation] x y
       set net [nearest_net $nets $x $y [expr {$target - 12}] [expr {$target + 12}] [dict get $tried $name]]
       if {$net eq ""} continue
@@ -690,16 +701,18 @@ foreach inst $macros gate $macro_gates {
 
 # Feed each pair through a buffer of its own
 # The pair's two gates hang on one buffer between them, so that the twins keep
-# a common clock path. The first feed is the nearest trunk net that arrives 115
-# to 175 ps before the flops' mean, since the feed buffer, the gate and the pin
-# buffer take about 85 ps at SS. The window of 130 to 190 ps, set on late
-# arrivals, took the register tree's root nets on the midpoint, and their
-# added load left that tree 20 ps late after it had been balanced. Below the
-# macro row, 85 um from the pin, a macro pin's wire gave a slew of 166 ps at
-# SS, so the feed reaches only the pair's buffer.
-set mean [mean_register_arrival]
-set nets [trunk_nets]
-puts [format "cts: mean flop arrival on clk %.1f ps, %d trunk nets" $mean [llength $nets]]
+# a common clock path. The first feed is the nearest trunk net that arrives 130
+# to 190 ps before the flops' mean, since the feed buffer, the gate and the pin
+# buffer take about 90 ps at SS. Below the macro row, 85 um from the pin, a
+# macro pin's wire gave a slew of 166 ps at SS, so the feed reaches only the
+# pair's buffer.
+# The window is read on late arrivals, on which it was set. Read on the
+# midpoint, it took the register tree's root nets, whose added load left that
+# tree 24 ps late after it had been balanced, or a top tree net from which the
+# pair could not be balanced (41 ps early).
+set mean [mean_register_arrival late_arrival]
+set nets [trunk_nets late_arrival]
+puts [format "cts: mean flop arrival on clk %.1f ps (late), %d trunk nets" $mean [llength $nets]]
 set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set feeds {}
 set index 0
@@ -708,9 +721,9 @@ dict for {pair members} $pairs {
   lassign [[lindex $members 3] getLocation] x2 y2
   set x [expr {($x1 + $x2) / 2}]
   set y [expr {($y1 + $y2) / 2 - [$feed_master getHeight]}]
-  set source [nearest_net $nets $x $y [expr {$mean - 175}] [expr {$mean - 115}]]
+  set source [nearest_net $nets $x $y [expr {$mean - 190}] [expr {$mean - 130}]]
   if {$source eq ""} {
-    error "cts: no trunk net arrives 115 to 175 ps before the mean for the $pair"
+    error "cts: no trunk net arrives 130 to 190 ps before the mean for the $pair"
   }
   set feed_buffer [odb::dbInst_create $block $feed_master "clkbuf_macro_pair_$index"]
   [$feed_buffer findITerm A] connect $source
@@ -723,7 +736,7 @@ dict for {pair members} $pairs {
   $feed_buffer setLocation $x $y
   $feed_buffer setPlacementStatus PLACED
   set arrival [lindex [lsearch -inline -index 0 $nets $source] 1]
-  puts [format "cts: %s on clkbuf_macro_pair_%d, fed from %s at %.1f ps" $pair $index [$source getName] $arrival]
+  puts [format "cts: %s on clkbuf_macro_pair_%d, fed from %s at %.1f ps (late)" $pair $index [$source getName] $arrival]
   lappend feeds [list $feed_buffer {*}$members]
   incr index
 }

@@ -11,13 +11,22 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 
-# Time the final database on extracted parasitics
-puts "clock_tree_arrivals: $::env(DATABASE) with $::env(SPEF) at $corner"
+# Time the database on extracted or estimated parasitics
+# Without SPEF the wires are estimated as the clock tree stage estimates them.
 read_db $::env(DATABASE)
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-report_parasitic_annotation
+if {[info exists ::env(SPEF)]} {
+  puts "clock_tree_arrivals: $::env(DATABASE) with $::env(SPEF) at $corner"
+  read_spef $::env(SPEF)
+  read_sdc constraints/func.sdc
+  report_parasitic_annotation
+} else {
+  puts "clock_tree_arrivals: $::env(DATABASE) with placement estimates at $corner"
+  read_sdc constraints/func.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layers {M4 M5}
+  estimate_parasitics -placement
+}
 
 # Find the clock gate or port at the root of a clock net
 proc root_of {net} {
@@ -44,11 +53,13 @@ if {[llength [all_registers -fall_clock clk -clock_pins]]} {
 }
 set trees [dict create]
 set all {}
+set macro_pins {}
 foreach pin [all_registers -rise_clock clk -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
   set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  if {[$master isBlock]} { lappend macro_pins [list [get_full_name $pin] $latency] }
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
   set root [root_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
   dict lappend trees [string map {\\ {}} $root] $latency
   lappend all $latency
@@ -63,4 +74,10 @@ foreach tree [lsort [dict keys $trees]] {
   set tree_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   puts [format "%-44s %9d %8.1f %+7.1f %+7.1f %+7.1f" $tree [llength $latencies] $tree_mean \
     [expr {$tree_mean - $mean}] [expr {[lindex $latencies 0] - $mean}] [expr {[lindex $latencies end] - $mean}]]
+}
+
+# Print each macro clock pin against the mean
+foreach item [lsort -index 0 $macro_pins] {
+  lassign $item pin latency
+  puts [format "%-44s %9s %8.1f %+7.1f" $pin macro $latency [expr {$latency - $mean}]]
 }
