@@ -18,6 +18,16 @@ proc report_tree {} {
   }
 }
 
+# Choose the arrival measure
+# The eight-lane derivative balances on the midpoint of the early and late
+# arrival, which sign-off judges. The base keeps the late arrival on which
+# release 1.2 was signed off, because on its placement the midpoint balance
+# left port registers 57.4 ps from the mean until the trees are balanced again
+# after the macro feeds.
+set lanes [expr {[info exists ::env(TD_LANES)] ? $::env(TD_LANES) : 4}]
+set ::arrival_measure [expr {$lanes == 8 ? "midpoint" : "late"}]
+puts "cts: trees balanced on the $::arrival_measure arrival"
+
 # Take a clock arrival as sign-off does
 # Sign-off times one corner at a time and takes the midpoint of the early and
 # late arrival of the rising edge, under the same derates. With both corners
@@ -25,6 +35,7 @@ proc report_tree {} {
 # paths are read from the timing graph one by one. The late arrival is asked
 # for first, because it brings the arrivals up to date.
 proc clock_arrival {pin} {
+  if {$::arrival_measure eq "late"} { return [get_property $pin arrival_max_rise] }
   get_property $pin arrival_max_rise
   set vertex [lindex [$pin vertices] 0]
   set found [dict create min {} max {}]
@@ -131,7 +142,7 @@ proc balance_macros {feeds} {
       }
       if {abs($error) <= 10 || $pass == 6} continue
       set present [lsearch -inline -index 0 $nets $input]
-      set source [expr {[llength $present] ? [lindex $present 1] : [clock_arrival [get_pins $name/A]]}]
+      set source [expr {[llength $present] && $::arrival_measure ne "late" ? [lindex $present 1] : [clock_arrival [get_pins $name/A]]}]
       set target [expr {$source - $error}]
       lassign [$buffer getLocation] x y
       set net [nearest_net $nets $x $y [expr {$target - 12}] [expr {$target + 12}] [dict get $tried $name]]

@@ -172,6 +172,27 @@ macro pairs, or the feeds placed before the trees are balanced, before the
 base is built with this stage. The leaf split and the midpoint balance both
 move the base's result.
 
+Measure by lane count
+---------------------
+
+Until the trees are balanced again after the macro feeds, the stage keeps
+late arrivals for the base and takes the midpoint for the eight-lane
+derivative only. In the base's mode the pair balancing also aims at the feed
+buffer's input as before. Run again on the same copy of the eleventh build's
+placement at four threads, the base's mode gave the leaf-split trial's figures
+to the last digit:
+
+.. code-block:: text
+
+   cts: trees balanced on the late arrival
+   cts: 10 registers moved off 5 leaves that reached across a macro
+   clock tree repair: worst setup slack at slow 2.721379 ps
+   clock tree repair: worst hold slack at fast 12.00208 ps
+   clock tree repair: 80327 cells, 4772 SLVT (5.9%), 863 s into the stage
+   clock tree repair: 1550 hold buffers, by cell: HB4xp67_ASAP7_75t_L 1550
+
+The base's result therefore moves by the leaf split alone.
+
 Not run
 -------
 
