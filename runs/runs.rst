@@ -368,3 +368,30 @@ Runs
      - 0
      - pass, 0 markers
      - 10,580 (80,929 cells)
+   * - `Clock-pin slew on the color converter's tree <clock_pin_slew.rst>`_,
+       trials on the eleventh build's placement
+     - clock tree stage: leaf split alone, then with the midpoint balance
+     - +2.7, then -1.6 (SS, estimates)
+     - not read
+     - +12.0 (FF, estimates)
+     - not run
+     - not run
+     - 80,327 and 80,913 cells
+   * - `Eight-lane derivative, first full pass <derivative_first_pass.rst>`_,
+       release 1.2's tree stage
+     - clock tree and global route; not routed
+     - -13.9 (tree), +2.9 (global route, repaired)
+     - not read
+     - +8.1 (FF, global route)
+     - 0
+     - not run
+     - 105,658 cells
+   * - `Eight-lane derivative, first full pass <derivative_first_pass.rst>`_
+     - from synthesis to GDS and views, stage by stage in ``build/l8``;
+       SIGNOFF PASS, 30 checks, not a release
+     - +2.0 (SS, sign-off)
+     - 0
+     - +4.2 (FF, func); +2.2 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 13,691 (105,633 cells)

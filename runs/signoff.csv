@@ -29,3 +29,18 @@ tile_decoder_eco,setup_slack_ns,0.015646
 tile_decoder_eco,synth_cells,76051
 tile_decoder_eco,timed_endpoints,40650
 tile_decoder_eco,wire_length_um,573859
+tile_decoder_l8,bench_tile_cycles,8576
+tile_decoder_l8,cell_area_um2,13690.7
+tile_decoder_l8,core_area_um2,41710.9
+tile_decoder_l8,die_area_um2,42622.4
+tile_decoder_l8,die_aspect,1.59208
+tile_decoder_l8,excepted_endpoints,812
+tile_decoder_l8,exceptions,14
+tile_decoder_l8,hold_slack_ns,0.002164
+tile_decoder_l8,max_delays_ns,10.943
+tile_decoder_l8,period_ns,0.943
+tile_decoder_l8,power_mw,42.3916
+tile_decoder_l8,setup_slack_ns,0.002038
+tile_decoder_l8,synth_cells,99719
+tile_decoder_l8,timed_endpoints,48370
+tile_decoder_l8,wire_length_um,737044
