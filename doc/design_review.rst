@@ -309,7 +309,8 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
      - The product leg is budgeted in the fixed cycle (about 320 um of wire at
        most), and the placement stage reports it on its own. The products are
        registered again beside each row only if that report shows them setting
-       the cycle.
+       the cycle. The derivative's placement gave the product leg 61.2 ps of
+       slack and the read leg 14.5 ps, so no register was added.
      - ``5_place_products.rpt`` of the derivative's placement, sign-off
        ``slack``
    * - 28
@@ -320,7 +321,8 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
      - The base's worst drops lie in the macro row (1.61% VSS at a channel
        clock buffer), whose contents do not change with the lane count, and
        the band dropped 0.53%. The plan now scales the band's figure with
-       activity, to about 0.8%, and narrows the M9 pitch if a rail fails.
+       activity, to about 0.8%, and narrows the M9 pitch if a rail fails. The
+       first full pass dropped 1.51% on VSS, in the macro row.
      - sign-off ``ir`` on the derivative's first full pass
    * - 29
      - The plan gave 119 west pins at 1.296 um with ``clk`` at 88.4 um. The
@@ -333,7 +335,10 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
      - The clock tree stage balances on late arrivals, while the plan said the
        midpoint that sign-off uses.
      - minor
-     - The tree stage now measures the midpoint of early and late arrivals.
+     - The derivative's tree stage now balances on the midpoint of early and
+       late arrivals. The base keeps late arrivals until its trees are
+       balanced again after the macro feeds, since on its placement the
+       midpoint left port registers 57.4 ps from the mean.
      - sign-off ``clocks`` on the derivative, ``check_clock_tree``
    * - 31
      - The lanes, dequantizers and bitstream input need about 9,700 um2 at the
