@@ -173,7 +173,8 @@ check run side by side on the placed database. Every step keeps its log in
 those of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-25 CI passed with an empty `HOME` on a clean clone of commit
-10f8df8 in 9.5 minutes (568 s), 13 of 13 steps.
+a390226 in 14 minutes (815 s), 13 of 13 steps. The later commits change only
+documents.
 
 ## Using it
 
