@@ -1,7 +1,7 @@
 {
   "top": "tile_decoder",
   "files": [
-    "build/eco/source/rtl/*.sv"
+    "build/l8_source/rtl/*.sv"
   ],
   "inc": [],
   "defines": {
@@ -34,7 +34,7 @@
   "bench": {
     "top": "tile_decoder_tb",
     "files": [
-      "build/eco/source/tb/tile_decoder_tb.sv"
+      "build/l8_source/tb/tile_decoder_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -51,7 +51,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=ctrl_reset"
+      "+test=ctrl_reset",
+      "+test=dense"
     ],
     "timescale": "1ns/1ps"
   },

@@ -355,10 +355,14 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        cannot pass in 1,536 cycles. A tile of three such layers is estimated at
        10,000 to 10,800 cycles, and no bench case measures it.
      - minor
-     - The specification states the bound and the estimate. The bench is
-       locked, so no dense case can be added to it, and the estimate stays
-       unmeasured.
-     - none; listed as open
+     - The specification states the bound and the estimate. An earlier
+       reading of this row took the locked bench to rule out a dense case, but
+       the lock compares only the files that it holds. The derivative's own
+       bench patch, applied after the ECO's in its copy, adds the run
+       ``dense``, whose case is generated from the reference model. It
+       measured 9,871 cycles a tile at eight lanes, 2,127 a dense layer, and
+       13,230 at four lanes.
+     - ``dense`` (derivative's patched bench), goal ``bench_dense_tile_cycles``
    * - 33
      - The band is 8.4 um taller than the base's, not 6.3. The rows at each end
        of the macro row are 27.6 um once the halo is cut, not 28.5. Each

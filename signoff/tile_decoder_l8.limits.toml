@@ -88,8 +88,26 @@ macro_mw.fakeram_256x128 = 2.0
 figure = "bench_tile_cycles"
 max = 11000
 
-# rectangle at 1.6 : 1, long side south; the die area joins when the
-# derivative's outline is frozen
+# three-layer tile at eight lanes with every substream at the 64-chunk bound,
+# from the sustained dense run (FIGURE dense_tile_cycles)
+[[goal]]
+figure = "bench_dense_tile_cycles"
+max = 11000
+
+# outline frozen at 54% starting utilization of the eight-lane netlist,
+# rectangle at 1.6 : 1 with the long side south
+[[goal]]
+figure = "die_area_um2"
+max = 42623
+
+[[goal]]
+figure = "die_width_um"
+max = 260.50
+
+[[goal]]
+figure = "die_height_um"
+max = 163.63
+
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"

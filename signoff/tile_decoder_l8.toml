@@ -1,7 +1,7 @@
 include = ["signoff/tile_decoder_l8.limits.toml", "signoff/tile_decoder_common.toml"]
 
 # The eight-lane derivative on the patched copy of the RTL and testbench under
-# build/eco/source (make eco-source)
+# build/l8_source (make l8-source): the ECO's copy with the dense run added
 design = "designs/tile_decoder_l8.json"
 
 [files]
@@ -15,12 +15,12 @@ built = "build/l8/south_edge_pins.txt"
 
 # The base's reset value must fail the new test
 [[fault]]
-patch = "eco/faults/base_ctrl_reset.patch"
+patch = "eco/faults/l8_base_ctrl_reset.patch"
 fails = "bench:run/test=ctrl_reset"
 
 # The input must hold a waiting header off while it hunts after a core reset
 [[fault]]
-patch = "eco/faults/hunt_ignores_enable.patch"
+patch = "eco/faults/l8_hunt_ignores_enable.patch"
 fails = "bench:run/test=ctrl_reset"
 
 # Own checks of scripts/check_all.sh, each failed by a damaged copy of the

@@ -184,7 +184,7 @@ which is the project's sign-off and is needed for `make test` and
 `make signoff`.
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make test` | the landing checks: the model's checks, `signoff` on the lock, design, bench and mutants, the flow through global placement, the early sign-off and the floorplan check |
 | `make model` | the reference model's own checks |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
@@ -193,7 +193,10 @@ which is the project's sign-off and is needed for `make test` and
 | `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-finish` | the ECO's steps: the patched copy, its synthesis for equivalence, the metal-only edit and routing on the base's final database, the ECO's final files |
 | `make eco-bench` | `signoff` on the ECO configuration's lock, design and patched bench |
 | `make l8-TARGET` | any target of the flow (`l8-place`, `l8-global-route`, `l8-finish`) on the eight-lane derivative, in `build/l8` |
-| `make bench-l8` | `signoff` on the derivative configuration's lock, design and patched bench at eight lanes |
+| `make bench-l8` | `signoff` on the derivative configuration's lock, design and patched bench at eight lanes, the dense run included |
+| `make l8-source` | the derivative's copy in `build/l8_source`: the ECO's patched copy with `eco/dense_tb.patch` applied, which adds the dense run |
+| `make dense-case` | writes `tests/cases/dense.*` from the reference model (`model/make_dense_case.py`) |
+| `make dense-l4` | the dense run once at four lanes, with Verilator (`scripts/bench_run.sh`), for the figure in the specification |
 | `make signoff-l8` | the derivative to GDS and views in `build/l8`, `signoff` on `signoff/tile_decoder_l8.toml` and the project's checks |
 | `make views` | the hand-off views in `build/eco/views`, from the ECO's database: GDS, abstract LEF, late and early Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the south-edge pin order (`VIEW_BUILD=build/flow` gives the base's) |
 | `make check-views` | reads the views back as their users will (`scripts/check_views.sh`, also run by `make signoff`) |
