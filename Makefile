@@ -3,6 +3,9 @@
 BUILD ?= build/flow
 TD_LANES ?= 4
 export TD_LANES
+# Clock arrival on which the tree stage balances its trees: late or midpoint
+TD_CTS_ARRIVAL ?= late
+export TD_CTS_ARRIVAL
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit
 SIGNOFF_CONFIG := signoff/tile_decoder.toml
@@ -47,7 +50,7 @@ PLACE_INPUTS := flow/place.tcl flow/setup.tcl constraints/flow.sdc constraints/f
 
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "TD_LANES=$(TD_LANES)"; sha256sum $(1); } > $@.new
+	@{ echo "TD_LANES=$(TD_LANES) TD_CTS_ARRIVAL=$(TD_CTS_ARRIVAL)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 

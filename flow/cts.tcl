@@ -18,14 +18,13 @@ proc report_tree {} {
   }
 }
 
-# Choose the arrival measure
-# The eight-lane derivative balances on the midpoint of the early and late
-# arrival, which sign-off judges. The base keeps the late arrival on which
-# release 1.2 was signed off, because on its placement the midpoint balance
-# left port registers 57.4 ps from the mean until the trees are balanced again
-# after the macro feeds.
-set lanes [expr {[info exists ::env(TD_LANES)] ? $::env(TD_LANES) : 4}]
-set ::arrival_measure [expr {$lanes == 8 ? "midpoint" : "late"}]
+# Take the arrival measure from the flow settings
+# TD_CTS_ARRIVAL is midpoint, as sign-off measures, or late, on which the base
+# was signed off before its trees were balanced again after the macro feeds.
+if {![info exists ::env(TD_CTS_ARRIVAL)] || $::env(TD_CTS_ARRIVAL) ni {late midpoint}} {
+  error "cts: TD_CTS_ARRIVAL must be late or midpoint"
+}
+set ::arrival_measure $::env(TD_CTS_ARRIVAL)
 puts "cts: trees balanced on the $::arrival_measure arrival"
 
 # Take a clock arrival as sign-off does
@@ -543,9 +542,11 @@ proc tree_error {root ports mean} {
 proc balance_trees {} {
   set block [ord::get_db_block]
   set ports [dict create]
-  foreach pin [port_registers] { dict set ports [get_full_name $pin] 1 }
+  set ::port_pin_list [port_registers]
+  foreach pin $::port_pin_list { dict set ports [get_full_name $pin] 1 }
   if {![dict size $ports]} { error "cts: no register of the core clock on a port path" }
   puts "cts: [dict size $ports] port registers"
+  set ::port_pins $ports
 
   # Group the registers by tree
   # A tree is a clock gate's, or the register tree's below clkbuf_regs_0_clk.
@@ -756,6 +757,304 @@ global_connect
 estimate_parasitics -placement
 
 balance_macros $feeds
+
+# Find the tree that holds a clock net
+# A tree is a clock gate's, or the register tree's below clkbuf_regs_0_clk.
+proc tree_of {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master] || [$driver getName] eq "clkbuf_regs_0_clk"} { return [$driver getName] }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Time a leaf's port registers against the mean
+proc leaf_error {pins mean} {
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [list [expr {($low + $high) / 2 - $mean}] [expr {$low - $mean}] [expr {$high - $mean}]]
+}
+
+# Tell whether a clock net lies below a buffer
+proc net_below {net inst} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {$driver eq $inst} { return 1 }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Move late buffers to earlier nets
+# Each buffer is fed from the branch net of its own tree within reach whose
+# arrival brings the middle of the port registers below it to the mean,
+# nearest first, one buffer to a net in each pass. A net is tried once for each
+# buffer, and each returns to the best net it met.
+proc move_late_buffers {units tree_nets reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best [dict create]
+  set tried [dict create]
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    # Time every buffer before any moves
+    set mean [mean_register_arrival]
+    set timed [dict create]
+    dict for {name pins} $units {
+      set input [[[$block findInst $name] findITerm A] getNet]
+      lassign [leaf_error $pins $mean] error low high
+      dict set timed $name [list $error $low $high [clock_arrival [get_pins $name/A]]]
+      dict lappend tried $name $input
+      if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 0])} {
+        dict set best $name [list $error $input]
+      }
+    }
+
+    set arrivals [dict create]
+    dict for {tree items} $tree_nets {
+      foreach item $items { dict set arrivals [lindex $item 1] [clock_arrival [get_pins [lindex $item 1]]] }
+    }
+
+    set taken {}
+    set moved 0
+    dict for {name pins} $units {
+      set buffer [$block findInst $name]
+      set term [$buffer findITerm A]
+      set input [$term getNet]
+      lassign [dict get $timed $name] error low high input_arrival
+      if {$error <= 8 || $pass == 5} continue
+      puts [format "cts: pass %d, %s (%d port registers) %+.1f ps from the mean of %.1f, %+.1f to %+.1f, fed from %s" \
+        $pass $name [llength $pins] $error $mean $low $high [$input getName]]
+      set tree [tree_of [[$buffer findITerm Y] getNet]]
+      if {$tree eq "" || ![dict exists $tree_nets $tree]} continue
+      set target [expr {$input_arrival - $error}]
+      lassign [$term getAvgXY] found x y
+      set choice ""
+      set choice_distance [expr {$reach * $dbu}]
+      foreach item [dict get $tree_nets $tree] {
+        lassign $item net driver
+        if {$net in [dict get $tried $name] || $net in $taken || [net_below $net $buffer]} continue
+        set nearest 1e18
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] found net_x net_y
+          if {$found} { set nearest [expr {min($nearest, abs($net_x - $x) + abs($net_y - $y))}] }
+        }
+        if {$nearest >= $choice_distance} continue
+        set arrival [dict get $arrivals $driver]
+        if {$arrival < $target - 12 || $arrival > $target + 4} continue
+        set choice $net
+        set choice_distance $nearest
+      }
+      if {$choice eq ""} continue
+      $term disconnect
+      $term connect $choice
+      lappend taken $choice
+      puts [format "cts: %s moved to %s, %.1f um away" $name [$choice getName] [expr {double($choice_distance) / $dbu}]]
+      incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+  }
+  dict for {name pins} $units {
+    set term [[$block findInst $name] findITerm A]
+    set net [lindex [dict get $best $name] 1]
+    if {[$term getNet] ne $net} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Balance the port registers' branches and leaves
+# The trees are balanced as wholes, so the port registers inside a tree keep
+# the tree builder's spread, and the macro feeds hung on the register tree
+# afterwards make part of it late. In the derivative's first pass the color
+# converter's port registers ranged from -37.2 to +24.1 ps about the mean and
+# the register tree's from -22.0 to +29.8 ps, and sign-off bounds each of them.
+# A branch whose port registers are all late is moved first, as a whole, to a
+# net within 60 um, and then each late leaf, to a net within 30 um. Leaf nets are never taken as feeds, since a first trial
+# that hung twelve leaves on one leaf net put its port registers 60 ps late.
+# An early leaf gets up to two delay buffers at its input, each sized to the
+# mean, and keeps one only if it helps.
+proc balance_port_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set branches [dict create]
+  foreach pin $::port_pin_list {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || ![string match clkbuf_* [$buffer getName]]} continue
+    dict lappend leaves [$buffer getName] $pin
+
+    # Collect the branches above the leaf
+    set net [[$buffer findITerm A] getNet]
+    for {set depth 0} {$depth < 50} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [$driver getName] eq "clkbuf_regs_0_clk"} break
+      dict lappend branches [$driver getName] $pin
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "cts: [dict size $leaves] leaves and [dict size $branches] branches clock port registers"
+
+  # List the branch nets of each tree
+  set tree_nets [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output GCLK
+    } elseif {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_macro* [$inst getName]]} {
+      set output Y
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || ![drives_buffers $net]} continue
+    set branch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} { set branch 0 }
+    }
+    if {!$branch} continue
+    set tree [expr {[string match ICG* $master] || [$inst getName] eq "clkbuf_regs_0_clk" ? [$inst getName] : [tree_of $net]}]
+    if {$tree ne ""} { dict lappend tree_nets $tree [list $net "[$inst getName]/$output"] }
+  }
+
+  # Move the late branches, the highest first
+  set mean [mean_register_arrival]
+  set late [dict create]
+  dict for {name pins} $branches {
+    lassign [leaf_error $pins $mean] error low high
+    if {$low > 8} { dict set late $name $pins }
+  }
+  set units [dict create]
+  dict for {name pins} $late {
+    set above 0
+    set net [[[$block findInst $name] findITerm A] getNet]
+    foreach other [dict keys $late] {
+      if {$other ne $name && [net_below $net [$block findInst $other]]} { set above 1 }
+    }
+    if {!$above} { dict set units $name $pins }
+  }
+  puts "cts: [dict size $units] branches with every port register late"
+  if {[dict size $units]} { move_late_buffers $units $tree_nets 60 }
+
+  # Move the late leaves
+  move_late_buffers $leaves $tree_nets 30
+
+  # Delay the early leaves
+  set masters [lmap size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    set master [[ord::get_db] findMaster $size]
+    if {$master eq "NULL"} { error "cts: no master $size" }
+    set master
+  }]
+  set index 0
+  for {set stage 1} {$stage <= 2} {incr stage} {
+    # Time every leaf before any buffer goes in
+    set mean [mean_register_arrival]
+    set early [dict create]
+    dict for {name pins} $leaves {
+      set error [lindex [leaf_error $pins $mean] 0]
+      if {$error < -8} { dict set early $name $error }
+    }
+    set delayed [dict create]
+    dict for {name error} $early {
+      set buffer [$block findInst $name]
+      set term [$buffer findITerm A]
+      set input [$term getNet]
+      set delay [odb::dbInst_create $block [lindex $masters 0] "clkbuf_port_$index"]
+      set net [odb::dbNet_create $block "clknet_port_$index"]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $net
+      $term disconnect
+      $term connect $net
+      lassign [$buffer getLocation] x y
+      $delay setLocation $x [expr {$y + $stage * [[$buffer getMaster] getHeight]}]
+      $delay setPlacementStatus PLACED
+      dict set delayed $name [list $delay $error $input]
+      incr index
+    }
+    if {![dict size $delayed]} break
+
+    # Time every size on all the stage's buffers at once
+    set errors [dict create]
+    foreach master $masters {
+      dict for {name item} $delayed { [lindex $item 0] swapMaster $master }
+      estimate_parasitics -placement
+      dict for {name item} $delayed {
+        dict set errors $name [$master getName] [lindex [leaf_error [dict get $leaves $name] $mean] 0]
+      }
+    }
+
+    # Keep each leaf's best size, or none
+    set removed 0
+    dict for {name item} $delayed {
+      lassign $item delay before input
+      set best_master ""
+      set best_error $before
+      dict for {master error} [dict get $errors $name] {
+        if {abs($error) < abs($best_error)} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+      if {$best_master eq ""} {
+        set net [[$delay findITerm Y] getNet]
+        set term [[$block findInst $name] findITerm A]
+        $term disconnect
+        $term connect $input
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        incr removed
+        continue
+      }
+      $delay swapMaster [[ord::get_db] findMaster $best_master]
+      puts [format "cts: leaf %s delayed by %s, %+.1f ps from the mean before and %+.1f after" $name $best_master $before $best_error]
+    }
+    puts "cts: stage $stage, [expr {[dict size $delayed] - $removed}] early leaves delayed, $removed left as they were"
+    estimate_parasitics -placement
+  }
+
+  # Report the leaves
+  set mean [mean_register_arrival]
+  dict for {name pins} $leaves {
+    set buffer [$block findInst $name]
+    lassign [leaf_error $pins $mean] error low high
+    puts [format "cts: leaf %s on %s, %d port registers %+.1f to %+.1f about the mean" $name \
+      [[[$buffer findITerm A] getNet] getName] [llength $pins] $low $high]
+  }
+}
+balance_port_leaves
+remove_idle_clock_buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Report the port registers by tree
+set mean [mean_register_arrival]
+dict for {root pins} $::tree_pins {
+  lassign [tree_error $root $::port_pins $mean] error low high count
+  if {$count} { puts [format "cts: tree of %s, %d port registers %+.1f to %+.1f about the mean of %.1f" [$root getName] $count $low $high $mean] }
+}
 
 # Find the next element of a scan chain
 # The search follows a chain net through buffers to the scan input of the next
