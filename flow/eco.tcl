@@ -18,10 +18,14 @@ set block [ord::get_db_block]
 # mean clock arrival, and with several corners loaded that register differs
 # from sign-off's (px_tready read 2.2 ps apart at FF). On release 1.0's final
 # database these sessions gave sign-off's worst setup and hold in both modes at
-# all three corners to within 0.001 ps, so the targets keep just 1 ps above
-# sign-off's pass mark.
-set setup_target 1.0
-set hold_target 1.0
+# all three corners to within 0.001 ps, so the targets are the margins that
+# the block keeps at sign-off. Hold keeps 6 ps, because flat timing of a chip
+# reads hold inside a block 4 to 6 ps worse than the block alone, and setup
+# keeps 5 ps. With targets of 1 ps the derivative's first pass was left at
+# +2.0 ps of setup and +2.2 ps of shift hold, and these targets took it to
+# +10.7 ps and +6.4 ps with 11 Vt swaps.
+set setup_target 5.0
+set hold_target 6.0
 
 # Write the clock-gate views
 # The clock gates' test enables are tied to scan_en. With scan_en held at 1,
