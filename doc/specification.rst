@@ -714,7 +714,14 @@ Clocking
 ``clk`` enters at the middle of the west edge and is buffered to the centre of
 the logic band before the tree. The macro clock gates are taken off the tree
 builder's macro branch and hung on the register tree, so that the macro clock
-pins behind them are balanced to the flops.
+pins behind them are balanced to the flops. Sign-off holds every register on a
+port path within 5% of the period (47.2 ps) of the mean register arrival. The
+tree stage first moves each gated tree as a whole so that the middle of its
+port registers meets the mean. Once the macro feeds are on the register tree,
+it moves any branch whose port registers are all late, then each late leaf, to
+an earlier net of its own tree, and gives each early leaf up to two delay
+buffers at its input. The stage balances on the arrival measure that the flow
+settings give (``TD_CTS_ARRIVAL``).
 ``reg_clk`` has a small tree at the west edge. No clock is divided. The two
 clocks are asynchronous, and every crossing goes through ``td_sync_2ff`` or is
 data held stable under a synchronized handshake.
@@ -749,10 +756,20 @@ unchanged by it.
 The cycle budget assumes that the lanes never wait for chunks. At eight lanes a
 layer whose substreams all hold the bound of 64 chunks needs a chunk read and
 a chunk write in every cycle of a 1,536-cycle pass, which is all that the two
-single-port chunk RAMs give, and reads go first. Such a layer is estimated to
+single-port chunk RAMs give, and reads go first. Such a layer was estimated to
 pass in about 2,300 cycles, and a tile of three such layers in 10,000 to
-10,800 cycles, under the limit with little margin. The bench's cases are less
-dense, so none measures it.
+10,800 cycles. The derivative's bench measures it in the run ``dense``: four
+three-layer tiles back to back, every substream of every layer at the bound,
+the last layer lossless. To fill every substream, the first two layers run at
+a step of 128 with deltas that are multiples of 512, which wrap to nothing in
+the 16-bit coefficients, and the last layer at step 1 carries the whole
+residual. The longest tile took 9,871 cycles, against the
+derivative's goal of 11,000. A dense layer takes 2,127 cycles (715, 706 and
+706 for its three components), because at the start of each component only
+about 14 of its chunks are buffered and the router's writes then lose their
+RAM to a read 192 to 194 times a component. The same run at four lanes took
+13,230 cycles, against that bench's limit of 16,000 (``make dense-l4``),
+which is no goal of the base.
 
 Outline
 ~~~~~~~
@@ -896,8 +913,9 @@ buffered to the centre of the band, about (130.2, 38.8) um, before the tree, a
 trunk of about 168 um, 8 um longer than in the base. The tree has about 20% more sinks (11,458
 flops and 23 clock gates at synthesis). The tree stage balances the port
 registers and the macro clock pins on the midpoint of their early and late
-arrivals, the measure that sign-off uses for port skew. The port skew bound and
-the clock slew bound are the base's.
+arrivals, the measure that sign-off uses for port skew (``TD_CTS_ARRIVAL`` =
+``midpoint``, which ``make l8-TARGET`` passes). The port skew bound and the
+clock slew bound are the base's.
 
 Power grid
 ~~~~~~~~~~
@@ -927,6 +945,19 @@ takes 12 x 4 clusters, the strips west and east of the row 2 x 4 each, and the
 four macro channels 1 x 4 each. That is 80 clusters, 1,280 cells and 156 um2,
 1.4% of the cell area at synthesis. The farthest row site is about 14.3 um from
 a cluster centre.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The derivative keeps the base's bound of 4,600 hold buffers in the final
+database (``count_hold_buffers``), half of what release 1.0 needed before
+the scan chains were ordered a clock leaf at a time. Its hold buffers come
+from the same sources as the base's: scan hops between two leaves, the macros'
+write data pins and the crossings between gated trees. The macro pairs are the
+same four, and the hops grow with the flops, 1.2 times the base's. The first
+full pass needed 2,075 against the base's 2,035 in release 1.2, so the bound
+holds the same margin over the derivative as over the base, and a tree or
+chain order gone wrong still fails it.
 
 Pin positions
 ~~~~~~~~~~~~~
