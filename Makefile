@@ -3,8 +3,9 @@
 BUILD ?= build/flow
 TD_LANES ?= 4
 export TD_LANES
-# Clock arrival on which the tree stage balances its trees: late or midpoint
-TD_CTS_ARRIVAL ?= late
+# Clock arrival on which the tree stage balances its trees: midpoint, as
+# sign-off measures, or late, as releases 1.0 to 1.2 were built
+TD_CTS_ARRIVAL ?= midpoint
 export TD_CTS_ARRIVAL
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit

@@ -16,7 +16,8 @@ was rebuilt, on the requirements, the specification and the plan alone, with
 the sign-off command's help and the kit's LEF. Rows 27 to 34 come from a
 review of the eight-lane derivative's plan, made before its layout work, on the
 requirements, the specification and the plan, with the flow scripts, the RTL
-at eight lanes and the derivative's first synthesis. Each row gives the failing case, its severity, the fix or the
+at eight lanes and the derivative's first synthesis. Rows 35 to 40 come from a
+review of the derivative's first full pass, its records and the README. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), and run records are in ``runs/``.
 
@@ -335,11 +336,15 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
      - The clock tree stage balances on late arrivals, while the plan said the
        midpoint that sign-off uses.
      - minor
-     - The derivative's tree stage now balances on the midpoint of early and
-       late arrivals. The base keeps late arrivals until its trees are
-       balanced again after the macro feeds, since on its placement the
-       midpoint left port registers 57.4 ps from the mean.
-     - sign-off ``clocks`` on the derivative, ``check_clock_tree``
+     - The derivative's tree stage balanced on the midpoint of early and
+       late arrivals from its first pass. The base kept late arrivals, since
+       on its placement the midpoint left port registers 57.4 ps from the
+       mean once the macro feeds loaded the register tree. Release 1.3
+       balances the port registers' branches and leaves after the macro
+       feeds, and on the base's placement the midpoint then left them within
+       -9.9 to +11.6 ps of the mean, so both configurations take the
+       midpoint.
+     - sign-off ``clocks``, ``check_clock_tree``
    * - 31
      - The lanes, dequantizers and bitstream input need about 9,700 um2 at the
        placement density, the whole band west of x = 130 um, which lifting
@@ -380,6 +385,54 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        the derivative's targets pass ``TD_LANES`` = 8 to the flow and the
        checks.
      - ``make bench-l8``, ``make signoff-l8``
+   * - 35
+     - Row 32 rested on a wrong reading of the lock, which compares only the
+       files that it holds, and the worst-case tile time of the derivative
+       (estimated at 10,000 to 10,800 cycles against 11,000) was unmeasured.
+     - major
+     - The derivative's bench patch adds the run ``dense``, and the lock holds
+       its goal. It measured 9,871 cycles (row 32).
+     - ``dense``, goal ``bench_dense_tile_cycles``
+   * - 36
+     - Port skew at FF was 42.9 ps against 47.2 ps, and the tree stage bounded
+       no port register: it moved each tree as a whole, so the color
+       converter's port registers kept a spread of -37.2 to +24.1 ps.
+     - minor
+     - After the macro feeds, the tree stage moves late branches and leaves
+       of port registers to earlier nets of their tree and delays early
+       leaves (*Clocking*).
+     - sign-off ``clocks``, the tree stage's log
+   * - 37
+     - Setup of +2.0 ps and shift hold of +2.2 ps at sign-off came from an
+       intermediate tree stage, and no clean build had reproduced them. Both
+       sat where the flow left them: setup at the global-route repair's 5 ps
+       margin less what hold repair took back, hold at the timing ECO's 1 ps
+       target after extraction took about 10 ps of the estimate.
+     - minor
+     - The timing ECO, which times as sign-off does, now targets 5 ps of setup
+       and 6 ps of hold, the margins that the block keeps for the chip.
+     - sign-off ``slack`` on the release runs
+   * - 38
+     - The tree stage chose its arrival measure by comparing the lane count
+       with 8.
+     - minor
+     - The measure is the flow setting ``TD_CTS_ARRIVAL``, which each
+       configuration's make settings pass and the stage stamps hold.
+     - the tree stage's log line
+   * - 39
+     - The base and its ECO were not signed off at the present scripts (leaf
+       split, views with OCV, the new view fault), and the rebuilt views were
+       never judged by sign-off.
+     - major
+     - Release 1.3 runs ``make signoff`` on a clean checkout of the release
+       commit.
+     - ``make signoff``
+   * - 40
+     - The README's command table had three separator cells under a
+       two-column header.
+     - minor
+     - Fixed.
+     - none
 
 What held up
 ------------

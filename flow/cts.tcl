@@ -19,8 +19,8 @@ proc report_tree {} {
 }
 
 # Take the arrival measure from the flow settings
-# TD_CTS_ARRIVAL is midpoint, as sign-off measures, or late, on which the base
-# was signed off before its trees were balanced again after the macro feeds.
+# TD_CTS_ARRIVAL is midpoint, as sign-off measures, or late, on which releases
+# 1.0 to 1.2 were built.
 if {![info exists ::env(TD_CTS_ARRIVAL)] || $::env(TD_CTS_ARRIVAL) ni {late midpoint}} {
   error "cts: TD_CTS_ARRIVAL must be late or midpoint"
 }
