@@ -47,7 +47,11 @@ report_figures "global route"
 # high and at the SRAM write data pins up to 15.6 ps high. Shift adds 2 ps of
 # hold uncertainty, so the macros keep 10 ps of extra hold uncertainty here.
 set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -quiet {*u_macro}] -filter "name == clk"]
-repair_design -slew_margin 25 -cap_margin 10
+# The load margin covers routing that runs longer or lower than the global
+# route. In the derivative's validation pass, an AOI21x1 driving one flop 92 um
+# away was estimated at 17.9 fF here and extracted at 23.2 fF, over its 23.04 fF
+# limit. A 30% margin buffers 16 more nets of that database.
+repair_design -slew_margin 25 -cap_margin 30
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_hold 14
 global_route -start_incremental
