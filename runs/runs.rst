@@ -395,3 +395,33 @@ Runs
      - 0
      - pass, 0 router markers
      - 13,691 (105,633 cells)
+   * - `Closure for release 1.3 <derivative_closure.rst>`_, tree stage
+       trials a to f on the first pass's and the eleventh build's placements
+     - clock tree stage
+     - derivative +2.6 (trial e), base -16.4 (trial f) (SS, estimates)
+     - not read
+     - +12.0, +11.3 (FF, estimates)
+     - not run
+     - not run
+     - 104,867 and 80,883 cells
+   * - `Closure for release 1.3 <derivative_closure.rst>`_, derivative
+       validation pass
+     - global route to GDS and views in ``build/l8`` from trial e; SIGNOFF
+       FAIL on ``electrical`` alone
+     - +11.2 (SS, sign-off)
+     - 0
+     - +7.8 (FF, func); +5.8 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 13,695 (105,677 cells)
+   * - `Closure for release 1.3 <derivative_closure.rst>`_, base validation
+       pass
+     - global route to the final files in ``build/flow`` from trial f;
+       sign-off without faults, mutants, coverage and views, ``slack``
+       failed
+     - +6.5 (SS, after the timing ECO; -14.5 before)
+     - 0
+     - -0.2 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 10,611 (81,236 cells)

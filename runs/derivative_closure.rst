@@ -1,0 +1,261 @@
+Eight-lane derivative, closure for release 1.3
+==============================================
+
+The derivative's first full pass (*Eight-lane derivative, first full pass*)
+gave SIGNOFF PASS with thin margins: port skew of 42.9 ps at FF against
+47.2 ps, setup of +2.0 ps at SS and shift hold of +2.2 ps at FF. Its
+worst-case tile time was unmeasured. This record covers the dense run, the
+tree stage's balancing of port registers, the timing ECO's targets and a
+validation pass of the derivative and the base on the new scripts. None of
+these runs is a release.
+
+Dense run
+---------
+
+The derivative's own bench patch (``eco/dense_tb.patch``, applied in
+``build/l8_source`` after the ECO's patches) adds the run ``dense``. Its case
+(``make dense-case``) holds four three-layer tiles in which every substream of
+every layer is at the bound of 64 chunks, and the generator checks that
+bound in the reference model for each layer as it writes the case.
+``make bench-l8`` ran all 11 runs of the derivative's bench in 84 s:
+
+.. code-block:: text
+
+   FIGURE tile_cycles 8576
+   FIGURE dense_tile_cycles 9871
+
+``make dense-l4`` ran the same case once at four lanes with Verilator and
+printed ``FIGURE dense_tile_cycles 13230``. A probe bench in a scratch folder
+split a sustained tile at eight lanes into its steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at 8 lanes
+     - Cycles at 4 lanes
+   * - wait for the previous tile's color conversion
+     - 1,024
+     - 1,025
+   * - layer 0 (component 0 loaded during the previous conversion)
+     - 1,747
+     - 3,120
+   * - layers 1 and 2
+     - 2,127 each (715, 706, 706 a component)
+     - 3,120 each
+   * - inverse wavelet, color conversion, drain
+     - 2,846
+     - 2,845
+
+A dense layer at eight lanes is bound by chunk writes. At the start of each
+component only about 14 of its chunks are buffered, and the router's write
+loses its RAM to a read 192 to 194 times a component, because reads go
+first. Lanes 6 and 7, whose chunks come last in each round, wait most. One
+change was tried in a scratch copy only, no read grant to the RAM on which a
+write waits, and it gave 2,118 cycles a layer and 9,719 a tile. It is not in
+the RTL, since the figure is within the goal.
+
+The run was seen to fail twice in scratch copies. With one bit flipped in an
+expected pixel it printed ``ERROR dense: pixel beat 2565 (tile 2 beat 517)``
+and ``BENCH FAIL``, and with the limit lowered to 9,500 it printed ``ERROR
+dense: longest tile took 9871 cycles, limit 9500 at 8 lanes``. With the
+derivative's copy in its own folder, the two ECO faults of its configuration
+now patch that copy, and ``signoff run signoff/tile_decoder_l8.toml --only
+faults`` on the first pass's files caught 15 of 15.
+
+Port registers in the tree stage
+--------------------------------
+
+The tree stage moved each gated tree as a whole so that the middle of its
+port registers met the register mean, and then hung the macro feeds on the
+register tree. Two effects were left. Inside the color converter's tree, which
+spans the die from the bank 1 channel to the ``px_`` pins, the port registers
+kept the tree builder's spread. The feeds then loaded the register tree's
+first-level nets, and its subtree under ``clknet_2_1_0_clk_regs``, which holds
+131 of the bitstream input's port registers, arrived 36 ps after the mean.
+
+The stage now balances the port registers' branches and leaves after the
+macro feeds. A branch whose port registers are all late moves to an earlier
+branch net of its own tree within 60 um, and then each late leaf within
+30 um. Each early leaf gets up to two delay buffers at its input (``BUFx2``
+to ``BUFx6f``), each sized by timing every size on all of a stage's buffers
+at once. Each trial ran the whole tree stage on the first pass's placement
+(``build/l8/5_place.odb``) or on the eleventh release build's, on 8 threads.
+Figures are port register arrivals about the register mean at SS on
+placement estimates, on the stage's arrival measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Color converter (ps)
+     - Register tree (ps)
+   * - first pass (0a8e0bc), derivative, midpoint
+     - trees moved as wholes
+     - -37.2 to +24.1
+     - -22.0 to +29.8
+   * - a, derivative
+     - leaves moved to any net of their tree, leaf nets included
+     - -13.6 to +60.6
+     - -18.6 to +42.7
+   * - b, derivative
+     - branch nets only, one delay buffer
+     - -20.1 to +24.0
+     - -0.1 to +27.7
+   * - c, derivative
+     - two delay stages
+     - -8.4 to +23.9
+     - -0.2 to +19.7
+   * - d, derivative
+     - late branches moved first, sizes timed together
+     - -8.4 to +23.6
+     - +4.6 to +20.5
+   * - e, derivative (committed)
+     - every leaf timed before any change in a pass
+     - -9.0 to +23.8
+     - -0.6 to +22.8
+   * - e, base, late
+     - the same
+     - -7.0 to +10.1
+     - -11.8 to +12.5
+   * - f, base, midpoint
+     - the same
+     - -5.4 to +10.3
+     - -9.9 to +11.6
+
+Trial a hung twelve leaves on one leaf net, whose own port registers then
+arrived 60 ps late, so leaf nets are never feeds. In trials c and d a leaf was
+timed after other leaves of the same pass had already been changed and before
+the parasitics were estimated again, so the second delay stage read -25 ps
+where the first had left +2 ps, and overshot by about 20 ps. Trial e times
+every leaf and every candidate net before any change of a pass. In the
+derivative, two late leaves remain near +23 ps with no earlier net in reach:
+``clkbuf_leaf_78`` of the color converter and ``clkbuf_leaf_82`` of the
+register tree.
+
+After the stage's repair, trial e of the derivative had +2.6 ps of setup,
++12.0 ps of hold and 1,584 hold buffers (first pass +5.1 ps, +12.0 ps,
+1,581). Trial f of the base had -16.4 ps of setup after the stage and, at
+global route after repair, +4.2 ps of setup, +14.0 ps of hold and 2,328 hold
+buffers, against +4.1 ps, +13.7 ps and 2,035 in the eleventh build. With the
+midpoint no longer 57 ps off on the base, both configurations now take it
+(``TD_CTS_ARRIVAL`` = ``midpoint``, the default).
+
+Timing ECO targets
+------------------
+
+The first pass's worst setup path runs from
+``u_coef.u_color_converter.captured_word[98]`` at (115.3, 74.0) um, by bank
+1's channel, to ``buffer[0][151]`` at (220.4, 57.8) um, by the ``px_`` pins.
+Its ``SDFHx1`` drives 62 um of wire to a repair buffer, and the sum's clamp
+takes a detour of 60 um through a ``NAND2`` at y = 128 um. Global-route
+repair had left it at +5.0 ps, its margin, and the hold repair after it took
+it to +2.2 ps. The worst shift hold path runs from a register-tree flop of
+the lifting control to ``g_slice[1].u_slice.predict_odd``, whose clock
+arrives 76 ps later at FF. Hold repair at global route saw it above its
+14 ps margin, extraction took about 12 ps, and the timing ECO left it at
++2.2 ps, above its 1 ps target.
+
+The timing ECO times each corner and mode as sign-off does, so its targets
+set the margins that the block keeps. They are now 5 ps of setup and 6 ps of
+hold, the hold margin being what flat timing of a chip takes from a block.
+On the first pass's ``7_route.odb`` in a scratch folder:
+
+.. code-block:: text
+
+   eco: u_coef.u_color_converter.captured_word[98]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, 2.0 to 30.6 ps at u_coef.u_color_converter.buffer[0][151]$_DFFE_PP_/D
+   eco: 1 swaps for setup and 10 for hold
+   eco: before, worst setup 2.0 ps, worst hold 1.0 ps
+   eco: after, worst setup 10.7 ps, worst hold 6.1 ps
+
+The sessions' figures before repair include the swaps of the sessions before
+them. The setup swap of ``captured_word[98]`` to SLVT cut FF hold on another
+path to +1.0 ps, and the FF sessions' hold swaps then took every corner and
+mode to at least +6.1 ps. The stage took 1,270 s against 491 s with the old
+targets, and no wire changed.
+
+Validation pass
+---------------
+
+Before any release run, both configurations were taken through routing and
+sign-off on the new scripts, stage by stage, from a worktree of commit
+b78de3d with the first pass's and the eleventh release build's placements.
+The tree stages were trials e (derivative) and f (base) above, run with that
+commit's ``flow/cts.tcl``. Global routing, detailed routing, the timing ECO
+and the final files ran as ``make`` runs them, on 8 threads. The derivative
+then got its views and a full ``signoff run signoff/tile_decoder_l8.toml``
+and ``scripts/check_all.sh``. The base got ``signoff run
+signoff/tile_decoder.toml`` without faults, mutants, coverage and record,
+because its views were not written, and its CTRL reset ECO was not run.
+
+Detailed routing took 56.5 min for the derivative (peak 32.5 GB) and 57 min
+for the base, and left 0 markers in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative, first pass
+     - Derivative, validation
+     - Base, validation
+   * - setup at global route, repaired (estimate)
+     - +2.2 ps
+     - +1.5 ps
+     - +4.2 ps
+   * - routed, before the timing ECO
+     - setup +2.0 ps, hold -1.0 ps
+     - setup +11.2 ps, hold -1.0 ps
+     - setup -14.5 ps, hold -2.1 ps
+   * - after the timing ECO
+     - setup +2.0 ps, hold +2.2 ps (targets 1 ps)
+     - setup +11.2 ps, hold +5.8 ps (targets 5 and 6 ps)
+     - setup +6.5 ps, hold -0.2 ps (targets 5 and 6 ps)
+   * - port skew at SS, TT, FF
+     - 39.4, 40.7, 42.9 ps
+     - 35.8, 37.8, 37.8 ps
+     - see below
+   * - sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL on ``electrical`` alone
+     - see below
+
+The derivative's sign-off passed every check but ``electrical``: one pin,
+``_103049_/Y`` (an ``AOI21x1`` that drives one flop of lifting slice 0 92 um
+away), carried 23.16 fF at SS against its 23.04 fF limit. Global routing had
+estimated that net at 17.9 fF, under the 10% load margin of its repair, and
+the timing ECO's load count read 0, although its own extraction holds the same
+22.63 fF of wire as sign-off's. Global-route repair now keeps a 30% load
+margin, which buffers 16 more nets of that database. That fix was not run
+through routing. Faults were caught 15 of 15, the goals passed 7 of 7 (die
+area 42,622.36 um2, 1.592 : 1, 8,576 and 9,871 cycles), power was 42.4 mW
+and the drop 1.50%. The project's checks ran on the derivative's final files.
+
+Port skew fell from 42.9 ps to 37.8 ps at FF, and the farthest register is now
+``u_coef.u_color_converter.output_done``, 37.8 ps after the mean. It sits on
+``clknet_leaf_78`` of the color converter's tree at x = 11 um, by the west
+edge where ``irq`` leaves, while the rest of that tree lies east of x = 160
+um. No net of its tree is within 30 um, so the stage could not move the leaf,
+and the tree stage had it at +23.8 ps on estimates. Setup rose to +11.2 ps,
+because the routed timing was better than at global route, and the timing
+ECO's hold swaps took hold from -1.0 to +5.8 ps, short of the 6 ps target by
+one shift hop.
+
+.. image:: ../doc/layout_l8_validation.png
+
+The picture (``doc/layout_l8_validation.png``, made by
+``scripts/placement_image.tcl`` from the validation pass's
+``build/l8/6_final.odb``) shows the derivative's routed layout.
+
+The base's routed database missed setup by 14.5 ps on the accumulator's write
+data to ``g_bank[0]`` and hold by 2.1 ps on a scan hop from
+``u_coef.u_accumulator.g_row[0].u_row.keep_select[3]`` to
+``g_slice[0].u_slice.word[49]``. The timing ECO closed setup with an SLVT
+flop, but hold on that hop stayed at -0.2 ps at FF in shift, since the hop
+has no cell between the flops and the launching flop was already swapped.
+Sign-off, without faults, mutants, coverage and the views, failed ``slack``
+on that hold alone (41 of 42 items) and passed ``electrical``, 13 of 13.
+The eleventh build's base, on the old tree stage, came out of routing at
++15.6 ps of setup and -1.0 ps of hold. The base on the new tree stage is
+therefore not ready for its release run, and which tree stage it takes is to
+be decided on routed trials of both.

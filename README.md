@@ -37,43 +37,54 @@ figures as the second run wrote them. Release 1.1 (commit 0bc651b, ninth
 build) and release 1.0 (commit 146744a, seventh build) were signed off before,
 and `doc/release.rst` keeps their figures.
 
-The eight-lane derivative (`TD_LANES` = 8 on the patched RTL, its own outline
-of 260.496 x 163.620 um) has had one first full pass, which is not signed off
-(`runs/derivative_first_pass.rst`). Its stages ran one by one in `build/l8`
-at commits 51b4ba2 to 0a8e0bc, and `signoff run signoff/tile_decoder_l8.toml
---record` on its final database gave SIGNOFF PASS with 30 checks. Its die area
-is not yet a locked goal, and later commits changed the clock tree stage that
-the pass ran, so the pass is a trial of the plan and not a release. Its
-column below gives that run's figures.
+Release 1.3 is in preparation and is not signed off. It closes the eight-lane
+derivative (`TD_LANES` = 8 on the patched RTL, its outline of 260.496 x
+163.620 um now frozen in the lock) and rebuilds the base and its ECO on the
+present scripts. Its scripts so far are those of commit d46d988: the dense
+run of the derivative's bench, the tree stage's balancing of port registers
+after the macro feeds on the midpoint arrival for both configurations, the
+timing ECO's targets of 5 ps of setup and 6 ps of hold, and a 30% load
+margin at global route. Its release runs, `make signoff-l8` and `make
+signoff` on a clean checkout of one commit in an empty build folder, have not
+been made. A validation pass on the scripts of commit b78de3d took both
+configurations through routing and sign-off stage by stage
+(`runs/derivative_closure.rst`). The derivative failed one check, a single
+pin 0.12 fF over its load limit, which d46d988 fixes without having run it
+again. The base missed hold by 0.2 ps on one scan hop after its ECO, so its
+tree stage is not ready for a release run.
 
-![Eight-lane derivative, first pass](doc/layout_l8.png)
+The derivative's column below gives the validation pass's figures. The first
+pass's figures are in its run record (`runs/derivative_first_pass.rst`).
 
-| Target | Specification or goal | Release 1.1 | Release 1.2 base | Release 1.2 ECO | Eight-lane first pass (not signed off) | Run |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks | SIGNOFF PASS, 30 checks; not signed off (outline not locked) | ninth, eleventh build, derivative first pass |
+![Eight-lane derivative, validation pass](doc/layout_l8_validation.png)
+
+| Target | Specification or goal | Release 1.1 | Release 1.2 base | Release 1.2 ECO | Eight-lane derivative, validation pass (not signed off) | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks | FAIL on `electrical` alone: one pin at 23.16 fF against 23.04 fF; every other check passed | ninth, eleventh build; validation pass at b78de3d |
 | `CTRL` after a core reset | `0x00000000` from release 1.2 | `0x00000001` | `0x00000001` | `0x00000000` | `0x00000000` | bench `registers`, `ctrl_reset` |
 | ECO cells added, removed, moved, resized | 0 | not applicable | not applicable | 0, 0, 0, 0 | not applicable | sign-off `frozen` |
 | ECO nets rerouted | at most 8 (the ECO plan) | not applicable | not applicable | 4 | not applicable | sign-off `frozen` |
 | Power, workload at SS | at most 48.7 mW | 36.3 mW (estimate) | 36.3 mW (estimate) | 36.2 mW (estimate) | 42.4 mW (estimate; the 48.7 mW goal is the base's) | sign-off `power`, `goals` |
-| Hold buffers in the final database | at most 4,600 | 2,288 | 2,035 | 2,035 | 2,075 | `count_hold_buffers` |
-| Cells at synthesis, final | about 48,000 (estimate), at most 144,000 | 76,082, 80,306 | 76,082, 80,929 (912 spare) | 76,051 (patched RTL), 80,929 | 99,719, 105,633 (1,280 spare) | synthesis report, sign-off |
+| Hold buffers in the final database | at most 4,600 | 2,288 | 2,035 | 2,035 | 2,070 | `count_hold_buffers` |
+| Cells at synthesis, final | about 48,000 (estimate), at most 144,000 | 76,082, 80,306 | 76,082, 80,929 (912 spare) | 76,051 (patched RTL), 80,929 | 99,719, 105,677 (1,280 spare) | synthesis report, sign-off |
 | Spare cells | 1 to 2% of the cell area, every row site within 18 um of a cluster | none | 57 clusters, 111.4 um2 (1.2%), 16.0 um | the same, one `AND2x2` taken | 80 clusters, 156.3 um2 (1.29%), 14.5 um | `check_spare_cells` |
-| Cell area, leakage | reported | 10,496 um2, 2.22 mW | 10,580 um2, 2.25 mW | 10,580 um2, 2.25 mW | 13,691 um2, not read | sign-off |
-| Tile time, three layers, sustained | at most 13,239 cycles | 13,239 | 13,239 | 13,239 | 8,576 (at most 11,000 at eight lanes) | bench `workload` |
-| Outline | die area at most 37,963 um2, 1.55 to 1.65 : 1 | 245.808 x 154.440 um | the same | the same | 260.496 x 163.620 um, 1.592 : 1 (area not yet a goal) | `goals` |
-| Testbench | every run passes | 13 of 13 | 13 of 13 | 14 of 14 (patched bench, `ctrl_reset` added) | 14 of 14 (patched bench at eight lanes) | sign-off `bench` |
+| Cell area, leakage | reported | 10,496 um2, 2.22 mW | 10,580 um2, 2.25 mW | 10,580 um2, 2.25 mW | 13,695 um2, 2.77 mW | sign-off |
+| Tile time, three layers, sustained | at most 13,239 cycles (four lanes), 11,000 (eight lanes) | 13,239 | 13,239 | 13,239 | 8,576 | bench `workload` |
+| Tile time, every substream at 64 chunks | at most 11,000 cycles at eight lanes | not measured | not measured | not measured | 9,871 (the same case at four lanes: 13,230, no goal of the base) | bench `dense`, `make dense-l4` |
+| Outline | die area at most 37,963 um2 (four lanes), 42,623 um2 (eight lanes), 1.55 to 1.65 : 1 | 245.808 x 154.440 um | the same | the same | 260.496 x 163.620 um, 42,622.4 um2, 1.592 : 1 | `goals` |
+| Testbench | every run passes | 13 of 13 | 13 of 13 | 14 of 14 (patched bench, `ctrl_reset` added) | 15 of 15 items, 11 runs (patched bench at eight lanes, `dense` added) | sign-off `bench` |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.9%, 99.75% | 99.9%, 99.75% | 99.9%, 99.75% | 99.9%, 99.75% | sign-off `coverage` |
 | Gate-level bench, equivalence, RTL match | pass | pass | pass | pass | pass | sign-off |
 | Faults planted in copies | each caught | none listed | 12 of 12 | 2 of 2 | 15 of 15 | sign-off `faults` |
-| Setup at SS | no violation | +2.8 ps; shift +4.28 ns | +15.6 ps; shift +4.30 ns | +15.6 ps; shift +4.30 ns | +2.0 ps; shift +4.30 ns | sign-off `slack` |
-| Hold at FF | no violation | +4.7 ps func, +2.7 ps shift | +3.6 ps func, +1.6 ps shift | +3.6 ps func, +1.6 ps shift | +4.2 ps func, +2.2 ps shift | sign-off `slack` |
-| Clock tree | clock-pin slew at most 60 ps, port skew at most 47.2 ps | 24.0 ps; 31.3, 35.6, 39.1 ps | 42.9 ps; 26.7, 25.6, 26.9 ps | the same | 33.5 ps; 39.4, 40.7, 42.9 ps | sign-off `clocks` (SS, TT, FF) |
-| Router markers, routing check | none | 0, pass | 0, pass | 0, pass | 0, pass | route stage, ECO stage, sign-off |
-| SLVT share of cells | at most 25% | 6.14% | 6.37% | 6.37% | 7.99% | `check_slvt_share` |
+| Setup at SS | no violation | +2.8 ps; shift +4.28 ns | +15.6 ps; shift +4.30 ns | +15.6 ps; shift +4.30 ns | +11.2 ps; shift +4.30 ns | sign-off `slack` |
+| Hold at FF | no violation | +4.7 ps func, +2.7 ps shift | +3.6 ps func, +1.6 ps shift | +3.6 ps func, +1.6 ps shift | +7.8 ps func, +5.8 ps shift | sign-off `slack` |
+| Clock tree | clock-pin slew at most 60 ps, port skew at most 47.2 ps | 24.0 ps; 31.3, 35.6, 39.1 ps | 42.9 ps; 26.7, 25.6, 26.9 ps | the same | 33.5 ps; 35.8, 37.8, 37.8 ps | sign-off `clocks` (SS, TT, FF) |
+| Router markers, routing check | none | 0, pass | 0, pass | 0, pass | 0, pass | route stage, sign-off |
+| SLVT share of cells | at most 25% | 6.14% | 6.37% | 6.37% | 8.03% | `check_slvt_share` |
 | DRC, LVS | stock-block classes only, pass | pass | pass | pass | pass | sign-off |
-| Static IR drop at SS | 2% per rail | 1.45% | 1.61% | 1.61% | 1.51% | sign-off `ir` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written and read back | written and read back | written and read back (the release's views) | written, read back by `check_views` | `make views`, `check_views` |
+| Static IR drop at SS | 2% per rail | 1.45% | 1.61% | 1.61% | 1.50% | sign-off `ir` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written and read back | written and read back | written and read back (the release's views) | written and read back (`build/l8/views`) | `make views`, `check_views` |
 | Project checks on the final files | pass | 10 of 10 | 11 of 11 | 11 of 11 | 11 of 11 | `scripts/check_all.sh` |
 
 ## Status
@@ -110,47 +121,58 @@ with the block's 5% OCV, a late and an early view a corner, read back against
 flat timing with the derates (`runs/views.rst`), and release 1.2's views
 rebuilt with them in a scratch folder; the clock-pin slew of 42.9 ps, traced
 to a color converter leaf that reached across bank 5, and the tree stage's
-leaf split that removes such leaves (`runs/clock_pin_slew.rst`); the
-derivative's tree stage balancing on sign-off's midpoint.
+leaf split that removes such leaves (`runs/clock_pin_slew.rst`).
+
+Closed for release 1.3 (`runs/derivative_closure.rst`, design review rows 35
+to 40): the derivative's locked outline and dense-tile goal; its dense run,
+9,871 cycles a tile at eight lanes and 13,230 at four; the derivative's own
+copy with its own ECO faults (15 of 15 caught); the tree stage's arrival
+measure as the flow setting `TD_CTS_ARRIVAL`, the midpoint for both
+configurations; the balancing of the port registers' branches and leaves
+after the macro feeds; the timing ECO's targets of 5 ps of setup and 6 ps of
+hold, which took the derivative's setup from +2.0 to +11.2 ps and its shift
+hold from +2.2 to +5.8 ps; the derivative's hold-buffer bound, the base's
+4,600 (the specification's *Hold buffers*); the README's command table.
 
 Open or not done:
 
-- Hold at FF (+3.6 ps functional, +1.6 ps in shift) is thinner than in
-  release 1.1 (+4.7, +2.7 ps). Both are one scan hop, from
-  `g_lane[2].u_dequantizer.delta_held[11]` to the scan input of
-  `g_lane[3].u_lane.chunk_slot[123]`, which the timing ECO leaves alone
-  above its 1 ps target; the spares moved the placement and the chain order
-  (`doc/release.rst`, *Release 1.2*). Setup is thicker (+15.6 ps against
-  +2.8 ps).
-- The leaf split moves the base's result, and the base and its ECO have not
-  been built again since. Release 1.2's figures come from the eleventh build
-  with the stage before the split. The new fault `liberty_early_delays_late`
-  joined the base's configuration after that run, so its 12 of 12 faults do
-  not include it, and sign-off was not run again on the rebuilt views.
-- The derivative's port skew at FF is 42.9 ps against 47.2 ps, against
-  26.9 ps in the base, and its setup is +2.0 ps. The tile time of layers that
-  fill every substream's 64 chunks is estimated at 10,000 to 10,800 cycles at
-  eight lanes and is not measured, since the locked bench has no such case
-  (design review row 32).
-- The derivative's first pass ran its stages one by one with the clock tree
-  stage of commit 0a8e0bc, which later commits changed. `make signoff-l8`
-  from an empty folder has not been run, and its die area is not yet a
-  locked goal.
+- Release 1.3 is not released. `make signoff-l8` and `make signoff` have not
+  been run on a clean checkout of one commit. Each takes about four hours,
+  and their detailed routings (about 33 GB and 28 GB) cannot run side by
+  side on one 48 GB machine. Release 1.2 stays reproducible from commit
+  683ab91.
+- The base on the new tree stage missed hold by 0.2 ps at FF in shift after
+  its timing ECO, on the scan hop from
+  `u_coef.u_accumulator.g_row[0].u_row.keep_select[3]` to
+  `g_slice[0].u_slice.word[49]`, which has no cell for the ECO to swap, and
+  came out of routing 14.5 ps short of setup on the accumulator's write data
+  to `g_bank[0]` (closed by the ECO). The eleventh build's base, on the old
+  tree stage, came out at +15.6 ps. Whether the base keeps the midpoint and
+  the port-register balancing, or the late arrival without it, is to be
+  decided on routed trials before its release run. Its validation sign-off
+  ran without faults, mutants, coverage and views, and its CTRL reset ECO was
+  not run.
+- The derivative's validation pass failed `electrical` on one pin, 0.12 fF
+  over its load limit, 29% above its global-route estimate. The 30% load
+  margin of commit d46d988 was not run through routing. The timing ECO's
+  load count read 0 on the same extraction, so it does not see such a miss.
+- The derivative's port skew at FF is 37.8 ps against 47.2 ps (first pass
+  42.9 ps, base 26.9 ps). The farthest register,
+  `u_coef.u_color_converter.output_done`, is on a color converter leaf by the
+  west edge with no net of its tree within reach. Its shift hold, +5.8 ps,
+  is 0.2 ps short of the timing ECO's target. The validation pass's stages
+  through placement are the first pass's, and its tree stage ran in a
+  scratch folder.
+- The integration notes do not yet describe the derivative; they are to take
+  its figures from the release run.
 - The ECO's first routing held every other net as fixed special wiring, and
   the router did not see a corner spacing against a held clock net (two
   markers in sign-off's routing check). The second leaves the nets on the
   ENABLE flop's pins to the router. A held net next to a new wire elsewhere
   could still meet the same blind spot; sign-off's routing check is what
   catches it.
-- The base's clock tree stage still balances its trees on late arrivals,
-  where sign-off takes the midpoint of the early and late arrival; the two
-  differ by 19 to 32 ps from register to register
-  (`runs/power_recovery.rst`). On the base's placement the midpoint balance
-  left port registers 57.4 ps from the mean on estimates, because the macro
-  feeds load the register tree after it is balanced, so only the derivative
-  takes the midpoint until the trees are balanced again after the feeds.
-  `scripts/clock_arrival_spread.tcl` takes late arrivals too, so its mean in
-  the power record (206.4 ps at FF) is not sign-off's (191.1 ps).
+- `scripts/clock_arrival_spread.tcl` takes late arrivals, so its mean in the
+  power record (206.4 ps at FF) is not sign-off's (191.1 ps).
 - The own check `check_macro_clocks` has no fault, because it reads the
   sign-off folder of the same run.
 - A spare flop used by a later ECO adds a clock sink and a scan change; the
@@ -164,8 +186,8 @@ Open or not done:
 CI (`.ci/run`, which runs `make test`) runs the flow from synthesis through
 global placement on 8 cores, the spare cell stage included. The model's
 checks, `make function`, `make bench-l8` (the derivative configuration's
-lock, design and patched bench at eight lanes) and `make eco-bench` (the ECO
-configuration's) run beside it on 4 cores.
+lock, design and patched bench at eight lanes, the dense run included) and
+`make eco-bench` (the ECO configuration's) run beside it on 4 cores.
 When both are done, the flow check, the early sign-off and the floorplan
 check run side by side on the placed database. Every step keeps its log in
 `build/ci`, and a step that fails or leaves no result is counted as failed.
@@ -173,8 +195,8 @@ check run side by side on the placed database. Every step keeps its log in
 those of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-25 CI passed with an empty `HOME` on a clean clone of commit
-a390226 in 14 minutes (815 s), 13 of 13 steps. The later commits change only
-documents.
+d46d988 in 11 minutes (667 s), 13 of 13 steps, the dense run included. The
+later commits change only documents.
 
 ## Using it
 
