@@ -390,6 +390,80 @@ and hold by 2.7 ps at FF (sign-off ``slack``), from
 ``u_coef.g_slice[1].u_slice.write_data[22]``. In release 1.0 shift hold was
 3.7 ps, on ``scan_in[10]`` into the first flop of chain 10.
 
+Eight-lane derivative
+---------------------
+
+The derivative is the same decoder with eight lanes (``TD_LANES`` = 8) and
+release 1.2's function, so ``CTRL`` resets to ``0x00000000``. Its ports, pin
+order, pin layers, grid, port budgets, modes, scan and clock bounds are the
+base's, and the sections above apply to it except where this one differs.
+``make signoff-l8`` builds it in ``build/l8`` and writes its views in
+``build/l8/views``, with the same files as the base's.
+
+The figures below come from the derivative's validation pass (run record
+*Eight-lane derivative, closure for release 1.3*), which failed sign-off on
+one pin's load. They are not release figures, and the release run will
+replace them.
+
+Its outline was sized from the first synthesis at eight lanes, whose cells
+the floorplan measures at 11,302.1 um2 from their LEF sizes, to a core at 54%
+starting utilization with the base's 1.6 : 1 shape and macro row
+(*Tile decoder specification*, *Eight-lane derivative*).
+
+.. list-table:: Outline and pins of the derivative, validation pass, final database
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Base
+   * - die
+     - 260.496 x 163.620 um, 42,622 um2, 1.592 : 1
+     - 245.808 x 154.440 um, 37,962 um2
+   * - core
+     - 258.336 x 161.460 um
+     - 243.648 x 152.280 um
+   * - ``bs_`` pins on the south edge
+     - from x = 3.132 um at a pitch of 0.720 um
+     - the same
+   * - ``px_`` pins on the south edge
+     - x = 162.348 to 257.388 um at a pitch of 0.720 um
+     - x = 147.660 um onwards
+   * - west-edge pins
+     - 103 from y = 160.5 down to 3.9 um at a pitch of 1.536 um, ``clk`` at
+       y = 76.044 um
+     - the base's positions
+   * - M9 supply straps
+     - 24 VDD and 24 VSS
+     - 22 VDD and 23 VSS
+
+.. list-table:: Derivative at SS with sign-off's parasitics, validation pass
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Base (release 1.1 or 1.2)
+   * - mean insertion delay of ``clk`` at the registers, SS and FF
+     - 340.7 and 213.9 ps
+     - 320.4 and 203.0 ps (release 1.1)
+   * - mean insertion delay of ``reg_clk``, SS and FF
+     - 58.6 and 36.5 ps
+     - 58.2 and 36.0 ps (release 1.1)
+   * - power in the sustained workload (estimate)
+     - 42.4 mW, of which 25.4 mW in the SRAMs
+     - 36.3 mW
+   * - static drop, worst rail
+     - 1.50%
+     - 1.61% (release 1.2)
+   * - tile time, workload and dense runs
+     - 8,576 and 9,871 cycles
+     - 13,239 cycles (workload)
+
+For the chip, the derivative differs in its outline and its ``px_`` and west
+pin positions, so the chip's routing to it and its grid connection over the
+48 straps change. Its clock arrives about 20 ps later at the registers at SS,
+and the chip's tree must balance to that mean, since the port budgets count
+from it. It draws about 17% more power for 1.5 times the tiles a second.
+
 Estimates
 ---------
 

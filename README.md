@@ -163,8 +163,8 @@ Open or not done:
   is 0.2 ps short of the timing ECO's target. The validation pass's stages
   through placement are the first pass's, and its tree stage ran in a
   scratch folder.
-- The integration notes do not yet describe the derivative; they are to take
-  its figures from the release run.
+- The integration notes describe the derivative (*Eight-lane derivative*)
+  with the validation pass's figures, which the release run is to replace.
 - The ECO's first routing held every other net as fixed special wiring, and
   the router did not see a corner spacing against a held clock net (two
   markers in sign-off's routing check). The second leaves the nets on the
