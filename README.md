@@ -48,10 +48,12 @@ margin at global route. Its release runs, `make signoff-l8` and `make
 signoff` on a clean checkout of one commit in an empty build folder, have not
 been made. A validation pass on the scripts of commit b78de3d took both
 configurations through routing and sign-off stage by stage
-(`runs/derivative_closure.rst`). The derivative failed one check, a single
-pin 0.12 fF over its load limit, which d46d988 fixes without having run it
-again. The base missed hold by 0.2 ps on one scan hop after its ECO, so its
-tree stage is not ready for a release run.
+(`runs/derivative_closure.rst`), the base's tree stage on the midpoint
+arrival that became its default in 539ac86. The derivative failed one check,
+a single pin 0.12 fF over its load limit, which d46d988 addresses with a
+wider load margin at global route that has not been run through routing.
+The base missed hold by 0.2 ps on one scan hop after its ECO, so its tree
+stage is not ready for a release run. `signoff/pending` lists both misses.
 
 The derivative's column below gives the validation pass's figures. The first
 pass's figures are in its run record (`runs/derivative_first_pass.rst`).
