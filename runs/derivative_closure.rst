@@ -259,3 +259,20 @@ The eleventh build's base, on the old tree stage, came out of routing at
 +15.6 ps of setup and -1.0 ps of hold. The base on the new tree stage is
 therefore not ready for its release run, and which tree stage it takes is to
 be decided on routed trials of both.
+
+After the validation pass
+-------------------------
+
+Global routing was run again from trial e's tree with the 30% load margin of
+d46d988, in a scratch folder. Repair found 14 load misses and inserted 268
+buffers in 135 nets, against 240 in 121 with the 10% margin, and the
+``AOI21x1`` net is now driven through a ``BUFx4f`` 14.6 um from it. Setup
+(+1.5 ps), hold (+11.5 ps) and the hold buffers (2,070) did not move, and
+the cells rose from 105,677 to 105,705. That database was not routed.
+
+For the base's choice of tree stage, global routing was run on trial e's
+base tree (late arrival, with the port-register balancing) with the same
+script: +4.9 ps of setup, +14.0 ps of hold and 1,723 hold buffers, against
++4.2 ps, +14.0 ps and 2,328 on trial f's midpoint tree. Its detailed routing
+and timing ECO were started and had not finished when this record was
+written, so the comparison at routing is still to be made.
