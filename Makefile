@@ -4,8 +4,10 @@ BUILD ?= build/flow
 TD_LANES ?= 4
 export TD_LANES
 # Clock arrival on which the tree stage balances its trees: midpoint, as
-# sign-off measures, or late, as releases 1.0 to 1.2 were built
-TD_CTS_ARRIVAL ?= midpoint
+# sign-off measures, or late. The base takes late, because on its placement
+# the midpoint tree came out of routing 14.5 ps short of setup and its timing
+# ECO left a scan hop 0.2 ps short of hold, where the late tree gave +17.7 ps.
+TD_CTS_ARRIVAL ?= late
 export TD_CTS_ARRIVAL
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit

@@ -342,8 +342,10 @@ testbench (``+test=NAME``), and run records are in ``runs/``.
        mean once the macro feeds loaded the register tree. Release 1.3
        balances the port registers' branches and leaves after the macro
        feeds, and on the base's placement the midpoint then left them within
-       -9.9 to +11.6 ps of the mean, so both configurations take the
-       midpoint.
+       -9.9 to +11.6 ps of the mean. Routed, that tree missed setup by
+       14.5 ps and, after the timing ECO, hold by 0.2 ps on one scan hop,
+       while a late tree with the same balancing gave +17.7 ps of setup, so
+       the base keeps the late arrival and the derivative the midpoint.
      - sign-off ``clocks``, ``check_clock_tree``
    * - 31
      - The lanes, dequantizers and bitstream input need about 9,700 um2 at the

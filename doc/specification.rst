@@ -721,8 +721,9 @@ port registers meets the mean. Once the macro feeds are on the register tree,
 it moves any branch whose port registers are all late, then each late leaf, to
 an earlier net of its own tree, and gives each early leaf up to two delay
 buffers at its input. The stage balances on the arrival measure that the flow
-settings give (``TD_CTS_ARRIVAL``), the midpoint of the early and late
-arrival unless set otherwise, as sign-off measures port skew.
+settings give (``TD_CTS_ARRIVAL``). The base balances on the late arrival,
+because on its placement a tree balanced on the midpoint came out of routing
+14.5 ps short of setup, against +17.7 ps for the late tree.
 ``reg_clk`` has a small tree at the west edge. No clock is divided. The two
 clocks are asynchronous, and every crossing goes through ``td_sync_2ff`` or is
 data held stable under a synchronized handshake.
@@ -914,8 +915,8 @@ buffered to the centre of the band, about (130.2, 38.8) um, before the tree, a
 trunk of about 168 um, 8 um longer than in the base. The tree has about 20% more sinks (11,458
 flops and 23 clock gates at synthesis). The tree stage balances the port
 registers and the macro clock pins on the midpoint of their early and late
-arrivals, as the base's does (``TD_CTS_ARRIVAL`` = ``midpoint``, which
-``make l8-TARGET`` passes). The port skew bound and the clock slew bound are
+arrivals, the measure that sign-off uses for port skew (``TD_CTS_ARRIVAL`` =
+``midpoint``, which ``make l8-TARGET`` passes). The port skew bound and the clock slew bound are
 the base's.
 
 Power grid

@@ -40,10 +40,10 @@ and `doc/release.rst` keeps their figures.
 Release 1.3 is in preparation and is not signed off. It closes the eight-lane
 derivative (`TD_LANES` = 8 on the patched RTL, its outline of 260.496 x
 163.620 um now frozen in the lock) and rebuilds the base and its ECO on the
-present scripts. Its scripts so far are those of commit d46d988: the dense
-run of the derivative's bench, the tree stage's balancing of port registers
-after the macro feeds on the midpoint arrival for both configurations, the
-timing ECO's targets of 5 ps of setup and 6 ps of hold, and a 30% load
+present scripts. Its scripts so far add the dense run of the derivative's
+bench, the tree stage's balancing of port registers after the macro feeds
+(on the midpoint arrival for the derivative and the late one for the base),
+the timing ECO's targets of 5 ps of setup and 6 ps of hold, and a 30% load
 margin at global route. Its release runs, `make signoff-l8` and `make
 signoff` on a clean checkout of one commit in an empty build folder, have not
 been made. A validation pass on the scripts of commit b78de3d took both
@@ -52,8 +52,10 @@ configurations through routing and sign-off stage by stage
 arrival that became its default in 539ac86. The derivative failed one check,
 a single pin 0.12 fF over its load limit, which d46d988 addresses with a
 wider load margin at global route that has not been run through routing.
-The base missed hold by 0.2 ps on one scan hop after its ECO, so its tree
-stage is not ready for a release run. `signoff/pending` lists both misses.
+The base missed hold by 0.2 ps on one scan hop after its ECO. A late-arrival
+base tree, routed afterwards, gave +17.7 ps of setup and met the ECO's hold
+target, so the base now takes the late arrival; it has had no sign-off run
+on it. `signoff/pending` lists the derivative's miss.
 
 The derivative's column below gives the validation pass's figures. The first
 pass's figures are in its run record (`runs/derivative_first_pass.rst`).
@@ -143,17 +145,17 @@ Open or not done:
   and their detailed routings (about 33 GB and 28 GB) cannot run side by
   side on one 48 GB machine. Release 1.2 stays reproducible from commit
   683ab91.
-- The base on the new tree stage missed hold by 0.2 ps at FF in shift after
+- The base on the midpoint tree missed hold by 0.2 ps at FF in shift after
   its timing ECO, on the scan hop from
   `u_coef.u_accumulator.g_row[0].u_row.keep_select[3]` to
   `g_slice[0].u_slice.word[49]`, which has no cell for the ECO to swap, and
   came out of routing 14.5 ps short of setup on the accumulator's write data
-  to `g_bank[0]` (closed by the ECO). The eleventh build's base, on the old
-  tree stage, came out at +15.6 ps. Whether the base keeps the midpoint and
-  the port-register balancing, or the late arrival without it, is to be
-  decided on routed trials before its release run. Its validation sign-off
-  ran without faults, mutants, coverage and views, and its CTRL reset ECO was
-  not run.
+  to `g_bank[0]`. The base therefore keeps the late arrival, with the
+  port-register balancing: that tree came out of routing at +17.7 ps of
+  setup, and its timing ECO reached at least +6.1 ps of hold at FF in its
+  first passes. No sign-off ran on it, its port skew is unmeasured, and its
+  CTRL reset ECO was not run. The base's balancing on the midpoint, which
+  sign-off measures, stays open.
 - The derivative's validation pass failed `electrical` on one pin, 0.12 fF
   over its load limit, 29% above its global-route estimate. The 30% load
   margin of commit d46d988 was not run through routing. The timing ECO's
@@ -197,8 +199,9 @@ check run side by side on the placed database. Every step keeps its log in
 those of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-25 CI passed with an empty `HOME` on a clean clone of commit
-d46d988 in 11 minutes (667 s), 13 of 13 steps, the dense run included. The
-later commits change only documents.
+d46d988 in 11 minutes (667 s), 13 of 13 steps, the dense run included. A
+later commit set the base's arrival measure back to late, which CI's stages
+do not reach; the others change only documents.
 
 ## Using it
 
