@@ -8,13 +8,14 @@ Release 1.3 will sign off the eight-lane derivative beside the base and its
 CTRL reset ECO, all three from one commit. Its scripts so far add the
 derivative's dense run (9,871 cycles a tile against 11,000), balance the
 port registers' branches and leaves in the tree stage after the macro feeds,
-take the midpoint arrival for both configurations, raise the timing ECO's
-targets to 5 ps of setup and 6 ps of hold, and keep a 30% load margin at
-global route. No release run has been made. The validation pass of both
-configurations (run record *Eight-lane derivative, closure for release 1.3*)
-failed the derivative's load check on one pin, which the load margin
-addresses, and left the base 0.2 ps short of hold on one scan hop, so the
-base's tree stage needs work before the release runs.
+balance the derivative on the midpoint arrival and the base on the late one,
+raise the timing ECO's targets to 5 ps of setup and 6 ps of hold, and keep a
+30% load margin at global route. No release run has been made. The
+validation pass of both configurations (run record *Eight-lane derivative,
+closure for release 1.3*) failed the derivative's load check on one pin,
+which the load margin addresses, and left the base on the midpoint 0.2 ps
+short of hold on one scan hop. The base then went back to the late arrival,
+whose routed trial had +17.7 ps of setup and no sign-off run.
 
 Release 1.2
 -----------

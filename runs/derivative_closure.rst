@@ -139,8 +139,8 @@ After the stage's repair, trial e of the derivative had +2.6 ps of setup,
 1,581). Trial f of the base had -16.4 ps of setup after the stage and, at
 global route after repair, +4.2 ps of setup, +14.0 ps of hold and 2,328 hold
 buffers, against +4.1 ps, +13.7 ps and 2,035 in the eleventh build. With the
-midpoint no longer 57 ps off on the base, both configurations now take it
-(``TD_CTS_ARRIVAL`` = ``midpoint``, the default).
+midpoint no longer 57 ps off on the base, both configurations took it for the
+validation pass below, and the base went back to the late arrival after it.
 
 Timing ECO targets
 ------------------

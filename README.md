@@ -131,8 +131,8 @@ Closed for release 1.3 (`runs/derivative_closure.rst`, design review rows 35
 to 40): the derivative's locked outline and dense-tile goal; its dense run,
 9,871 cycles a tile at eight lanes and 13,230 at four; the derivative's own
 copy with its own ECO faults (15 of 15 caught); the tree stage's arrival
-measure as the flow setting `TD_CTS_ARRIVAL`, the midpoint for both
-configurations; the balancing of the port registers' branches and leaves
+measure as the flow setting `TD_CTS_ARRIVAL`, the midpoint for the
+derivative and the late arrival for the base; the balancing of the port registers' branches and leaves
 after the macro feeds; the timing ECO's targets of 5 ps of setup and 6 ps of
 hold, which took the derivative's setup from +2.0 to +11.2 ps and its shift
 hold from +2.2 to +5.8 ps; the derivative's hold-buffer bound, the base's
