@@ -275,9 +275,9 @@ base tree (late arrival, with the port-register balancing) with the same
 script: +4.9 ps of setup, +14.0 ps of hold and 1,723 hold buffers, against
 +4.2 ps, +14.0 ps and 2,328 on trial f's midpoint tree. Its detailed routing
 took 49 min and left 0 markers, and the routed database had +17.7 ps of setup
-at SS against the midpoint tree's -14.5 ps. The timing ECO's first passes
-took hold from -0.5 ps at FF to at least +6.1 ps with 23 swaps; its final
-timing had not been read when this record was written, and no sign-off ran
-on it. The base therefore takes the late arrival with the port-register
+at SS against the midpoint tree's -14.5 ps. The timing ECO took hold from
+-0.5 ps at FF to +6.3 ps with 23 Vt swaps, and its final timing of the
+repaired database gave +17.7 ps of setup and at least +6.3 ps of hold in both
+modes at SS, TT and FF. No sign-off ran on it. The base therefore takes the late arrival with the port-register
 balancing (``TD_CTS_ARRIVAL`` = ``late``, its default again), and the
 derivative the midpoint.

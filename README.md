@@ -152,8 +152,8 @@ Open or not done:
   came out of routing 14.5 ps short of setup on the accumulator's write data
   to `g_bank[0]`. The base therefore keeps the late arrival, with the
   port-register balancing: that tree came out of routing at +17.7 ps of
-  setup, and its timing ECO reached at least +6.1 ps of hold at FF in its
-  first passes. No sign-off ran on it, its port skew is unmeasured, and its
+  setup, and its timing ECO left it at +17.7 ps of setup and +6.3 ps of
+  hold in the ECO's own sign-off timing. No sign-off ran on it, its port skew is unmeasured, and its
   CTRL reset ECO was not run. The base's balancing on the midpoint, which
   sign-off measures, stays open.
 - The derivative's validation pass failed `electrical` on one pin, 0.12 fF
