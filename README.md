@@ -199,9 +199,8 @@ check run side by side on the placed database. Every step keeps its log in
 those of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-25 CI passed with an empty `HOME` on a clean clone of commit
-d46d988 in 11 minutes (667 s), 13 of 13 steps, the dense run included. A
-later commit set the base's arrival measure back to late, which CI's stages
-do not reach; the others change only documents.
+fbc3c6e in 10 minutes (586 s), 13 of 13 steps, the dense run included. The
+later commits change only documents.
 
 ## Using it
 
