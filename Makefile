@@ -11,6 +11,11 @@ TD_CTS_ARRIVAL ?= late
 export TD_CTS_ARRIVAL
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit
+# Detailed routing peaks at 28 GB for the base, 31 GB for its functional ECO
+# and 33 GB for the derivative, so two builds on one 48 GB machine route one at
+# a time: each routing step holds this lock file while it runs, and a routing
+# step of another build waits for it. The other stages run side by side.
+ROUTE_LOCK ?= flock /tmp/tile_decoder_route.lock
 SIGNOFF_CONFIG := signoff/tile_decoder.toml
 ECO_SIGNOFF_CONFIG := signoff/tile_decoder_eco.toml
 ECO_BUILD ?= build/eco

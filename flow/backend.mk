@@ -44,7 +44,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/cts.sum
 $(BUILD)/7_1_global_route.odb: $(BUILD)/global_route.sum
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/7_1_global_route.log flow/global_route.tcl
 $(BUILD)/7_route.odb: $(BUILD)/route.sum
-	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
+	$(ROUTE_LOCK) env BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
 $(BUILD)/8_eco.odb: $(BUILD)/eco.sum
 	rm -f $@
 	BUILD_DIR=$(BUILD) $(OPENROAD) -log $(BUILD)/logs/8_eco.log flow/eco.tcl

@@ -157,7 +157,8 @@ proc report_stage {stage figures} {
   set worst_hold 1e6
   dict for {session figure} $figures {
     lassign $figure setup hold slew load
-    puts [format "%s: %s, setup %.1f ps, hold %.1f ps, %d slew and %d load misses" $stage $session $setup $hold $slew $load]
+    puts [format "%s: %s, setup %.1f ps, hold %.1f ps, slew slack %.1f ps, load slack %.2f fF" $stage $session $setup $hold $slew $load]
+    if {$slew < 0 || $load < 0} { puts "$stage: $session has slew or load misses, which the swaps do not repair" }
     set worst_setup [expr {min($worst_setup, $setup)}]
     set worst_hold [expr {min($worst_hold, $hold)}]
   }

@@ -67,14 +67,23 @@ set result [open $::env(ECO_RESULT) w]
 
 # Report the figures
 # The mode constraints set no fanout bound, and the timer's fanout count
-# crashes without one, so fanout is left to the flow's own stages.
+# crashes without one, so fanout is left to the flow's own stages. Slew and
+# load are given as the worst slack against the Liberty limits, in ps and fF,
+# the kit's Liberty units: the timer's count of load misses read 0 on the
+# derivative's validation database, where the worst slack and sign-off read
+# _103049_/Y 0.12 fF over its limit. report_check_types prints no pin in
+# these sessions (tried at the top level too), so the pins are left to
+# sign-off's electrical check.
 proc figures {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  set slew [sta::max_slew_violation_count]
-  set load [sta::max_capacitance_violation_count]
-  puts [format "eco: %s %s %s, setup %.1f ps, hold %.1f ps, %d slew and %d load misses" \
+  set slew [sta::max_slew_check_slack]
+  set load [sta::max_capacitance_check_slack]
+  puts [format "eco: %s %s %s, setup %.1f ps, hold %.1f ps, slew slack %.1f ps, load slack %.2f fF" \
     $::corner $::mode $label $setup $hold $slew $load]
+  if {$load < 0 || $slew < 0} {
+    puts "eco: $::corner $::mode $label has slew or load misses, which the swaps do not repair"
+  }
   report_tns
   puts $::result [list figures $label $::corner $::mode $setup $hold $slew $load]
 }

@@ -32,7 +32,7 @@ $(ECO_BUILD)/eco.sum: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/eco.sum
 	@mkdir -p $(ECO_BUILD)/logs
-	BASE_DIR=$(BUILD) BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/7_eco.log flow/functional_eco.tcl
+	$(ROUTE_LOCK) env BASE_DIR=$(BUILD) BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/7_eco.log flow/functional_eco.tcl
 ECO_FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(ECO_BUILD)/7_eco.odb
 $(ECO_BUILD)/finish.sum: $(ECO_BUILD)/7_eco.odb FORCE
 	$(call stamp,$(ECO_FINISH_INPUTS))
