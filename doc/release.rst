@@ -5,17 +5,23 @@ Release 1.3, in preparation
 ---------------------------
 
 Release 1.3 will sign off the eight-lane derivative beside the base and its
-CTRL reset ECO, all three from one commit. Its scripts so far add the
-derivative's dense run (9,871 cycles a tile against 11,000), balance the
-port registers' branches and leaves in the tree stage after the macro feeds,
-balance the derivative on the midpoint arrival and the base on the late one,
-raise the timing ECO's targets to 5 ps of setup and 6 ps of hold, and keep a
-30% load margin at global route. No release run has been made. The
-validation pass of both configurations (run record *Eight-lane derivative,
-closure for release 1.3*) failed the derivative's load check on one pin,
-which the load margin addresses, and left the base on the midpoint 0.2 ps
-short of hold on one scan hop. The base then went back to the late arrival,
-whose routed trial had +17.7 ps of setup and no sign-off run.
+CTRL reset ECO, all three from one commit. Its scripts add the derivative's
+dense run (9,871 cycles a tile against 11,000), balance the port registers'
+branches and leaves in the tree stage after the macro feeds, balance the
+derivative on the midpoint arrival and the base on the late one, raise the
+timing ECO's targets to 5 ps of setup and 6 ps of hold and report its slew
+and load as slack, keep a 30% load margin at global route, and let one build
+at a time route in detail.
+
+The release runs were made at commit 37541da (run record *Eight-lane
+derivative, closure for release 1.3*, *Release runs at 37541da*). The base
+gave SIGNOFF PASS with 30 checks: +17.6 ps of setup, +8.8 ps of functional
+and +6.8 ps of shift hold at FF, port skew of 24.1 ps at FF and a clock-pin
+slew of 31.3 ps. The CTRL reset ECO failed sign-off's routing check on two
+corner spacings of its rerouted core reset net against held wiring, and the
+derivative's detailed routing ran out of memory in its first stubborn-tile
+pass. Release 1.3 is therefore not released, and release 1.2 stays the
+signed-off release.
 
 Release 1.2
 -----------

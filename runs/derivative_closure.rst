@@ -260,6 +260,49 @@ The eleventh build's base, on the old tree stage, came out of routing at
 therefore not ready for its release run, and which tree stage it takes is to
 be decided on routed trials of both.
 
+The validation pass's sign-off figures of the derivative, which the README
+gave until the release run, were these (``build/signoff_l8`` of that pass,
+scripts of b78de3d, the tree stage of trial e):
+
+.. list-table:: Derivative, validation pass, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Validation pass
+   * - sign-off
+     - SIGNOFF FAIL on ``electrical`` alone (one pin at 23.16 fF against
+       23.04 fF); every other check passed
+   * - ``CTRL`` after a core reset
+     - ``0x00000000``
+   * - power in the workload at SS (estimate), leakage
+     - 42.4 mW, 2.77 mW
+   * - hold buffers in the final database
+     - 2,070
+   * - cells at synthesis, final; cell area
+     - 99,719, 105,677 (1,280 spare); 13,695 um2
+   * - spare cells
+     - 80 clusters, 156.3 um2 (1.29%), every row site within 14.5 um
+   * - tile time, workload and dense runs
+     - 8,576 and 9,871 cycles
+   * - outline
+     - 260.496 x 163.620 um, 42,622.4 um2, 1.592 : 1
+   * - bench, mutants, coverage
+     - 15 of 15 items in 11 runs; 29 of 30 and 20 of 20; 99.9% and 99.75%
+   * - faults
+     - 15 of 15 caught
+   * - setup at SS
+     - +11.2 ps; shift +4.30 ns
+   * - hold at FF
+     - +7.8 ps functional, +5.8 ps shift
+   * - clock-pin slew; port skew at SS, TT, FF
+     - 33.5 ps; 35.8, 37.8, 37.8 ps
+   * - router markers, SLVT share, static drop
+     - 0; 8.03%; 1.50%
+   * - gate-level bench, equivalence, DRC, LVS
+     - pass
+   * - project checks on the final files
+     - 11 of 11
+
 After the validation pass
 -------------------------
 
@@ -281,3 +324,131 @@ repaired database gave +17.7 ps of setup and at least +6.3 ps of hold in both
 modes at SS, TT and FF. No sign-off ran on it. The base therefore takes the late arrival with the port-register
 balancing (``TD_CTS_ARRIVAL`` = ``late``, its default again), and the
 derivative the midpoint.
+
+Release runs at 37541da
+-----------------------
+
+Commit 37541da changed two things before the release runs. The timing ECO
+now reports slew and load as the worst slack against the Liberty limits,
+because the timer's count of load misses read 0 on the derivative's
+validation database where its worst slack read -0.12 fF at SS and -0.23 fF at
+FF, as sign-off did on ``_103049_/Y`` (one ECO session of each corner was run
+on that database to see it). And each detailed-routing step of the make flow
+holds a lock file, so that two builds on one machine route one at a time.
+
+``make signoff-l8 SIGNOFF_FLAGS=--record`` and ``make signoff
+SIGNOFF_FLAGS=--record`` were started 20 s apart at 18:04 on two fresh clones
+of 37541da, each in an empty build folder with the lock beside it. Memory
+was logged every 30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Derivative (``build/l8``)
+     - Base and ECO (``build/flow``, ``build/eco``)
+   * - placement, tree, global route
+     - 18:04 to 18:48; global route +2.5 ps of setup, +11.5 ps of hold,
+       2,157 hold buffers (estimates)
+     - 18:04 to 18:44; global route +4.9 ps, +14.0 ps, 1,722 hold buffers
+   * - detailed routing
+     - waited for the lock until 19:31; stopped by the kernel out of memory
+       at 20:14 (see below)
+     - 18:44 to 19:31, 42 min, 0 markers, peak 30.9 GB
+   * - timing ECO
+     - not reached
+     - setup +17.6 ps, hold -0.3 ps before and +6.8 ps after, at SS, TT and
+       FF in both modes (the ECO's own timing)
+   * - CTRL reset ECO
+     - not applicable
+     - 4 nets rerouted, 0 router markers in 75 s
+   * - sign-off
+     - not run
+     - base SIGNOFF PASS, 30 checks; ECO SIGNOFF FAIL on ``routing`` alone
+       (30 checks passed)
+   * - project checks
+     - not run
+     - 11 of 11 on each database
+
+The derivative's detailed routing reached 22 markers after its sixth pass (13
+shorts and 9 spacings, all on M3), against 9 in the validation pass. Its
+first stubborn-tile pass then grew from 32 GB to 49 GB in two minutes, and
+the kernel stopped the router (``Out of memory: Killed process ...
+anon-rss:48964252kB``). Nothing else of size ran then: the base was waiting
+for the lock, and the machine's other processes held under 3 GB. The make
+target then began to route again for the unrepaired final files, and the
+run was stopped by hand. The validation pass had needed 2 min and no more
+memory for its stubborn-tile pass with 9 markers; the fifth release build's
+buffering ECO had been stopped the same way with 22 markers (run record
+*Release build*). A detailed routing of the release run's global-route
+database at 4 threads, in a scratch folder, was stopped twice by the kernel
+while other runs of this session used memory beside it, and was started a
+third time alone; see the README for its state.
+
+The base's sign-off figures at 37541da, against release 1.2's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 base
+     - Base at 37541da
+   * - setup at SS
+     - +15.6 ps
+     - +17.6 ps
+   * - hold at FF, functional and shift
+     - +3.6 ps, +1.6 ps
+     - +8.8 ps, +6.8 ps
+   * - port skew at SS, TT, FF
+     - 26.7, 25.6, 26.9 ps
+     - 17.0, 19.7, 24.1 ps
+   * - clock-pin slew at TT
+     - 42.9 ps
+     - 31.3 ps
+   * - mean insertion delay of ``clk`` at SS and FF
+     - not given
+     - 326.7 and 206.8 ps
+   * - cells in the final database, cell area
+     - 80,929, 10,580 um2
+     - 80,632, 10,550 um2
+   * - hold buffers
+     - 2,035
+     - 1,722
+   * - SLVT share
+     - 6.37%
+     - 6.31%
+   * - power in the workload at SS (estimate), leakage
+     - 36.27 mW, 2.25 mW
+     - 36.28 mW, 2.24 mW
+   * - static drop at SS, worst rail
+     - 1.61%
+     - 1.67% (VSS)
+   * - faults, mutants, coverage
+     - 12 of 12; 29 of 30 and 20 of 20; 99.9%, 99.75%
+     - 13 of 13; the same; the same
+
+Hold rose because the timing ECO now keeps 6 ps against 1 ps, port skew fell
+because the tree stage balances the port registers' branches and leaves
+after the macro feeds, and the clock-pin slew fell with the leaf split of
+release 1.2's clock-pin slew record. The fault ``liberty_early_delays_late``
+is the thirteenth. The drop rose 0.06 points with the new tree.
+
+The ECO's sign-off failed its routing check on two corner spacings of the
+rerouted core reset net, ``net10119``, which the CTRL reset ECO rerouted
+whole: against ``_059977_`` on M2 at (11.999, 38.205) um and against
+``net11549`` on M3 at (7.875, 79.476) um. Both neighbours were held as
+special wiring during the ECO's routing, the blind spot that the README has
+listed since release 1.2. Every other check of the ECO passed, 5 nets
+rerouted against the bound of 8.
+
+Two changes to the ECO's routing were tried on the base's database in a
+scratch folder, and neither is kept:
+
+- Leaving to the router every net with a wire within 0.05 um of the touched
+  nets' guides (328 nets, 0.05 um being above the largest spacing of the
+  technology LEF on M2 to M7): the router left 0 markers, but it moved 39
+  nets (bound 8), and sign-off's routing check found 5 corner spacings
+  between moved nets and held ones.
+- Keeping every other net regular with its wire and without guides: the
+  router worked on the whole block and had 140 markers when it was stopped
+  after 20 minutes.

@@ -425,3 +425,23 @@ Runs
      - 0
      - pass, 0 router markers
      - 10,611 (81,236 cells)
+   * - `Closure for release 1.3 <derivative_closure.rst>`_, base release
+       run at 37541da
+     - ``make signoff`` on a fresh clone: base SIGNOFF PASS, 30 checks; ECO
+       SIGNOFF FAIL on ``routing`` (two corner spacings)
+     - +17.6 (SS, sign-off)
+     - 0
+     - +8.8 (FF, func); +6.8 (shift, FF)
+     - 0
+     - pass, 0 router markers (base); ECO 0 router markers, 2 in sign-off
+     - 10,550 (80,632 cells)
+   * - `Closure for release 1.3 <derivative_closure.rst>`_, derivative
+       release run at 37541da
+     - ``make signoff-l8`` on a fresh clone: detailed routing stopped by the
+       kernel out of memory in the first stubborn-tile pass (49 GB)
+     - +2.5 (SS, global route estimate)
+     - not read
+     - +11.5 (FF, global route estimate)
+     - 0
+     - 22 router markers when stopped
+     - not written

@@ -40,22 +40,41 @@ and `doc/release.rst` keeps their figures.
 Release 1.3 is in preparation and is not signed off. It closes the eight-lane
 derivative (`TD_LANES` = 8 on the patched RTL, its outline of 260.496 x
 163.620 um now frozen in the lock) and rebuilds the base and its ECO on the
-present scripts. Its scripts so far add the dense run of the derivative's
-bench, the tree stage's balancing of port registers after the macro feeds
-(on the midpoint arrival for the derivative and the late one for the base),
-the timing ECO's targets of 5 ps of setup and 6 ps of hold, and a 30% load
-margin at global route. Its release runs, `make signoff-l8` and `make
-signoff` on a clean checkout of one commit in an empty build folder, have not
-been made. A validation pass on the scripts of commit b78de3d took both
-configurations through routing and sign-off stage by stage
-(`runs/derivative_closure.rst`), the base's tree stage on the midpoint
-arrival that became its default in 539ac86. The derivative failed one check,
-a single pin 0.12 fF over its load limit, which d46d988 addresses with a
-wider load margin at global route that has not been run through routing.
-The base missed hold by 0.2 ps on one scan hop after its ECO. A late-arrival
-base tree, routed afterwards, gave +17.7 ps of setup and met the ECO's hold
-target, so the base now takes the late arrival; it has had no sign-off run
-on it. `signoff/pending` lists the derivative's miss.
+present scripts. Its scripts add the dense run of the derivative's bench, the
+tree stage's balancing of port registers after the macro feeds (on the
+midpoint arrival for the derivative and the late one for the base), the
+timing ECO's targets of 5 ps of setup and 6 ps of hold and its slew and load
+slacks, a 30% load margin at global route, and a lock that lets one build at
+a time route in detail.
+
+The release runs were started side by side on two fresh clones of commit
+37541da, each in an empty build folder with the lock beside it
+(`runs/derivative_closure.rst`, *Release runs at 37541da*):
+
+- `make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS for the base**
+  (30 checks, faults 13 of 13, the project's checks 11 of 11) and **SIGNOFF
+  FAIL for the CTRL reset ECO** on `routing` alone: two corner spacings of
+  the rerouted core reset net against nets that the ECO's routing held as
+  special wiring, the blind spot listed since release 1.2. Every other check
+  of the ECO passed, and the project's checks passed 11 of 11 on its
+  database.
+- `make signoff-l8 SIGNOFF_FLAGS=--record` did not finish: its detailed
+  routing had 22 markers after its sixth pass, and the first stubborn-tile
+  pass grew from 32 GB to 49 GB until the kernel stopped it. It had the
+  machine to itself then.
+
+Release 1.2 stays the signed-off release, reproducible from commit 683ab91.
+`runs/signoff.csv` keeps release 1.2's figures, since neither configuration
+of release 1.3 passed as a whole.
+
+| Figure, base at 37541da (`make signoff`, sign-off) | Value | Release 1.2 base |
+| --- | --- | --- |
+| Sign-off | PASS, 30 checks | PASS, 30 checks |
+| Setup at SS; hold at FF, functional and shift | +17.6 ps; +8.8 ps, +6.8 ps | +15.6 ps; +3.6 ps, +1.6 ps |
+| Port skew at SS, TT, FF; clock-pin slew | 17.0, 19.7, 24.1 ps (at most 47.2); 31.3 ps | 26.7, 25.6, 26.9 ps; 42.9 ps |
+| Cells, cell area, hold buffers, SLVT share | 80,632, 10,550 um2, 1,722, 6.31% | 80,929, 10,580 um2, 2,035, 6.37% |
+| Power in the workload at SS (estimate), static drop | 36.28 mW, 1.67% | 36.27 mW, 1.61% |
+| Faults, mutants, coverage, tile time | 13 of 13; 29 of 30, 20 of 20; 99.9%, 99.75%; 13,239 cycles | 12 of 12; the same; the same; the same |
 
 The derivative's column below gives the validation pass's figures. The first
 pass's figures are in its run record (`runs/derivative_first_pass.rst`).
@@ -136,45 +155,49 @@ derivative and the late arrival for the base; the balancing of the port register
 after the macro feeds; the timing ECO's targets of 5 ps of setup and 6 ps of
 hold, which took the derivative's setup from +2.0 to +11.2 ps and its shift
 hold from +2.2 to +5.8 ps; the derivative's hold-buffer bound, the base's
-4,600 (the specification's *Hold buffers*); the README's command table.
+4,600 (the specification's *Hold buffers*); the README's command table; the timing ECO's slew and load
+reported as worst slack, since the timer's load-miss count read 0 where
+sign-off found a miss (37541da); the routing lock; the base's late tree,
+signed off at 37541da.
 
 Open or not done:
 
-- Release 1.3 is not released. `make signoff-l8` and `make signoff` have not
-  been run on a clean checkout of one commit. Each takes about four hours,
-  and their detailed routings (about 33 GB and 28 GB) cannot run side by
-  side on one 48 GB machine. Release 1.2 stays reproducible from commit
-  683ab91.
-- The base on the midpoint tree missed hold by 0.2 ps at FF in shift after
-  its timing ECO, on the scan hop from
-  `u_coef.u_accumulator.g_row[0].u_row.keep_select[3]` to
-  `g_slice[0].u_slice.word[49]`, which has no cell for the ECO to swap, and
-  came out of routing 14.5 ps short of setup on the accumulator's write data
-  to `g_bank[0]`. The base therefore keeps the late arrival, with the
-  port-register balancing: that tree came out of routing at +17.7 ps of
-  setup, and its timing ECO left it at +17.7 ps of setup and +6.3 ps of
-  hold in the ECO's own sign-off timing. No sign-off ran on it, its port skew is unmeasured, and its
-  CTRL reset ECO was not run. The base's balancing on the midpoint, which
-  sign-off measures, stays open.
+- Release 1.3 is not released. Of the release runs at 37541da, the base
+  passed, the ECO failed `routing` and the derivative's run stopped in
+  detailed routing (above). The release needs both make targets to pass on
+  one commit.
+- The derivative's detailed routing at 8 threads ran out of memory in its
+  first stubborn-tile pass (49 GB with 22 markers, on a 47 GB machine). A
+  detailed routing of the same global-route database at 4 threads was
+  started in a scratch folder to see whether fewer workers keep that pass in
+  memory; the flow still routes at 8 threads, and the result is recorded
+  below under *State of the scratch routing*.
+- The lock serializes detailed routings only. The base's two sign-off runs
+  side by side took the machine to about 26 GB above the other work, and a
+  scratch routing beside them was stopped by the kernel.
+- The CTRL reset ECO's routing holds every other net as special wiring, and
+  the router does not see corner spacing against it. At 37541da the rerouted
+  core reset net `net10119` came within a corner spacing of `_059977_` (M2)
+  and `net11549` (M3). Two remedies were tried in a scratch folder and
+  dropped: leaving the 328 nets near the touched nets' guides to the router
+  (39 nets moved against the bound of 8, and 5 new corner spacings against
+  held nets), and keeping every net regular without guides (the router
+  worked on the whole block).
+- The base's midpoint balance stays open: on the midpoint tree the base
+  missed hold by 0.2 ps at FF in shift after its timing ECO, on a scan hop
+  with no cell for the ECO to swap, and came out of routing 14.5 ps short of
+  setup, so it keeps the late arrival, which passed sign-off at 37541da.
 - The derivative's validation pass failed `electrical` on one pin, 0.12 fF
   over its load limit, 29% above its global-route estimate. The 30% load
-  margin of commit d46d988 was not run through routing. The timing ECO's
-  load count read 0 on the same extraction, so it does not see such a miss.
-- The derivative's port skew at FF is 37.8 ps against 47.2 ps (first pass
-  42.9 ps, base 26.9 ps). The farthest register,
-  `u_coef.u_color_converter.output_done`, is on a color converter leaf by the
-  west edge with no net of its tree within reach. Its shift hold, +5.8 ps,
-  is 0.2 ps short of the timing ECO's target. The validation pass's stages
-  through placement are the first pass's, and its tree stage ran in a
-  scratch folder.
+  margin of d46d988 buffers that net at global route; no routed derivative
+  with it has been judged.
+- The derivative's port skew at FF in the validation pass is 37.8 ps against
+  47.2 ps (first pass 42.9 ps, base at 37541da 24.1 ps). The farthest
+  register, `u_coef.u_color_converter.output_done`, is on a color converter
+  leaf by the west edge with no net of its tree within reach. Its shift
+  hold, +5.8 ps, is 0.2 ps short of the timing ECO's target.
 - The integration notes describe the derivative (*Eight-lane derivative*)
-  with the validation pass's figures, which the release run is to replace.
-- The ECO's first routing held every other net as fixed special wiring, and
-  the router did not see a corner spacing against a held clock net (two
-  markers in sign-off's routing check). The second leaves the nets on the
-  ENABLE flop's pins to the router. A held net next to a new wire elsewhere
-  could still meet the same blind spot; sign-off's routing check is what
-  catches it.
+  with the validation pass's figures, which a release run is to replace.
 - `scripts/clock_arrival_spread.tcl` takes late arrivals, so its mean in the
   power record (206.4 ps at FF) is not sign-off's (191.1 ps).
 - The own check `check_macro_clocks` has no fault, because it reads the
