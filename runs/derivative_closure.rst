@@ -382,8 +382,13 @@ memory for its stubborn-tile pass with 9 markers; the fifth release build's
 buffering ECO had been stopped the same way with 22 markers (run record
 *Release build*). A detailed routing of the release run's global-route
 database at 4 threads, in a scratch folder, was stopped twice by the kernel
-while other runs of this session used memory beside it, and was started a
-third time alone; see the README for its state.
+while other runs of this session used memory beside it (the base's two
+sign-off runs, and a trial of the ECO's routing). The third time it had the
+machine alone. Its passes took 24, 28 and 20 minutes, peaking at 29.8 GB
+against 30.7 GB at 8 threads, and after the sixth pass it had the same 22
+markers. Its first stubborn-tile pass then grew from 31 GB at 23:20 to 48 GB
+at 23:24, and the kernel stopped it at 46.5 GB reported, 80% through the
+pass. Fewer threads therefore do not bound that pass, and the flow keeps 8.
 
 The base's sign-off figures at 37541da, against release 1.2's base:
 

@@ -167,11 +167,13 @@ Open or not done:
   detailed routing (above). The release needs both make targets to pass on
   one commit.
 - The derivative's detailed routing at 8 threads ran out of memory in its
-  first stubborn-tile pass (49 GB with 22 markers, on a 47 GB machine). A
-  detailed routing of the same global-route database at 4 threads was
-  started in a scratch folder to see whether fewer workers keep that pass in
-  memory; the flow still routes at 8 threads, and the result is recorded
-  below under *State of the scratch routing*.
+  first stubborn-tile pass (49 GB with 22 markers, on a 47 GB machine).
+  The same global-route database routed at 4 threads, alone on the machine
+  in a scratch folder, reached the same 22 markers after its sixth pass and
+  its stubborn-tile pass grew from 31 GB to 49 GB in four minutes until the
+  kernel stopped it. Fewer threads do not bound that pass, so the flow keeps
+  8. The cause of the 22 markers (13 shorts and 9 spacings on M3) is not
+  found: the router wrote no marker report before it was stopped.
 - The lock serializes detailed routings only. The base's two sign-off runs
   side by side took the machine to about 26 GB above the other work, and a
   scratch routing beside them was stopped by the kernel.
