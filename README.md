@@ -224,8 +224,9 @@ check run side by side on the placed database. Every step keeps its log in
 those of `make check-flow` and `make check-floorplan` (8 unless given).
 
 On 2026-12-25 CI passed with an empty `HOME` on a clean clone of commit
-fbc3c6e in 10 minutes (586 s), 13 of 13 steps, the dense run included. The
-later commits change only documents.
+932044a in 8 minutes (486 s), 13 of 13 steps, the dense run included. The
+later commits change only documents. The README's figures of release 1.3
+come from the release runs at 37541da, whose scripts equal 932044a's.
 
 ## Using it
 
