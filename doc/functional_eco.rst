@@ -67,16 +67,38 @@ Routing and timing
 ------------------
 
 ``make eco-layout`` runs ``flow/functional_eco.tcl`` on
-``build/flow/6_final.odb``. A session of its own first makes the router's pin
-access points, because a session that made them routes the whole block again.
-The script then opens incremental global routing, makes the edit, destroys
-the wires of the four nets and ends the incremental global route. The detailed
-router reroutes any regular net it meets, and given the base's guides it routes
-the whole block again, so for its run every other routed net is made special,
-with its shapes as special wires, and its own wire is set aside. The router
-then routes the four nets among fixed shapes and must leave no marker.
-Afterwards the special wires are removed and each net takes its own wire back
-unchanged.
+``build/flow/6_final.odb``. Each step runs in an OpenROAD session of its own,
+started by that script:
+
+#. ``flow/pin_access.tcl`` makes the router's pin access points, because a
+   session that made them routes the whole block again.
+#. ``flow/eco_edit.tcl`` opens incremental global routing, makes the edit,
+   destroys the wires of the four nets and ends the incremental global route.
+   It writes the edited database with the list of touched nets, the nets on
+   the ``ENABLE`` flop's other pins (clock leaf, scan input, scan enable and
+   output) and the area that the touched nets' guides cover.
+#. ``flow/eco_route.tcl`` routes one round. The detailed router reroutes any
+   regular net it meets, and given the base's guides it routes the whole block
+   again, so for its run every other routed net is made special, with its
+   shapes as special wires, and its own wire is set aside. The nets on the
+   flop's other pins, and any that earlier rounds added, stay regular. The
+   router then routes the four nets among fixed shapes and must leave no
+   marker. Afterwards the special wires are removed and each net takes its own
+   wire back unchanged.
+#. ``flow/eco_check.tcl`` runs the router's own rule checker
+   (``drt::check_drc``) over that area with every net regular, once on the
+   base and once after each round.
+
+The router does not check corner spacing against special wiring: release
+1.3's first run of the ECO (commit 37541da) ended with two corner spacings of
+the rerouted core reset net against held nets at sign-off. A marker of a round
+that the base does not have, and that names a rerouted net and a held one,
+therefore leaves the held net to the router in the next round, which starts
+from the edited database again. A marker that names no rerouted net, names a
+supply net, or lies between two rerouted nets stops the stage, and so do new
+markers after four rounds. On the base at 37541da the first round found
+exactly the two corner spacings that sign-off had reported, and the second
+round, with those two nets left to the router, found none.
 ``make eco-finish`` then runs ``flow/finish.tcl``, which writes the ECO's database,
 DEF, netlist and GDS into ``build/eco``, with the same checks as the base. No
 threshold-voltage swap or resize is allowed, because either changes the base
@@ -108,7 +130,8 @@ M7 and their vias may change. Its goals are:
    * - cells added, removed, moved, resized
      - 0
    * - nets rerouted
-     - at most 4
+     - at most 8: the four nets of the edit and the four on the flop's other
+       pins
    * - workload power
      - at most 48.7 mW
    * - tile time

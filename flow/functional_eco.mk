@@ -27,7 +27,7 @@ $(ECO_SYNTH)/synthesized: $(ECO_SOURCE)/applied
 	touch $@
 
 # Edit and route the base's final database, then write the final files
-ECO_LAYOUT_INPUTS := flow/functional_eco.tcl flow/pin_access.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/6_final.odb
+ECO_LAYOUT_INPUTS := flow/functional_eco.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_check.tcl flow/pin_access.tcl flow/setup.tcl constraints/flow.sdc $(BUILD)/6_final.odb
 $(ECO_BUILD)/eco.sum: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/eco.sum

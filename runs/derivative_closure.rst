@@ -457,3 +457,35 @@ scratch folder, and neither is kept:
 - Keeping every other net regular with its wire and without guides: the
   router worked on the whole block and had 140 markers when it was stopped
   after 20 minutes.
+
+ECO routing checked by the router's own checker
+-----------------------------------------------
+
+The router's rule checker (``drt::check_drc``), run over the area of the
+touched nets' guides on the ECO's database from the release run at 37541da
+with every net regular, names both corner spacings that sign-off reported
+(``net10119`` against ``net11549`` and against ``_059977_``), and 61 other
+markers that name no touched net and that the same check finds on the base
+as well. The ECO's routing now runs in rounds (CTRL reset ECO, *Routing and
+timing*): after each round the checker reads that area, and each held net in
+a new marker with a rerouted net is left to the router in the next round.
+
+Run in a scratch folder on the base's final database of the release run at
+37541da, at 4 threads (log ``build/eco`` of that folder):
+
+.. code-block:: text
+
+   eco: the router's check finds 61 markers of the base in the area
+   eco round 1: new marker Corner Spacing on M3 at (7.8660, 79.4750) - (7.8840, 79.4780): net:net10119 net:net11549
+   eco round 1: new marker Corner Spacing on M2 at (11.9980, 38.1960) - (12.0010, 38.2140): net:_059977_ net:net10119
+   eco round 1: 2 new markers, 2 held nets to leave to the router: net11549, _059977_
+   eco round 2: 0 new markers, 0 held nets to leave to the router:
+   eco: round 2 clean; 6 nets were left to the router: clknet_4_12__leaf_u_core_registers.register_clk, _002560_, net11521, _002538_, net11549, _059977_
+   eco: 705 s
+
+``signoff run signoff/tile_decoder_eco.toml --only routing,frozen`` on its
+final files: ``frozen`` passed (0 cells added, removed, moved or resized; 6
+nets rerouted against the bound of 8) and ``routing`` passed every item
+(0 violations, 0 shorts, 0 opens) except the pending row's own item, which
+asks for the row ``tile_decoder_eco:routing`` to be removed; it is removed.
+The full sign-off of the ECO comes with the next release run.

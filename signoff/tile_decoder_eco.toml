@@ -38,7 +38,9 @@ max = 0
 
 # The four nets of the edit and the four on the ENABLE flop's other pins
 # (clock, scan input, scan enable and output), which the router may move to
-# keep its spacing (CTRL reset ECO, Routing and timing)
+# keep its spacing (CTRL reset ECO, Routing and timing). Nets that the rule
+# check after a routing round leaves to the router count against the same
+# bound.
 [[goal]]
 figure = "nets_rerouted"
 max = 8
