@@ -9,11 +9,19 @@ export TD_LANES
 # ECO left a scan hop 0.2 ps short of hold, where the late tree gave +17.7 ps.
 TD_CTS_ARRIVAL ?= late
 export TD_CTS_ARRIVAL
+# Cut columns of the grid's via stacks from the M2 rails to the M9 straps. The
+# base routes clean with four (0.37 um pads on M3 to M7). The derivative, with
+# 17% more cells for each um2 of die, takes two (0.15 um pads), because its
+# release run's detailed routing was left with 22 M3 shorts and spacings
+# against the four-column pads that it could not clear.
+TD_STACK_COLUMNS ?= 4
+export TD_STACK_COLUMNS
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit
 # Detailed routing peaks at 28 GB for the base, 31 GB for its functional ECO
-# and 33 GB for the derivative, so two builds on one 48 GB machine route one at
-# a time: each routing step holds this lock file while it runs, and a routing
+# and 33 GB for the derivative, and the base's two sign-off runs together at
+# 27 GB, so two builds on one 48 GB machine take those steps one at a time:
+# each routing or sign-off step holds this lock file while it runs, and such a
 # step of another build waits for it. The other stages run side by side.
 ROUTE_LOCK ?= flock /tmp/tile_decoder_route.lock
 SIGNOFF_CONFIG := signoff/tile_decoder.toml
@@ -58,7 +66,7 @@ PLACE_INPUTS := flow/place.tcl flow/setup.tcl constraints/flow.sdc constraints/f
 
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "TD_LANES=$(TD_LANES) TD_CTS_ARRIVAL=$(TD_CTS_ARRIVAL)"; sha256sum $(1); } > $@.new
+	@{ echo "TD_LANES=$(TD_LANES) TD_CTS_ARRIVAL=$(TD_CTS_ARRIVAL) TD_STACK_COLUMNS=$(TD_STACK_COLUMNS)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 

@@ -330,10 +330,12 @@ signoff:
 	$(MAKE) --no-print-directory eco-synth || status=1; \
 	mkdir -p build; \
 	echo "signoff: judging the base and the ECO, logs in build/signoff_base.log and build/signoff_eco.log"; \
-	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
+	$(ROUTE_LOCK) sh -c 'status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_base.log 2>&1 & base=$$!; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	  wait $$base || status=1; \
+	  wait $$eco || status=1; \
+	  exit $$status' || status=1; \
 	cat build/signoff_base.log build/signoff_eco.log; \
 	echo "signoff: running the project's checks on $(BUILD)"; \
 	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \

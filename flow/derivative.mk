@@ -27,9 +27,10 @@ dense-case:
 
 # Run any target of the flow on the derivative
 # The patched copy is listed in a second make, once it exists, and the stage
-# stamps hold the lane count and the tree stage's arrival measure.
+# stamps hold the lane count, the tree stage's arrival measure and the grid's
+# stack columns.
 l8-%: l8-source
-	$(MAKE) --no-print-directory BUILD=$(L8_BUILD) TD_LANES=8 TD_CTS_ARRIVAL=midpoint \
+	$(MAKE) --no-print-directory BUILD=$(L8_BUILD) TD_LANES=8 TD_CTS_ARRIVAL=midpoint TD_STACK_COLUMNS=2 \
 	  VERILOG_FILES="$$(ls $(L8_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" $*
 
 # Check the patched bench at eight lanes
@@ -51,7 +52,7 @@ signoff-l8: l8-source
 	  fi; \
 	fi; \
 	$(MAKE) --no-print-directory VIEW_BUILD=$(L8_BUILD) l8-views || status=1; \
-	signoff run $(L8_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(L8_SIGNOFF_OUT) || status=1; \
+	$(ROUTE_LOCK) signoff run $(L8_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(L8_SIGNOFF_OUT) || status=1; \
 	echo "signoff-l8: running the project's checks on $(L8_BUILD)"; \
 	TD_LANES=8 SIGNOFF_OUT=$(L8_SIGNOFF_OUT) scripts/check_all.sh $(L8_BUILD) || status=1; \
 	exit $$status

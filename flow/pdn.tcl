@@ -22,7 +22,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 # The default cut arrays of the stacks break the V6 and V8 spacing rules of the
 # kit's deck, so the cuts are spread. Four columns keep each stack's M7 pad
 # under the deck's 0.64 um width limit for M7 (M7.W.2), which fourteen broke.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
+# Each configuration gives its column count (TD_STACK_COLUMNS, from its make
+# settings): the pads on M3 lie across the vertical tracks on every rail under
+# a strap, about 0.37 um wide with four columns and 0.15 um with two, where
+# pdngen widens the M8 pad to the layer's minimum area.
+if {![info exists ::env(TD_STACK_COLUMNS)] || $::env(TD_STACK_COLUMNS) ni {2 4}} {
+  error "pdn: TD_STACK_COLUMNS must be 2 or 4"
+}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns $::env(TD_STACK_COLUMNS)
+puts "pdn: via stacks from M2 to M9 with $::env(TD_STACK_COLUMNS) cut columns"
 
 # Reach the SRAM supply pins
 # Their VDD and VSS pins run across the macro on M4, and the M9 pitch puts a
