@@ -397,6 +397,10 @@ The derivative is the same decoder with eight lanes (``TD_LANES`` = 8) and
 release 1.2's function, so ``CTRL`` resets to ``0x00000000``. Its ports, pin
 order, pin layers, grid, port budgets, modes, scan and clock bounds are the
 base's, and the sections above apply to it except where this one differs.
+Inside the block, the via stacks from the cell rails to the M9 straps have two
+cut columns against the base's four, which leaves more M3 tracks to its denser
+logic (*Tile decoder specification*, *Eight-lane derivative*, *Power grid*).
+The straps, the supply pins and the way to connect them are the same.
 ``make signoff-l8`` builds it in ``build/l8`` and writes its views in
 ``build/l8/views``, with the same files as the base's.
 

@@ -925,7 +925,20 @@ Power grid
 The grid is the base's: rails on M1 and M2, M9 straps of 1.6 um at a pitch of
 10.8 um over the whole core, M8 straps over the macros, and via stacks down to
 the rails and the macros' M4 supply pins. The wider core gets about 24 straps a
-rail, against 22 and 23 in the base. Release 1.2 dropped 1.61% on VSS and
+rail, against 22 and 23 in the base. One thing differs: the stacks from the
+rails to the M9 straps have two cut columns, against the base's four
+(``TD_STACK_COLUMNS`` = 2, which ``make l8-TARGET`` passes). Their pads on M3
+to M7 are then 0.15 um wide instead of 0.37 um, and block about 4 of the
+vertical M3 tracks on every rail under a strap instead of about 10. The
+derivative has 17% more cells for each um2 of die than the base (105,677 in
+42,622 um2, against 80,632 in 37,962 um2), and its release run at commit
+37541da, with four columns, was left after the router's sixth pass with 22
+shorts and spacings on M3, each a signal wire against one of those pads. By an
+estimate from the extraction rules' via resistances, a stack's resistance
+rises from about 29 to about 46 ohm, of which its single V5 cut, the same in
+both, gives 11.8 ohm; at about 8 uA a stack (the base's cell current spread
+over its stacks) that adds about 0.14 mV, or 0.02% of the supply at SS.
+Sign-off's drop analysis of the release run gives the measured figure. Release 1.2 dropped 1.61% on VSS and
 1.04% on VDD at SS, both in the macro row: at a clock buffer in the channel of
 component 1 and at a coefficient macro's supply pin. In the band south of the
 macros the worst drop was 0.53% and 0.62%. The channels hold the same adder

@@ -489,3 +489,44 @@ nets rerouted against the bound of 8) and ``routing`` passed every item
 (0 violations, 0 shorts, 0 opens) except the pending row's own item, which
 asks for the row ``tile_decoder_eco:routing`` to be removed; it is removed.
 The full sign-off of the ECO comes with the next release run.
+
+The derivative's last markers: the grid's stack pads
+----------------------------------------------------
+
+The release run's global-route database of the derivative (commit 37541da)
+was routed again in a scratch folder, alone on the machine at 8 threads, with
+the router stopped after its sixth pass (``-droute_end_iter 6``) and a marker
+report after every pass. The passes took 13.3, 15.5, 10.4, 5.7 and about
+0.5 min, peaking at 32.6 GB, and again left 22 markers, all on M3 (13 shorts,
+9 spacings). Every one is between a signal net and VDD or VSS. A script that
+lists the supply shapes within 0.4 um of four of them finds in each case the
+stack from an M2 rail to an M9 strap, whose ``VIA23`` and ``VIA34`` pads on M3
+are 0.37 um wide (four cut columns) and lie on every rail of the strap's net:
+
+.. code-block:: text
+
+   Short  net11939 / VSS  (111.024, 19.963) - (111.042, 19.997) on M3
+     VSS VIA34_1_4_114_114 (110.889, 19.963) - (111.271, 19.997), under the M9 strap at x = 110.28 to 111.88 um
+   Short  _034142_ / VDD  (159.840, 75.313) - (159.858, 75.347) on M3
+     VDD VIA34_1_4_114_114 (159.489, 75.313) - (159.871, 75.347), under the M9 strap at x = 158.88 to 160.48 um
+   Short  _015180_ / VDD  (51.840, 73.693) - (51.858, 73.727) on M3
+     VDD VIA34_1_4_114_114 (51.489, 73.693) - (51.871, 73.727)
+   Spacing net3243 / VSS  (240.660, 99.917) - (240.678, 99.931) on M3
+     VSS VIA34_1_4_114_114 (240.489, 99.883) - (240.871, 99.917)
+
+Each signal wire runs north to south on M3 through the pad, or ends on it,
+next to a pin under the strap (``_034142_`` fans out to 16 ``AO22x1`` inputs
+within 6 um of that strap). The fourth release build of the base had met the
+same pads on its last markers (run record *Release build*), and fewer columns
+were then set aside because they change every stage from the grid on. The
+derivative has 17% more cells for each um2 of die than the base (105,677 in
+42,622 um2 against 80,632 in 37,962 um2), so the pads cost it more.
+
+Commit 3a02585 gives the derivative two columns (``TD_STACK_COLUMNS`` = 2 in
+its make settings; the base keeps four). The power-grid stage run on the
+release run's ``3_scan.odb`` with two columns gave pads of 0.154 um on M3
+(``VIA34_1_2_114_114``) and an M8 pad of 0.188 by 0.040 um, which pdngen
+widened to M8's minimum area of 0.00752 um2, and ``check_power_grid`` found
+every shape of both nets connected. The same commit has sign-off runs take the
+routing lock as well, because the base's two sign-off runs need 27 GB (memory
+log of the release runs at 37541da) and the derivative's routing 33 GB.
