@@ -516,9 +516,11 @@ are 0.37 um wide (four cut columns) and lie on every rail of the strap's net:
 
 Each signal wire runs north to south on M3 through the pad, or ends on it,
 next to a pin under the strap (``_034142_`` fans out to 16 ``AO22x1`` inputs
-within 6 um of that strap). The fourth release build of the base had met the
-same pads on its last markers (run record *Release build*), and fewer columns
-were then set aside because they change every stage from the grid on. The
+within 6 um of that strap). The third release build of the base had met the
+same pads on its last markers, and its stubborn-tile passes had peaked at
+40.9 GB against 29.4 GB in the first passes (run record *Release build*);
+fewer columns were then set aside because they change every stage from the
+grid on. The
 derivative has 17% more cells for each um2 of die than the base (105,677 in
 42,622 um2 against 80,632 in 37,962 um2), so the pads cost it more.
 
