@@ -404,17 +404,16 @@ The straps, the supply pins and the way to connect them are the same.
 ``make signoff-l8`` builds it in ``build/l8`` and writes its views in
 ``build/l8/views``, with the same files as the base's.
 
-The figures below come from the derivative's validation pass (run record
-*Eight-lane derivative, closure for release 1.3*), which failed sign-off on
-one pin's load. They are not release figures, and the release run will
-replace them.
+The figures below come from release 1.3's run of ``make signoff-l8`` (run
+record *Eight-lane derivative, closure for release 1.3*, *Release runs at
+3a02585*), which gave SIGNOFF PASS, and from sign-off's report of that run.
 
 Its outline was sized from the first synthesis at eight lanes, whose cells
 the floorplan measures at 11,302.1 um2 from their LEF sizes, to a core at 54%
 starting utilization with the base's 1.6 : 1 shape and macro row
 (*Tile decoder specification*, *Eight-lane derivative*).
 
-.. list-table:: Outline and pins of the derivative, validation pass, final database
+.. list-table:: Outline and pins of the derivative, release 1.3, final database
    :header-rows: 1
 
    * - Figure
@@ -440,33 +439,39 @@ starting utilization with the base's 1.6 : 1 shape and macro row
      - 24 VDD and 24 VSS
      - 22 VDD and 23 VSS
 
-.. list-table:: Derivative at SS with sign-off's parasitics, validation pass
+.. list-table:: Derivative with sign-off's parasitics, release 1.3
    :header-rows: 1
 
    * - Figure
      - Derivative
-     - Base (release 1.1 or 1.2)
+     - Base (release 1.3)
    * - mean insertion delay of ``clk`` at the registers, SS and FF
-     - 340.7 and 213.9 ps
-     - 320.4 and 203.0 ps (release 1.1)
+     - 339.0 and 212.8 ps
+     - 326.8 and 206.9 ps
    * - mean insertion delay of ``reg_clk``, SS and FF
-     - 58.6 and 36.5 ps
-     - 58.2 and 36.0 ps (release 1.1)
-   * - power in the sustained workload (estimate)
+     - 58.3 and 36.3 ps
+     - 59.1 and 36.6 ps
+   * - power in the sustained workload at SS (estimate)
      - 42.4 mW, of which 25.4 mW in the SRAMs
-     - 36.3 mW
-   * - static drop, worst rail
-     - 1.50%
-     - 1.61% (release 1.2)
+     - 36.3 mW, of which 24.4 mW in the SRAMs
+   * - static drop at SS, worst rail
+     - 1.62% (VSS), 1.10% (VDD)
+     - 1.66% (VSS), 1.04% (VDD)
+   * - port skew at SS, TT, FF (at most 47.2 ps)
+     - 35.4, 37.3, 37.4 ps
+     - 18.2, 19.0, 23.6 ps
    * - tile time, workload and dense runs
      - 8,576 and 9,871 cycles
      - 13,239 cycles (workload)
 
 For the chip, the derivative differs in its outline and its ``px_`` and west
 pin positions, so the chip's routing to it and its grid connection over the
-48 straps change. Its clock arrives about 20 ps later at the registers at SS,
-and the chip's tree must balance to that mean, since the port budgets count
-from it. It draws about 17% more power for 1.5 times the tiles a second.
+48 straps change. Its clock arrives about 12 ps later at the registers at SS
+and 6 ps later at FF than the base's in release 1.3, and the chip's tree
+must balance to that mean, since the port budgets count from it. Its port
+registers spread wider about that mean (37.4 ps at FF against 23.6 ps), all
+within the 47.2 ps that the port budgets allow for. It draws about 17% more
+power for 1.5 times the tiles a second.
 
 Estimates
 ---------

@@ -1,27 +1,94 @@
 Releases
 ========
 
-Release 1.3, in preparation
----------------------------
+Release 1.3
+-----------
 
-Release 1.3 will sign off the eight-lane derivative beside the base and its
-CTRL reset ECO, all three from one commit. Its scripts add the derivative's
-dense run (9,871 cycles a tile against 11,000), balance the port registers'
-branches and leaves in the tree stage after the macro feeds, balance the
-derivative on the midpoint arrival and the base on the late one, raise the
-timing ECO's targets to 5 ps of setup and 6 ps of hold and report its slew
-and load as slack, keep a 30% load margin at global route, and let one build
-at a time route in detail.
+Release 1.3 adds the eight-lane derivative (``TD_LANES`` = 8, release 1.2's
+function, a die of 260.496 x 163.620 um) beside the four-lane base and its
+CTRL reset ECO, all three signed off from commit f881779. The derivative
+decodes a sustained three-layer tile in 8,576 cycles and a tile whose every
+substream is at the 64-chunk bound in 9,871, against 11,000 (*Tile decoder
+specification*, *Eight-lane derivative*).
 
-The release runs were made at commit 37541da (run record *Eight-lane
-derivative, closure for release 1.3*, *Release runs at 37541da*). The base
-gave SIGNOFF PASS with 30 checks: +17.6 ps of setup, +8.8 ps of functional
-and +6.8 ps of shift hold at FF, port skew of 24.1 ps at FF and a clock-pin
-slew of 31.3 ps. The CTRL reset ECO failed sign-off's routing check on two
-corner spacings of its rerouted core reset net against held wiring, and the
-derivative's detailed routing ran out of memory in its first stubborn-tile
-pass. Release 1.3 is therefore not released, and release 1.2 stays the
-signed-off release.
+Its scripts add the derivative's dense run; the tree stage's balancing of
+the port registers' branches and leaves after the macro feeds, on the
+midpoint arrival for the derivative and the late one for the base
+(``TD_CTS_ARRIVAL``); the timing ECO's targets of 5 ps of setup and 6 ps of
+hold, with slew and load read as slack; a 30% load margin at global route;
+two-column grid stacks for the derivative (``TD_STACK_COLUMNS``); a rule
+check by the router's own checker after each routing round of the CTRL reset
+ECO; and a lock that keeps the detailed routings and sign-off runs of two
+builds apart (run record *Eight-lane derivative, closure for release 1.3*).
+
+The release runs started on two fresh clones of commit 3a02585 in empty build
+folders with the lock beside them, and were moved to f881779 before any
+sign-off; that commit changes only documents and the pending list. ``make
+signoff`` gave SIGNOFF PASS for the base (30 checks) and the ECO (31 checks,
+5 nets rerouted against 8), and ``make signoff-l8`` gave SIGNOFF PASS for the
+derivative (30 checks, with its outline and both tile-time goals). The
+project's checks passed 11 of 11 on each database, and each configuration's
+hand-off views were written and read back.
+
+.. list-table:: Release 1.3 against release 1.2 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 ECO
+     - Release 1.3 ECO
+     - Release 1.3 derivative
+   * - ``CTRL`` after a core reset
+     - ``0x00000000``
+     - ``0x00000000``
+     - ``0x00000000``
+   * - power in the workload at SS (estimate)
+     - 36.24 mW
+     - 36.26 mW
+     - 42.40 mW
+   * - cells in the final database, cell area
+     - 80,929, 10,580 um2
+     - 80,632, 10,550 um2
+     - 105,914, 13,721 um2
+   * - hold buffers in the final database
+     - 2,035
+     - 1,722
+     - 2,275
+   * - setup at SS
+     - +15.6 ps
+     - +17.9 ps
+     - +7.0 ps
+   * - hold at FF, functional and shift
+     - +3.6 ps, +1.6 ps
+     - +8.6 ps, +6.6 ps
+     - +8.5 ps, +6.5 ps
+   * - port skew at SS, TT, FF
+     - 26.7, 25.6, 26.9 ps
+     - 18.2, 19.0, 23.6 ps
+     - 35.4, 37.3, 37.4 ps
+   * - clock-pin slew at TT
+     - 42.9 ps
+     - 30.2 ps
+     - 35.2 ps
+   * - static drop at SS, worst rail
+     - 1.61%
+     - 1.66%
+     - 1.62%
+   * - tile time, workload and dense runs
+     - 13,239 cycles, not run
+     - 13,239 cycles, not run
+     - 8,576 and 9,871 cycles
+   * - faults caught
+     - 2 of 2
+     - 2 of 2
+     - 15 of 15
+
+The base's hold rose because the timing ECO now keeps 6 ps, its port skew
+and clock-pin slew fell with the port-register balancing and the leaf split
+of the tree stage, and its hold buffers fell with the new tree. The
+derivative's port skew is the widest of the three, at one color converter
+register by the west edge that the tree stage cannot reach, and its setup
+margin of +7.0 ps comes from two SLVT swaps of its timing ECO. Both are
+listed open in the README.
 
 Release 1.2
 -----------

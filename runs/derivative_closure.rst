@@ -532,3 +532,72 @@ widened to M8's minimum area of 0.00752 um2, and ``check_power_grid`` found
 every shape of both nets connected. The same commit has sign-off runs take the
 routing lock as well, because the base's two sign-off runs need 27 GB (memory
 log of the release runs at 37541da) and the derivative's routing 33 GB.
+
+Release runs at 3a02585
+-----------------------
+
+``make signoff-l8 SIGNOFF_FLAGS=--record`` and ``make signoff
+SIGNOFF_FLAGS=--record`` were started at 00:47 and 00:58 on 2026-12-26, on
+two fresh clones of commit 3a02585, each in an empty build folder with the
+lock beside it. At 00:59, before any sign-off, both clones were moved to
+commit f881779, which changes only documents and ``signoff/pending`` (the
+derivative's load row removed, since sign-off fails a row with nothing under
+it); no input of a build stage changed. The lock kept the two detailed
+routings and the sign-off runs apart. Memory was logged every 30 s; the
+largest use was the derivative's routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Derivative (``build/l8``)
+     - Base and ECO (``build/flow``, ``build/eco``)
+   * - tree, repaired (estimates)
+     - hold +12.0 ps, 1,584 hold buffers
+     - setup -9.4 ps, hold +12.0 ps, 1,366 hold buffers
+   * - global route, repaired (estimates)
+     - done 01:33; setup -0.2 ps, hold +7.8 ps, 2,275 hold buffers, 105,914
+       cells
+     - done 01:32; setup +4.9 ps, hold +14.0 ps, 1,722 hold buffers, 80,632
+       cells
+   * - detailed routing
+     - waited for the lock until the base's routing ended; 39.2 min, peak
+       32.1 GB; markers after each pass 19,717, 2,371, 1,304, 28, 1, 1 and
+       0 after the stubborn-tile pass 6
+     - 41.3 min, peak 27.0 GB; 18,761, 2,536, 1,991, 85, 13, 12, 12, 5, then
+       2 from pass 8 to pass 34, and 0 after pass 35
+   * - timing ECO
+     - routed setup -12.9 ps and hold +4.1 ps; 2 swaps for setup and 2 for
+       hold; after it +7.0 ps and +6.5 ps
+     - routed setup +17.9 ps and hold -0.9 ps; 23 swaps for hold; after it
+       +17.9 ps and +6.6 ps
+   * - CTRL reset ECO
+     - not applicable
+     - two rounds in 440 s: round 1 found three new corner spacings (M3
+       ``_000304_`` against ``net11521``, M3 ``_000307_`` against
+       ``_011396_``, M4 ``net10119`` against ``net11251``), round 2 with
+       those three nets left to the router found none
+   * - sign-off
+     - 03:41 to 04:08, **SIGNOFF PASS**, 30 checks
+     - **SIGNOFF PASS** for the base (30 checks) and the ECO (31 checks);
+       the ECO rerouted 5 nets against the bound of 8
+   * - project checks
+     - 11 of 11
+     - 11 of 11 on each database; the run ended at 03:51
+
+The derivative's routing took 39 min against the validation pass's 56.5,
+and the release run at 37541da was stopped after 43 min: with two-column
+stacks its third pass left 28 markers against 100, and its guide-tile
+passes 1 against 22. The base, with four-column stacks, held two markers
+from pass 8 to pass 34, as its third release build had held the last
+markers against the stack pads; its pass 35 cleared them.
+
+The derivative's setup came out of routing at -12.9 ps at SS against the
+validation pass's +11.2 ps, on the same scripts save the grid stacks and the
+30% load margin, and its timing ECO took it to +7.0 ps with two SLVT swaps.
+Sign-off's worst load is now 17.59 fF at FF on ``_103724_/Y`` against
+23.04 fF, where the validation pass had 23.16 fF on ``_103049_/Y``. Port skew
+is 35.4, 37.3 and 37.4 ps at SS, TT and FF, at the same register as in the
+validation pass, ``u_coef.u_color_converter.output_done``. The static drop
+is 1.62% on VSS and 1.10% on VDD, both at clock buffers in the macro row,
+against 1.50% in the validation pass with four-column stacks.

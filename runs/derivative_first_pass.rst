@@ -239,7 +239,9 @@ Layout
 The picture (``doc/layout_l8.png``, made by ``scripts/placement_image.tcl``
 from the final database) shows the macro row along the north edge and the
 chunk channel's read data running south on the upper layers to the lanes in
-the west half of the band.
+the west half of the band. From release 1.3 that file shows the release
+run's database; the first pass's picture is the file as committed in
+a390226.
 
 The project's checks
 --------------------

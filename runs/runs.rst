@@ -445,3 +445,22 @@ Runs
      - 0
      - 22 router markers when stopped
      - not written
+   * - `Closure for release 1.3 <derivative_closure.rst>`_, base release
+       run at 3a02585 (f881779)
+     - ``make signoff`` on a fresh clone: base SIGNOFF PASS, 30 checks; ECO
+       SIGNOFF PASS, 31 checks (5 nets rerouted)
+     - +17.9 (SS, sign-off)
+     - 0
+     - +8.6 (FF, func); +6.6 (shift, FF)
+     - 0
+     - pass, 0 router markers (base and ECO)
+     - 10,550 (80,632 cells)
+   * - `Closure for release 1.3 <derivative_closure.rst>`_, derivative
+       release run at 3a02585 (f881779)
+     - ``make signoff-l8`` on a fresh clone: SIGNOFF PASS, 30 checks
+     - +7.0 (SS, sign-off; -12.9 before the timing ECO)
+     - 0
+     - +8.5 (FF, func); +6.5 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 13,721 (105,914 cells)
