@@ -8,6 +8,15 @@ and it is controlled through a register port on the west edge. This document giv
 you need to place the block, feed it, clock it and test it. The ports and
 their behaviour are in the interface document (*Tile decoder interface*).
 
+Release 1.3 rebuilds the base and its CTRL reset ECO on the present scripts
+and adds the eight-lane derivative (*Eight-lane derivative* below). The base's
+outline, pins, grid and port budgets are release 1.2's; its tree, insertion
+delays, port skew, power and drop are those of release 1.3's run of ``make
+signoff`` (run record *Eight-lane derivative, closure for release 1.3*,
+*Release runs at 3a02585*), which gave SIGNOFF PASS for the base and the ECO,
+and its views come from that run's ECO database. Where a figure below names
+an earlier build, it was not read again on release 1.3's.
+
 Release 1.2 adds spare cells to the base and changes the reset value of
 ``CTRL`` by a metal-only ECO (*Clocks and resets* below). Its outline, pins,
 grid and port budgets are those of release 1.1, and its views come from the
@@ -35,7 +44,7 @@ table of measured figures names the run that made it.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database of release 1.2's
+``make views`` builds every view from the final database of the release's
 CTRL reset ECO into ``build/eco/views`` (``VIEW_BUILD=build/flow`` gives the
 base's views in ``build/flow/views``). ``scripts/check_views.sh`` reads them back as you will,
 and ``make signoff`` runs it (run record *Hand-off views and their read-back
@@ -165,21 +174,34 @@ straps add, so the chip's grid may take only what the block leaves on each
 rail. Measure the chip's share as the largest difference between the chip's
 supply and any point of a strap, with the block drawing its current.
 
-.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, ninth release build (release 1.1), sign-off ``ir``
+.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, release 1.3 (the ECO's database and the derivative's), sign-off ``ir``
    :header-rows: 1
 
    * - Rail
      - Budget
      - Block's drop from its straps
      - Left for the chip's grid
-   * - VDD
+   * - VDD, base
      - 12.6 mV (2%)
-     - 6.56 mV (1.04%), at ``u_coef.u_banks.g_bank[3].u_sram.u_macro``
-     - 6.04 mV (0.96%)
-   * - VSS
+     - 6.55 mV (1.04%), at ``u_coef.u_banks.g_bank[3].u_sram.u_macro``
+     - 6.05 mV (0.96%)
+   * - VSS, base
      - 12.6 mV (2%)
-     - 9.15 mV (1.45%), at ``clkbuf_2_2_0_clk_regs``
-     - 3.45 mV (0.55%)
+     - 10.5 mV (1.66%), at ``clkbuf_3_6_0_clk_regs``
+     - 2.1 mV (0.34%)
+   * - VDD, derivative
+     - 12.6 mV (2%)
+     - 6.9 mV (1.10%), at ``clkbuf_3_7_0_clk_regs``
+     - 5.7 mV (0.90%)
+   * - VSS, derivative
+     - 12.6 mV (2%)
+     - 10.2 mV (1.62%), at ``clkbuf_3_6_0_clk_regs``
+     - 2.4 mV (0.38%)
+
+Release 1.1 (ninth release build) dropped 9.15 mV (1.45%) on VSS, at
+``clkbuf_2_2_0_clk_regs``, and 6.56 mV on VDD; the VSS drop of release 1.3
+sits at a clock buffer of the new tree in the macro row, and leaves the chip's
+grid 2.1 mV on that rail for the base.
 
 Release 1.1 drew 36.3 mW (36.28) in the sustained workload at SS (sign-off ``power``),
 about 58 mA at 0.63 V, of which 24.4 mW in the SRAMs (16.0 mW of it the fixed
@@ -221,7 +243,7 @@ registers are every flop of the clock, and the single lockup latch is left
 out. SS and FF use the same extraction, because ASAP7 has one set of wire
 models.
 
-.. list-table:: Insertion delay from the clock port (ps), ninth release build (release 1.1), ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
+.. list-table:: Insertion delay from the clock port (ps), release 1.3's ECO database, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
    :header-rows: 1
 
    * - Clock
@@ -236,34 +258,40 @@ models.
    * - ``clk``
      - registers
      - 9476
-     - 278.5
-     - 320.4
-     - 352.7
-     - 168.7
-     - 203.0
-     - 243.3
+     - 290.0
+     - 326.8
+     - 350.7
+     - 182.6
+     - 206.9
+     - 233.1
    * - ``clk``
      - SRAM clock pins, behind their gates (estimate)
      - 8
-     - 307.4
-     - 326.9
-     - 339.2
-     - 189.3
-     - 206.1
-     - 218.1
+     - 292.7
+     - 317.1
+     - 343.0
+     - 178.8
+     - 197.5
+     - 220.6
    * - ``reg_clk``
      - registers
      - 54
-     - 57.2
-     - 58.2
-     - 60.1
-     - 35.1
-     - 36.0
+     - 57.7
+     - 59.0
+     - 60.3
+     - 35.5
+     - 36.6
      - 37.7
 
-Release 1.0 had a ``clk`` register mean of 302.3 ps at SS and 191.1 ps at FF,
-and a ``reg_clk`` mean of 60.2 ps and 37.4 ps. The eighth build, which failed
-sign-off's clock check, had 331.0 ps and 209.0 ps.
+The ``clk`` register means equal sign-off's of the same run (326.8 and
+206.9 ps). Release 1.1 (ninth release build) had a ``clk`` register mean of
+320.4 ps at SS and 203.0 ps at FF and a ``reg_clk`` mean of 58.2 and 36.0 ps;
+release 1.0 had 302.3 and 191.1 ps, and 60.2 and 37.4 ps. Release 1.3's
+tree stage balances on the late arrival and then moves the port registers'
+branches and leaves to the register mean, which moved the mean by about
+6 ps at SS against release 1.1. The figures above were measured on the
+release run's ECO database (``build/eco`` of the clone at f881779) with the
+parasitics that its sign-off extracted, one corner a session.
 
 The run record *Clock insertion delay* gives the commands and the printed
 lines.
@@ -321,7 +349,12 @@ mean on ``clk``. In release 1.0 the farthest was 33.0 ps from it. In release
 1.1 the farthest is the sequencer's ``outputting``, 31.3 ps late at SS,
 35.6 ps at TT and 39.1 ps at FF (ninth release build). The eighth build had
 two color converter port registers 56.2 ps late at SS; the ninth moved the
-color converter's clock tree and the register tree whole to the mean.
+color converter's clock tree and the register tree whole to the mean. In
+release 1.3 the tree stage also moves the port registers' own branches and
+leaves, and the farthest port register is 18.2, 19.0 and 23.6 ps from the
+mean at SS, TT and FF (``u_input.a_data[71]`` early at SS, ``u_input.settle``
+late at TT and FF; sign-off ``clocks`` of the release run). The derivative's
+figures are in *Eight-lane derivative*.
 
 Time the block's ports one corner at a time, as sign-off does. A session
 with the slow and the fast corner loaded picks one reference register for

@@ -601,3 +601,37 @@ is 35.4, 37.3 and 37.4 ps at SS, TT and FF, at the same register as in the
 validation pass, ``u_coef.u_color_converter.output_done``. The static drop
 is 1.62% on VSS and 1.10% on VDD, both at clock buffers in the macro row,
 against 1.50% in the validation pass with four-column stacks.
+
+Insertion delay of release 1.3
+------------------------------
+
+``scripts/report_clock_insertion.tcl`` was run, one corner a session, on the
+release runs' final databases with the parasitics that their sign-off
+extracted (``build/eco`` with ``build/signoff_eco/parasitics``, and
+``build/l8`` with ``build/signoff_l8/parasitics``). It first stopped on both
+with ``FAIL report_clock_insertion: 854 drivers have no parasitics`` (1,200 on
+the derivative), every one the output of an unused spare cell, which no net
+joins, so the script had not been run since release 1.2 added the spares. It
+now counts output pins on no net apart, as it counts the unread inputs, and
+still stops on any other driver without parasitics. Printed lines:
+
+.. code-block:: text
+
+   base (ECO database)
+   SS     clk      registers    9476    290.0    326.8    350.7
+   SS     clk      macros          8    292.7    317.1    343.0
+   SS     reg_clk  registers      54     57.7     59.0     60.3
+   FF     clk      registers    9476    182.6    206.9    233.1
+   FF     clk      macros          8    178.8    197.5    220.6
+   FF     reg_clk  registers      54     35.5     36.6     37.7
+   derivative
+   SS     clk      registers   11404    302.6    339.0    388.1
+   SS     clk      macros          8    326.3    331.3    339.8
+   SS     reg_clk  registers      54     56.1     58.2     59.6
+   FF     clk      registers   11404    178.6    212.8    259.1
+   FF     clk      macros          8    202.5    206.6    213.5
+   FF     reg_clk  registers      54     34.5     36.3     37.4
+
+The ``clk`` register means equal sign-off's ``clock_arrival`` figures of the
+same runs (326.8 and 206.9 ps, 339.0 and 212.8 ps). The integration notes
+give these tables.

@@ -76,10 +76,13 @@ if {[catch {read_sdc $constraints} message]} { fail "can't read $constraints: $m
 set_propagated_clock [all_clocks]
 
 # Check the annotation
-# The unread inputs (csr_wdata[31:3]) drive nothing and have no parasitics.
-# Any other driver without them means a SPEF that doesn't match the database.
+# The unread inputs (csr_wdata[31:3]) drive nothing and have no parasitics,
+# and neither do the outputs of the unused spare cells (from release 1.2),
+# which no net joins. Any other driver without them means a SPEF that doesn't
+# match the database.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unread 0
+set unconnected 0
 set missing {}
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
@@ -87,11 +90,16 @@ foreach line [split $annotation "\n"] {
   set bterm [$block findBTerm $name]
   if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && ![llength [[$bterm getNet] getITerms]]} {
     incr unread
-  } else {
-    lappend missing $name
+    continue
   }
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    incr unconnected
+    continue
+  }
+  lappend missing $name
 }
-puts "report_clock_insertion: $unread unread inputs and [llength $missing] other drivers without parasitics"
+puts "report_clock_insertion: $unread unread inputs, $unconnected output pins on no net and [llength $missing] other drivers without parasitics"
 if {[llength $missing]} {
   fail "[llength $missing] drivers have no parasitics in $spef, such as [lindex $missing 0]"
 }
