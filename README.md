@@ -26,8 +26,8 @@ CTRL reset ECO and the eight-lane derivative (`TD_LANES` = 8 on the patched
 RTL, with its outline of 260.496 x 163.620 um frozen in the lock). Two fresh
 clones of commit 3a02585, each in an empty build folder with the lock beside
 it, ran `make signoff-l8 SIGNOFF_FLAGS=--record` (started 00:47) and `make
-signoff SIGNOFF_FLAGS=--record` (started 00:58) on 2026-12-26. Twelve minutes
-in, before any sign-off, both clones were moved to f881779, which changes
+signoff SIGNOFF_FLAGS=--record` (started 00:58) on 2026-12-26. At 00:59,
+before any sign-off, both clones were moved to f881779, which changes
 only documents and `signoff/pending` (the derivative's load row removed); no
 input of a build stage changed. The results:
 
@@ -41,9 +41,9 @@ input of a build stage changed. The results:
 - The project's checks passed 11 of 11 on each of the three databases.
 
 `runs/signoff.csv` holds the three configurations' figures as these runs
-wrote them. Release 1.2 (commit 683ab91, eleventh build), release 1.1
-(commit 0bc651b) and release 1.0 (commit 146744a) were signed off before, and
-`doc/release.rst` keeps their figures.
+wrote them. Release 1.2 (eleventh build, reproducible from commit
+683ab91), release 1.1 (commit 0bc651b) and release 1.0 (commit 146744a) were
+signed off before, and `doc/release.rst` keeps their figures.
 
 Release 1.3 rebuilds the base and its ECO on the present scripts and adds the
 derivative. Its scripts add the derivative's dense run, the tree stage's
@@ -179,10 +179,12 @@ check run side by side on the placed database. Every step keeps its log in
 `SIGNOFF_JOBS` sets the cores of the sign-off steps, and `CHECK_THREADS`
 those of `make check-flow` and `make check-floorplan` (8 unless given).
 
-On 2026-12-26 CI passed with an empty `HOME` on a clean clone of commit
-f881779 in 9 minutes (547 s), 13 of 13 steps, the dense run included. The
-README's figures of release 1.3 come from the release runs at 3a02585,
-moved to f881779 before sign-off.
+On 2026-12-26 CI passed with an empty `HOME` on clean clones of commit
+f881779 (547 s) and of commit 261d757 (596 s), 13 of 13 steps each, the
+dense run included. The README's figures of release 1.3 come from the
+release runs at 3a02585, moved to f881779 before sign-off; the commits after
+f881779 change documents and `scripts/report_clock_insertion.tcl`, which no
+build or sign-off step runs.
 
 ## Using it
 
