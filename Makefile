@@ -16,7 +16,23 @@ export TD_CTS_ARRIVAL
 # against the four-column pads that it could not clear.
 TD_STACK_COLUMNS ?= 4
 export TD_STACK_COLUMNS
-VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+# Source
+# The RTL and bench of rtl/ and tb/ stay as frozen, and the changes since are
+# patches in eco/. Every make first brings the patched copies up to date, so
+# that the configurations' files exist before any rule or sign-off reads them.
+SOURCE := build/source
+SOURCE_PATCHES := eco/ctrl_reset_rtl.patch eco/port_mend_rtl.patch eco/ctrl_reset_tb.patch
+L8_SOURCE := build/l8_source
+L8_PATCHES := $(SOURCE_PATCHES) eco/dense_tb.patch
+SOURCE_STATUS := $(shell scripts/make_source.sh $(SOURCE) $(SOURCE_PATCHES))
+ifneq ($(SOURCE_STATUS),ok)
+$(error $(SOURCE_STATUS))
+endif
+L8_SOURCE_STATUS := $(shell scripts/make_source.sh $(L8_SOURCE) $(L8_PATCHES))
+ifneq ($(L8_SOURCE_STATUS),ok)
+$(error $(L8_SOURCE_STATUS))
+endif
+VERILOG_FILES ?= $(sort $(wildcard $(SOURCE)/rtl/*.sv))
 OPENROAD ?= openroad -no_init -threads 8 -exit
 # Detailed routing peaks at 28 GB for the base, 31 GB for its functional ECO
 # and 33 GB for the derivative, and the base's two sign-off runs together at
@@ -25,8 +41,6 @@ OPENROAD ?= openroad -no_init -threads 8 -exit
 # step of another build waits for it. The other stages run side by side.
 ROUTE_LOCK ?= flock /tmp/tile_decoder_route.lock
 SIGNOFF_CONFIG := signoff/tile_decoder.toml
-ECO_SIGNOFF_CONFIG := signoff/tile_decoder_eco.toml
-ECO_BUILD ?= build/eco
 SIGNOFF_JOBS ?= 8
 CHECK_THREADS ?= 8
 
@@ -159,9 +173,6 @@ clean:
 
 # Back end
 -include flow/backend.mk
-
-# Functional ECO
--include flow/functional_eco.mk
 
 # Eight-lane derivative
 -include flow/derivative.mk

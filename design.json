@@ -1,7 +1,7 @@
 {
   "top": "tile_decoder",
   "files": [
-    "rtl/*.sv"
+    "build/source/rtl/*.sv"
   ],
   "inc": [],
   "defines": {
@@ -34,7 +34,7 @@
   "bench": {
     "top": "tile_decoder_tb",
     "files": [
-      "tb/tile_decoder_tb.sv"
+      "build/source/tb/tile_decoder_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -50,7 +50,8 @@
       "+test=errors",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=ctrl_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,9 +76,18 @@ set_false_path -hold -from $reset_pins
 
 # Clock crossings
 # The core and register clocks are asynchronous. Every crossing goes through a
-# two-flop synchronizer or is held stable under the synchronized handshake, so it
-# is bounded to one core period and has no hold check.
+# two-flop synchronizer, is held stable under the synchronized handshake or is
+# the core reset hold below, so it is bounded to one core period and has no
+# hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Core reset hold
+# The register port's csr_ack flop samples core_reset_hold unsynchronized, and
+# must see it at any reg_clk edge from the core edge at which a core reset acts.
+# The hold rises one core edge earlier, so its path is bounded to one core
+# period with both clock latencies counted. This entry takes precedence over
+# the crossing bound above.
+set_max_delay 943 -from [get_cells {u_core_reset.hold$_DFF_P_}] -to [get_clocks reg_clk]

@@ -3,8 +3,7 @@
 SIGNOFF_OUT ?= build/signoff_final
 # Set to --record to renew the record check's figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# The hand-off views come from the functional ECO's database
-VIEW_BUILD ?= $(ECO_BUILD)
+VIEW_BUILD ?= $(BUILD)
 VIEWS ?= $(VIEW_BUILD)/views
 
 .PHONY: cts global-route route eco finish finish-unrepaired views signoff
@@ -311,15 +310,13 @@ check-views:
 	BUILD_DIR=$(VIEW_BUILD) VIEWS_DIR=$(VIEWS) scripts/check_views.sh
 
 # Sign-off
-# The base and the functional ECO are built, with views of both, and each is
-# judged by its own configuration and the project's checks. The two sign-off
-# runs share the cores. A failed timing ECO of the base fails the target, but
-# the final files are then written from the unrepaired routing and judged all
-# the same.
-ECO_SIGNOFF_OUT ?= build/signoff_eco
+# The base is built to its final files and views, then judged by its
+# configuration and the project's checks. A failed timing ECO fails the target,
+# but the final files are then written from the unrepaired routing and judged
+# all the same.
 signoff:
 	@status=0; \
-	if ! $(MAKE) --no-print-directory VIEW_BUILD=$(BUILD) views; then \
+	if ! $(MAKE) --no-print-directory finish; then \
 	  status=1; \
 	  if [ ! -f $(BUILD)/8_eco.odb ]; then \
 	    echo "signoff: the ECO failed, so sign-off judges the routing without it"; \
@@ -327,19 +324,7 @@ signoff:
 	  fi; \
 	fi; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory eco-synth || status=1; \
-	mkdir -p build; \
-	echo "signoff: judging the base and the ECO, logs in build/signoff_base.log and build/signoff_eco.log"; \
-	$(ROUTE_LOCK) sh -c 'status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_base.log 2>&1 & base=$$!; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	  wait $$base || status=1; \
-	  wait $$eco || status=1; \
-	  exit $$status' || status=1; \
-	cat build/signoff_base.log build/signoff_eco.log; \
+	$(ROUTE_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	echo "signoff: running the project's checks on $(BUILD)"; \
 	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/check_all.sh $(BUILD) || status=1; \
-	echo "signoff: running the project's checks on $(ECO_BUILD)"; \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SPARES_USED=$(ECO_BUILD)/spares_used.txt FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
-	  scripts/check_all.sh $(ECO_BUILD) || status=1; \
 	exit $$status

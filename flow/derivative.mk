@@ -1,40 +1,24 @@
 # Eight-lane derivative
 
 L8_BUILD ?= build/l8
-L8_SOURCE := build/l8_source
-L8_PATCHES := eco/dense_tb.patch
 L8_SIGNOFF_CONFIG := signoff/tile_decoder_l8.toml
 L8_SIGNOFF_OUT ?= build/signoff_l8
 
-# l8-source is phony, so that the pattern rule below never takes it
-.PHONY: signoff-l8 bench-l8 l8-source dense-case dense-l4
-l8-source: $(L8_SOURCE)/applied
-
-# Copy the ECO's patched RTL and bench, then add the derivative's own runs
-# The stamp hashes the copied files themselves, so that a change made in the
-# ECO's copy is carried over too.
-$(L8_SOURCE)/source.sum: $(ECO_SOURCE)/applied FORCE
-	$(call stamp,$(L8_PATCHES) $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv $(ECO_SOURCE)/tb/*.sv)))
-$(L8_SOURCE)/applied: $(L8_SOURCE)/source.sum
-	rm -rf $(L8_SOURCE)/rtl $(L8_SOURCE)/tb $@
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(L8_SOURCE)/
-	for patch in $(L8_PATCHES); do patch -d $(L8_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+.PHONY: signoff-l8 bench-l8 dense-case dense-l4
 
 # Write the dense case
 dense-case:
 	python3 model/make_dense_case.py
 
 # Run any target of the flow on the derivative
-# The patched copy is listed in a second make, once it exists, and the stage
-# stamps hold the lane count, the tree stage's arrival measure and the grid's
-# stack columns.
-l8-%: l8-source
+# The stage stamps hold the lane count, the tree stage's arrival measure and
+# the grid's stack columns.
+l8-%:
 	$(MAKE) --no-print-directory BUILD=$(L8_BUILD) TD_LANES=8 TD_CTS_ARRIVAL=midpoint TD_STACK_COLUMNS=2 \
 	  VERILOG_FILES="$$(ls $(L8_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" $*
 
 # Check the patched bench at eight lanes
-bench-l8: l8-source
+bench-l8:
 	signoff run $(L8_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench_l8
 
 # Sign-off
@@ -42,7 +26,7 @@ bench-l8: l8-source
 # configuration and the project's checks. A failed timing ECO fails the target,
 # but the final files are then written from the unrepaired routing and judged
 # all the same.
-signoff-l8: l8-source
+signoff-l8:
 	@status=0; \
 	if ! $(MAKE) --no-print-directory l8-finish; then \
 	  status=1; \
@@ -59,5 +43,5 @@ signoff-l8: l8-source
 
 # Run the dense case once at four lanes
 # It is a figure for the documents, and no goal of the base.
-dense-l4: l8-source
+dense-l4:
 	BENCH_WORK=$(L8_SOURCE)/bench_l4 scripts/bench_run.sh $(L8_SOURCE) 4 +test=dense

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.result
 begin=$SECONDS
-steps="model function bench_l8 eco_bench synth floorplan scan pdn spares global_place check_flow early check_floorplan"
+steps="model function bench_l8 synth floorplan scan pdn spares global_place check_flow early check_floorplan"
 
 # Share the 15 cores
 # The flow's stages take 8. signoff starts a 4-core bench build as soon as one
@@ -37,13 +37,12 @@ $(tail -n 25 "build/ci/$name.log")"
   echo "$report"
 }
 
-# Check the model, the lock, the design, the bench and the mutants, then the
-# ECO's patched bench
+# Check the model, the lock, the design, the bench, the mutants and coverage,
+# then the derivative's bench
 (
   step model make model
   step function make function SIGNOFF_JOBS=$bench_jobs
   step bench_l8 make bench-l8 SIGNOFF_JOBS=$bench_jobs
-  step eco_bench make eco-bench SIGNOFF_JOBS=$bench_jobs
 ) &
 bench_lane=$!
 

@@ -25,6 +25,16 @@ max = 48.7
 figure = "bench_tile_cycles"
 max = 13239
 
+# The CTRL reset value must fail its test
+[[fault]]
+patch = "eco/faults/ctrl_reset_value.patch"
+fails = "bench:run/test=ctrl_reset"
+
+# The input must hold a waiting header off while it hunts after a core reset
+[[fault]]
+patch = "eco/faults/hunt_without_enable.patch"
+fails = "bench:run/test=ctrl_reset"
+
 # Own checks of scripts/check_all.sh, each failed by a damaged copy of the
 # final file that it reads. The macro clock check has none, because it reads
 # the sign-off folder of this same run.

@@ -1,4 +1,4 @@
-# Tile decoder sign-off settings shared by the base and the ECO
+# Tile decoder sign-off settings shared by the base and the derivative
 
 [[macro]]
 name = "fakeram_256x128"
@@ -30,9 +30,15 @@ from = ["u_register_port.request", "u_core_registers.acknowledge"]
 reason = "the register port's request and the core's acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core_reset.hold"]
+to = ["u_register_port.csr_ack"]
+reason = "the core reset hold, sampled by the csr_ack flop alone: it rises one core edge before a core reset acts and is timed to reach the flop within that core period, and the rest of the register port follows csr_ack one cycle later, so a sample taken as the hold changes only moves an answer by a cycle (bench run csr_core_reset)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data", "u_core_registers.read_data"]
-reason = "held stable while the synchronized request or acknowledge is high"
+reason = "held stable while the synchronized request or acknowledge is high; a core reset changes read_data only while the core reset hold keeps csr_ack low, and csr_rdata is zero while csr_ack is low"
 
 [[allow]]
 what = "latch"

@@ -1,7 +1,7 @@
 include = ["signoff/tile_decoder_l8.limits.toml", "signoff/tile_decoder_common.toml"]
 
 # The eight-lane derivative on the patched copy of the RTL and testbench under
-# build/l8_source (make l8-source): the ECO's copy with the dense run added
+# build/l8_source: the base's copy with the dense run added
 design = "designs/tile_decoder_l8.json"
 
 [files]
