@@ -21,7 +21,7 @@ export TD_STACK_COLUMNS
 # patches in eco/. Every make first brings the patched copies up to date, so
 # that the configurations' files exist before any rule or sign-off reads them.
 SOURCE := build/source
-SOURCE_PATCHES := eco/ctrl_reset_rtl.patch eco/port_mend_rtl.patch eco/ctrl_reset_tb.patch
+SOURCE_PATCHES := eco/ctrl_reset_rtl.patch eco/port_mend_rtl.patch eco/ctrl_reset_tb.patch eco/port_mend_tb.patch
 L8_SOURCE := build/l8_source
 L8_PATCHES := $(SOURCE_PATCHES) eco/dense_tb.patch
 SOURCE_STATUS := $(shell scripts/make_source.sh $(SOURCE) $(SOURCE_PATCHES))
@@ -53,7 +53,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(abspath $(BUILD))/reports OBJECTS_DIR=$(abspath $(BUILD))/objects \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=8
 
-.PHONY: test function bench-l8 all synth floorplan scan pdn spares global-place place model bench early check-flow check-floorplan image unit-size unit-size-report ci clean FORCE
+.PHONY: test function bench-l8 layer-wrap-case all synth floorplan scan pdn spares global-place place model bench early check-flow check-floorplan image unit-size unit-size-report ci clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.odb
@@ -152,6 +152,10 @@ unit-size-report:
 
 model:
 	python3 model/check_model.py
+
+# Write the layer wrap case
+layer-wrap-case:
+	python3 model/make_layer_wrap_case.py
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_function

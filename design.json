@@ -51,7 +51,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=ctrl_reset"
+      "+test=ctrl_reset",
+      "+test=layer_wrap",
+      "+test=csr_core_reset"
     ],
     "timescale": "1ns/1ps"
   },

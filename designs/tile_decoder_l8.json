@@ -52,7 +52,8 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=ctrl_reset",
-      "+test=dense"
+      "+test=dense",
+      "+test=port_mend"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,6 +35,16 @@ fails = "bench:run/test=ctrl_reset"
 patch = "eco/faults/hunt_without_enable.patch"
 fails = "bench:run/test=ctrl_reset"
 
+# Layer numbers must not wrap after layer 255
+[[fault]]
+patch = "eco/faults/layer_compare_8bit.patch"
+fails = "bench:run/test=layer_wrap"
+
+# No core register may be answered while the core is in reset
+[[fault]]
+patch = "eco/faults/answer_during_core_reset.patch"
+fails = "bench:run/test=csr_core_reset"
+
 # Own checks of scripts/check_all.sh, each failed by a damaged copy of the
 # final file that it reads. The macro clock check has none, because it reads
 # the sign-off folder of this same run.

@@ -23,6 +23,16 @@ fails = "bench:run/test=ctrl_reset"
 patch = "eco/faults/l8_hunt_ignores_enable.patch"
 fails = "bench:run/test=ctrl_reset"
 
+# Layer numbers must not wrap after layer 255
+[[fault]]
+patch = "eco/faults/l8_layer_compare_8bit.patch"
+fails = "bench:run/test=port_mend"
+
+# No core register may be answered while the core is in reset
+[[fault]]
+patch = "eco/faults/l8_answer_during_core_reset.patch"
+fails = "bench:run/test=port_mend"
+
 # Own checks of scripts/check_all.sh, each failed by a damaged copy of the
 # final file that it reads. The macro clock check has none, because it reads
 # the sign-off folder of this same run.
