@@ -1,6 +1,11 @@
 CTRL reset ECO
 ==============
 
+This ECO made releases 1.2 and 1.3 of the base. From release 1.4 the base is
+laid out from the patched RTL, so the ECO's scripts, patches and configuration
+are no longer part of the build or CI. They run as described here at commit
+e46085a.
+
 Release 1.2 changes one rule of the register map in metal only: ``CTRL`` resets
 to ``0x00000000``, so after a core reset the decoder takes no new tile until
 software sets ``CTRL.ENABLE``. The frozen RTL, its scripts and its database stay

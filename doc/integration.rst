@@ -213,8 +213,9 @@ Clocks and resets
 -----------------
 
 ``clk`` (943 ps) and ``reg_clk`` (10 ns) are asynchronous to each other. The
-block crosses between them itself, through two-flop synchronizers and a
-handshake with held data. Give each clock its own source, and do not relate
+block crosses between them itself, through two-flop synchronizers, a
+handshake with held data and a core reset hold that the register port samples
+to withhold its answers while the core is in reset. Give each clock its own source, and do not relate
 them in the chip's constraints.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and act on their own
@@ -226,8 +227,9 @@ From release 1.2, ``CTRL`` resets to ``0x00000000``. After every core reset the
 decoder takes no beat until software writes ``CTRL`` with ``ENABLE`` set, so
 your boot sequence must program the decoder, including any interrupt enables,
 before it lets traffic through, and must write ``CTRL`` again after each later
-core reset. A ``CTRL`` write that is acknowledged just before a core reset is
-lost with the reset. While the decoder waits, ``STATUS`` reads ``0x00000009``
+core reset. A ``CTRL`` write that is acknowledged before the edge at which a
+core reset acts is lost with the reset. One that the reset overtakes is
+acknowledged only after the core has left reset and performed it. While the decoder waits, ``STATUS`` reads ``0x00000009``
 (``HUNTING`` and ``INPUT_HOLD``) and ``bs_tready`` stays low. Release 1.1 and
 the base of release 1.2 reset ``CTRL`` to ``0x00000001``.
 

@@ -181,17 +181,17 @@ which ``bs_tvalid`` and ``bs_tready`` are both high. The source must hold
 ``bs_tready`` is low, and must not drop ``bs_tvalid`` before the transfer. The
 decoder may raise and drop ``bs_tready`` in any cycle.
 
-One packet is one layer, as the specification gives in *Bitstream*. The decoder
-never takes the first beat of a new tile's layer 0 header while ``CTRL.ENABLE``
-is clear, or before the tile ahead of it has started its color conversion. The
-one exception is a layer 0 header that comes while a tile is still in progress
-(a sequence error): its first beat is taken before it can be recognized, and the
-new tile then waits in the decoder for the banks. ``bs_tready`` also drops for a
-few cycles after every beat with ``bs_tlast``, while the decoder settles what the
-next beat must be. While
-a tile is in progress, its later layers are taken whatever ``CTRL.ENABLE`` holds.
-At most the headers of two layers wait in the decoder, so the source can run at
-most one layer ahead of the layer being decoded.
+One packet is one layer, as the specification gives in *Bitstream*. Between
+tiles the decoder takes no beat at all while ``CTRL.ENABLE`` is clear or the
+tile ahead has not started its color conversion, not even one that would start
+no tile. A layer 0 header that comes while a tile is still in progress (a
+sequence error) is not held. Its first beat is taken before it can be
+recognized, and the new tile then waits in the decoder for the banks.
+``bs_tready`` also drops for a few cycles after every beat with ``bs_tlast``,
+while the decoder settles what the next beat must be. While a tile is in
+progress, its later layers are taken whatever ``CTRL.ENABLE`` holds. At most the
+headers of two layers wait in the decoder, so the source can run at most one
+layer ahead of the layer being decoded.
 
 With the source always valid and the sink always ready, a three-layer tile takes
 at most 11,000 ``clk`` cycles at eight lanes from its first transferred beat to
@@ -220,20 +220,24 @@ The register port is a request and acknowledge handshake on ``reg_clk``.
 #. In the cycle after it sees ``csr_ack`` high, the master either drops
    ``csr_req`` or presents the next transfer, with ``csr_req`` still high.
 
-``csr_rdata`` is zero whenever ``csr_ack`` is low. The block answers a read of
-``ID`` at the second rising edge after the one that samples ``csr_req``. Every
-other register lives in the core domain and is reached through a synchronized
-handshake, and the block answers within 12 ``reg_clk`` cycles while the core is
-out of reset. While the core domain is in reset, a transfer to a core register
-waits, and it completes after the core leaves reset, on the reset values.
+``csr_rdata`` is zero whenever ``csr_ack`` is low. The register domain answers
+``ID`` and the addresses 0x0C to 0x3F itself. It raises ``csr_ack`` at the
+second rising edge of ``reg_clk`` after the one that samples ``csr_req``, so the
+master sees it high at the third. Every other register lives in the core domain
+and is reached through a synchronized handshake. While the core is out of reset,
+the block raises ``csr_ack`` for a transfer to one of them at the latest at the
+twelfth edge after the one that samples ``csr_req``. While the core domain is in
+reset, a transfer to a core register waits, and it completes after the core
+leaves reset, on the reset values.
 
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses on ``csr_addr``. Registers not listed read as zero
-and ignore writes. The reset values are those of release 1.2. Release 1.1 and
-the base of release 1.2 reset ``CTRL`` to ``0x00000001``, so that the decoder
-was enabled after a core reset, and ``STATUS`` then read ``0x00000001``.
+Addresses are word addresses on ``csr_addr``. Addresses 0x0C to 0x3F hold no
+register, so a read of one returns zero and a write is ignored. The reset values
+are those of release 1.2. Release 1.1 and the base of release 1.2 reset ``CTRL``
+to ``0x00000001``, so that the decoder was enabled after a core reset, and
+``STATUS`` then read ``0x00000001``.
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +319,15 @@ The status bits mean:
 * ``OUTPUT_ACTIVE``: a tile's color conversion is running.
 * ``INPUT_HOLD``: the input is between tiles and takes no new tile (enable clear
   or the tile ahead not yet in color conversion), whether or not a beat waits.
+  After a tile's last packet, the input is between tiles once it has passed that
+  packet's last chunk to the chunk buffer. While the buffer is full, that can be
+  long after the packet's last transfer.
 
-``TILE_DONE`` is set when the last beat of a tile is transferred. ``ERROR`` is
-set whenever any error counter counts, also when it is saturated. ``irq`` is
-high in every cycle after one in which (``TILE_DONE`` and ``IRQ_TILE_EN``) or
-(``ERROR`` and ``IRQ_ERROR_EN``) holds.
+``TILE_DONE`` is set, ``TILE_COUNT`` counts and ``LAST_TILE`` is loaded at the
+second rising edge of ``clk`` after the one that transfers a tile's last beat.
+``ERROR`` is set whenever any error counter counts, also when it is saturated.
+``irq`` is high in every cycle after one in which (``TILE_DONE`` and
+``IRQ_TILE_EN``) or (``ERROR`` and ``IRQ_ERROR_EN``) holds.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -388,15 +396,23 @@ hunts (specification, *Hunting*), so the source can go on from anywhere: a
 header that waits is taken, and the rest of a packet that was cut is
 discarded.
 
-The register domain goes on. A read of ``ID`` is answered at once. A transfer
-to a core register that is in progress or starts during the core reset completes
-after the core leaves reset. It may then be performed twice, once before and
-once after the reset, because the core forgets that it was done. Every write of
-the register map gives the same result when repeated.
+The register domain goes on, and answers ``ID`` and the addresses 0x0C to 0x3F
+without waiting. A transfer to a core register that is in progress or starts
+during the core reset completes after the core leaves reset. It may then be
+performed twice, once before and once after the reset, because the core forgets
+that it was done. Every write of the register map gives the same result when
+repeated.
+
+No core register is answered from E3 until the core has left reset and
+performed the transfer again, so a write takes effect and a read returns the
+reset values. A ``csr_ack`` given before E3 can still lose its write with the
+rest of the core's state.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 A register reset ends any transfer in progress without ``csr_ack``. A write to a
-core register that was in progress may or may not take effect, so repeat it after
-the reset. The core and both streams go on, and ``irq`` is unchanged.
+core register that was in progress may or may not take effect, so repeat it
+after the reset. If ``csr_req`` is still high when the domain leaves reset, the
+block takes it as a new transfer from that edge and answers it once. The core
+and both streams go on, and ``irq`` is unchanged.

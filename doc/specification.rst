@@ -102,7 +102,9 @@ alone. The last beat of the packet, header or chunk, carries ``bs_tlast``.
 
 The bits of a substream are packed into its chunks in order, the first bit at bit
 127 of the first chunk. The encoder pads the last chunk of a substream with zero
-bits.
+bits. A length can exceed the chunks that the substream's 512 deltas need. The
+extra chunks are routed like the others and their bits are ignored, with no
+error.
 
 Substreams and coefficient order
 --------------------------------
@@ -278,8 +280,9 @@ Errors and recovery
 -------------------
 
 The decoder detects six classes of error. Each has its own counter (see the
-interface document), and an error that is counted while a tile is in progress
-marks that tile with ``px_tuser[1]``.
+interface document). An error that the input finds while a tile is in progress
+marks that tile with ``px_tuser[1]``. A decode error marks the tile of its
+layer, whenever its pass finds it.
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +314,26 @@ marks that tile with ``px_tuser[1]``.
 
 The header of the next layer of a tile must carry the tile's number and the
 layer number one above the previous one. A header with a check, length or
-sequence error, while a tile is in progress, ends that tile: the tile is
-transformed and output as it stands, marked. If the header is a valid layer 0
-(sync and check good, lengths within range), it then starts the next tile, and
-only the sequence error of the ended tile is counted. Any other header with an
-error is discarded up to its ``bs_tlast``, and the decoder then expects layer 0
-of a new tile. A discarded header while no tile is in progress ends nothing.
+sequence error, while a tile is in progress, ends that tile. The tile is then
+transformed with every layer accepted before that header, and output marked. If
+the header is a valid layer 0 (sync and check good, lengths within range), it
+also starts the next tile, and only the sequence error of the ended tile is
+counted. Any other header with an error is discarded up to its ``bs_tlast``, and
+the decoder then expects layer 0 of a new tile. A discarded header while no tile
+is in progress ends nothing.
 
 Details of the rules:
 
 * A tile is in progress from its layer 0 header to the end of the packet of its
-  last layer, or to the header error that ends it. Only errors in that span mark
-  it, even while the tile is still being transformed or sent.
+  last layer, or to the header error that ends it. An error that the input finds
+  after that span does not mark it, even while the tile is still being
+  transformed or sent.
+* The input counts an error at the edge at which it parses the beat that shows
+  it. A transferred beat waits in the input, unparsed, while both header slots
+  are full, and a slot can stay full for as long as the pixel sink stalls the
+  tile ahead. The count, and with it ``ERROR`` and any ``irq`` that it raises,
+  can therefore come that long after the beat's transfer. A counter cleared in
+  the meantime still counts the error.
 * A header with several errors is counted once, as the first of check, length
   and sequence. A header whose check fails is not examined further.
 * ``bs_tlast`` on header beats 0 to 4 is a packet error. The header is dropped,
@@ -351,15 +362,18 @@ Hunting
 After a core reset, and after a sync error, the decoder hunts: it discards beats
 until it meets either a beat that carries the sync word, which it takes as the
 first beat of a header, or a beat with ``bs_tlast``, after which the next beat
-must start a header. Beats discarded while hunting are not counted as errors.
-The first header taken after a core reset must be layer 0, as usual.
+must start a header. A beat that carries both the sync word and ``bs_tlast`` is
+taken as header beat 0 cut by ``bs_tlast``, which is a packet error. Beats
+discarded while hunting are not counted as errors. The first header taken after
+a core reset must be layer 0, as usual.
 
 A source that is not reset with the decoder can thus resume anywhere: after a
-core reset between packets the next header is taken at once, and after a reset in
-the middle of a packet the rest of the packet is discarded. Chunk data can carry
-the 64-bit sync word only by chance, and a false header so found must then pass
-the 16-bit header check and the layer and length rules, so the chance of taking
-chunk data as a header is below 2^-80 for each beat hunted.
+core reset between packets the next header is taken as soon as ``CTRL.ENABLE``
+is set, and after a reset in the middle of a packet the rest of the packet is
+discarded. Chunk data can carry the 64-bit sync word only by chance, and a false
+header so found must then pass the 16-bit header check and the layer and length
+rules, so the chance of taking chunk data as a header is below 2^-80 for each
+beat hunted.
 
 Tile sequencing and throughput
 ------------------------------
@@ -370,35 +384,62 @@ previous pass has finished and the banks are free. After the pass of the last
 layer the transform runs, and then the color conversion sends the tile out.
 
 The bitstream input holds the headers of two layers. While the passes of one
-layer run, the header and chunks of the next can arrive. ``bs_tready`` is held
-low on the first beat of a new tile's layer 0 header until the tile before it has
-started its color conversion, and while ``CTRL.ENABLE`` is clear. A tile's time
-is counted from its first accepted beat, so the input never takes a tile early
-and lets it wait for the banks. The chunk buffer then fills during the previous
-tile's color conversion, and the new tile's first pass starts as soon as the
-banks are free.
+layer run, the header and chunks of the next can arrive. Between tiles the input
+takes no beat until the tile before has started its color conversion, and none
+while ``CTRL.ENABLE`` is clear (interface document, *Bitstream stream*). A
+tile's time is counted from its first accepted beat, so the input never takes a
+tile early and lets it wait for the banks. The chunk buffer then fills during the
+previous tile's color conversion, and the new tile's first pass starts as soon
+as the color converter has read the banks, a few cycles before its last beat.
 
-.. list-table:: Cycle budget of a three-layer tile, eight lanes, sink always ready
+A layer pass spends 12,288 / ``LANES`` cycles on deltas when the lanes never
+wait for chunks. The lanes take up a new set of substreams once a component at
+eight lanes and twice at four. Before the first delta of a set they fetch its
+first chunks and fill their windows, and after its last delta they take 2 cycles
+to report that they are done. The next set starts in the cycle of that report,
+and so does the first set of the next layer when its header has been parsed.
+The lanes fetch nothing for a tile before its first set starts, so the wait for
+the banks and the first substream start do not overlap.
+
+The budget below is measured in the testbench's run ``workload``. It sends four
+three-layer tiles back to back (a color gradient, text, noise and flat windows),
+with the source always valid and the sink always ready. The rows are those of
+the second to fourth tiles, since the first tile has no tile ahead of it to
+wait for. Every row but the substream starts takes the same number of cycles in
+each of these tiles. The substream starts of a pass, with the lanes' reports at
+the end of each set, take 29 to 34 cycles at eight lanes and 46 to 53 at four.
+A further layer adds one pass and its starts to a tile.
+
+.. list-table:: Cycle budget of a three-layer tile in the run ``workload``
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - wait for the previous tile's color conversion
-     - 1028
-   * - three layer passes, 3 x 12,288 / 8
+     - Eight lanes
+     - Four lanes
+   * - wait for the previous tile's color conversion to read the banks
+     - 1025
+     - 1025
+   * - three layer passes, 3 x 12,288 / ``LANES``
      - 4608
-   * - substream starts and pipeline drain
-     - about 40
-   * - inverse wavelet, 1792 word cycles and pass start-up
-     - about 1830
-   * - color conversion, 1024 beats
-     - about 1028
-   * - total, first byte to last pixel
-     - about 8540
+     - 9216
+   * - substream starts of the three passes
+     - 94 to 98
+     - 146 to 153
+   * - pipeline drain, from the lanes' last report to the transform's start
+     - 5
+     - 5
+   * - inverse wavelet, 1792 word reads, 12 idle cycles before the horizontal
+       passes and 6 cycles to write the last word
+     - 1810
+     - 1810
+   * - color conversion, 6 cycles of start-up and 1024 beats
+     - 1030
+     - 1030
+   * - total, first accepted beat to last pixel
+     - 8,572 to 8,576
+     - 13,232 to 13,239
 
-A layer pass takes 12,288 / ``LANES`` cycles when the lanes never wait for
-chunks. At four lanes the passes take 9216 cycles and the tile about 13,150. The
-specification's limit is 11,000 cycles at eight lanes and 16,000 at four.
+The specification's limit is 11,000 cycles at eight lanes and 16,000 at four.
 
 Units
 -----
@@ -751,9 +792,9 @@ The derivative is the same decoder with ``TD_LANES`` = 8, built from the
 release 1.2 function (``CTRL`` resets to ``0x00000000``, as the functional ECO
 gives it) on an outline of its own. Its ports, clocks, modes, budgets, scan,
 clock gating, routing layers, drop limit and SLVT cap are the base's. Its tile
-time must be at most 11,000 cycles, against about 8,540 in the cycle budget
-above and 8,576 in the bench's workload run. The base and its ECO are
-unchanged by it.
+time must be at most 11,000 cycles, against 8,572 to 8,576 in the bench's
+workload run and the cycle budget above. The base and its ECO are unchanged by
+it.
 
 The cycle budget assumes that the lanes never wait for chunks. At eight lanes a
 layer whose substreams all hold the bound of 64 chunks needs a chunk read and

@@ -1,4 +1,7 @@
-# Functional ECO of release 1.2
+# Functional ECO of releases 1.2 and 1.3
+# The Makefile no longer includes this file. From release 1.4 the base is laid
+# out from the patched RTL itself, and the ECO runs as it stands at commit
+# e46085a, where the Makefile includes it.
 
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_SYNTH := $(ECO_BUILD)/synth

@@ -1,5 +1,8 @@
 include = ["signoff/tile_decoder.limits.toml", "signoff/tile_decoder_common.toml"]
 
+# The CTRL reset ECO of releases 1.2 and 1.3. The build no longer makes
+# build/eco, so this configuration runs at commit e46085a.
+
 # The patched copy of the RTL and testbench under build/eco/source (make eco-source)
 design = "eco/design.json"
 
