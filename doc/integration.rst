@@ -8,14 +8,17 @@ and it is controlled through a register port on the west edge. This document giv
 you need to place the block, feed it, clock it and test it. The ports and
 their behaviour are in the interface document (*Tile decoder interface*).
 
-Release 1.3 rebuilds the base and its CTRL reset ECO on the present scripts
-and adds the eight-lane derivative (*Eight-lane derivative* below). The base's
-outline, pins, grid and port budgets are release 1.2's; its tree, insertion
-delays, port skew, power and drop are those of release 1.3's run of ``make
-signoff`` (run record *Eight-lane derivative, closure for release 1.3*,
-*Release runs at 3a02585*), which gave SIGNOFF PASS for the base and the ECO,
-and its views come from that run's ECO database. Where a figure below names
-an earlier build, it was not read again on release 1.3's.
+Release 1.4 lays out the base and the eight-lane derivative (*Eight-lane
+derivative* below) from the patched RTL, which mends the layer-number compare
+and withholds core-register answers while the core is in reset. The base's
+outline, pins, grid and port budgets are release 1.2's. Its tree, insertion
+delays, port skew, power and drop are those of release 1.4's run of ``make
+signoff`` (run record *Port mends for release 1.4*, *Release runs*), which gave
+SIGNOFF PASS, and its views come from that run's database. Where a figure
+below names an earlier build, it was not read again on release 1.4's.
+
+Release 1.3 rebuilt the base and its CTRL reset ECO on the scripts of that
+release and added the derivative.
 
 Release 1.2 adds spare cells to the base and changes the reset value of
 ``CTRL`` by a metal-only ECO (*Clocks and resets* below). Its outline, pins,
@@ -44,9 +47,9 @@ table of measured figures names the run that made it.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database of the release's
-CTRL reset ECO into ``build/eco/views`` (``VIEW_BUILD=build/flow`` gives the
-base's views in ``build/flow/views``). ``scripts/check_views.sh`` reads them back as you will,
+``make views`` builds every view from the base's final database into
+``build/flow/views`` (``make VIEW_BUILD=build/l8 l8-views`` gives the
+derivative's in ``build/l8/views``). ``scripts/check_views.sh`` reads them back as you will,
 and ``make signoff`` runs it (run record *Hand-off views and their read-back
 check*).
 
@@ -174,7 +177,7 @@ straps add, so the chip's grid may take only what the block leaves on each
 rail. Measure the chip's share as the largest difference between the chip's
 supply and any point of a strap, with the block drawing its current.
 
-.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, release 1.3 (the ECO's database and the derivative's), sign-off ``ir``
+.. list-table:: Static IR drop at SS, each SRAM at 2.0 mW, release 1.4, sign-off ``ir``
    :header-rows: 1
 
    * - Rail
@@ -187,23 +190,24 @@ supply and any point of a strap, with the block drawing its current.
      - 6.05 mV (0.96%)
    * - VSS, base
      - 12.6 mV (2%)
-     - 10.5 mV (1.66%), at ``clkbuf_3_6_0_clk_regs``
-     - 2.1 mV (0.34%)
+     - 10.3 mV (1.64%), at ``clkbuf_3_6_0_clk_regs``
+     - 2.3 mV (0.36%)
    * - VDD, derivative
      - 12.6 mV (2%)
-     - 6.9 mV (1.10%), at ``clkbuf_3_7_0_clk_regs``
-     - 5.7 mV (0.90%)
+     - 6.51 mV (1.03%), at ``u_coef.u_banks.g_bank[4].u_sram.u_macro``
+     - 6.1 mV (0.97%)
    * - VSS, derivative
      - 12.6 mV (2%)
-     - 10.2 mV (1.62%), at ``clkbuf_3_6_0_clk_regs``
-     - 2.4 mV (0.38%)
+     - 9.82 mV (1.56%), at ``clkbuf_3_6_0_clk_regs``
+     - 2.8 mV (0.44%)
 
 Release 1.1 (ninth release build) dropped 9.15 mV (1.45%) on VSS, at
-``clkbuf_2_2_0_clk_regs``, and 6.56 mV on VDD; the VSS drop of release 1.3
-sits at a clock buffer of the new tree in the macro row, and leaves the chip's
-grid 2.1 mV on that rail for the base.
+``clkbuf_2_2_0_clk_regs``, and 6.56 mV on VDD. The VSS drop of release 1.4
+sits at a clock buffer of the tree in the macro row, and leaves the chip's
+grid 2.3 mV on that rail for the base.
 
-Release 1.1 drew 36.3 mW (36.28) in the sustained workload at SS (sign-off ``power``),
+Release 1.4's base draws 36.4 mW in the sustained workload at SS (sign-off
+``power``), 2.39 mW of it leakage. Release 1.1 drew 36.3 mW (36.28),
 about 58 mA at 0.63 V, of which 24.4 mW in the SRAMs (16.0 mW of it the fixed
 2.0 mW a macro). Release 1.0 drew 54.1 mW, and its drop was 1.57% on VDD and
 1.45% on VSS. Both the drop and the power are estimates, as
@@ -245,7 +249,7 @@ registers are every flop of the clock, and the single lockup latch is left
 out. SS and FF use the same extraction, because ASAP7 has one set of wire
 models.
 
-.. list-table:: Insertion delay from the clock port (ps), release 1.3's ECO database, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
+.. list-table:: Insertion delay from the clock port (ps), release 1.4's base, ``scripts/report_clock_insertion.tcl`` with sign-off's parasitics
    :header-rows: 1
 
    * - Clock
@@ -259,41 +263,39 @@ models.
      - FF max
    * - ``clk``
      - registers
-     - 9476
-     - 290.0
-     - 326.8
-     - 350.7
-     - 182.6
-     - 206.9
-     - 233.1
+     - 9483
+     - 288.8
+     - 322.1
+     - 354.2
+     - 185.3
+     - 204.4
+     - 247.6
    * - ``clk``
      - SRAM clock pins, behind their gates (estimate)
      - 8
-     - 292.7
-     - 317.1
-     - 343.0
-     - 178.8
-     - 197.5
-     - 220.6
+     - 307.9
+     - 314.3
+     - 320.4
+     - 194.8
+     - 200.2
+     - 206.1
    * - ``reg_clk``
      - registers
      - 54
-     - 57.7
-     - 59.0
-     - 60.3
+     - 58.1
+     - 59.9
+     - 61.3
      - 35.5
-     - 36.6
-     - 37.7
+     - 37.1
+     - 38.2
 
-The ``clk`` register means equal sign-off's of the same run (326.8 and
-206.9 ps). Release 1.1 (ninth release build) had a ``clk`` register mean of
-320.4 ps at SS and 203.0 ps at FF and a ``reg_clk`` mean of 58.2 and 36.0 ps;
-release 1.0 had 302.3 and 191.1 ps, and 60.2 and 37.4 ps. Release 1.3's
-tree stage balances on the late arrival and then moves the port registers'
-branches and leaves to the register mean, which moved the mean by about
-6 ps at SS against release 1.1. The figures above were measured on the
-release run's ECO database (``build/eco`` of the clone at f881779) with the
-parasitics that its sign-off extracted, one corner a session.
+The ``clk`` register means equal sign-off's of the same run (322.1 and
+204.4 ps). Release 1.3 had 326.8 and 206.9 ps, release 1.1 (ninth release
+build) 320.4 and 203.0 ps, and release 1.0 302.3 and 191.1 ps. The tree stage
+balances on the late arrival and then moves the port registers' branches and
+leaves to the register mean. The figures above were measured on the release
+run's database (``build/flow`` of the clone at e83327d) with the parasitics
+that its sign-off extracted, one corner a session.
 
 The run record *Clock insertion delay* gives the commands and the printed
 lines.
@@ -353,10 +355,12 @@ mean on ``clk``. In release 1.0 the farthest was 33.0 ps from it. In release
 two color converter port registers 56.2 ps late at SS; the ninth moved the
 color converter's clock tree and the register tree whole to the mean. In
 release 1.3 the tree stage also moves the port registers' own branches and
-leaves, and the farthest port register is 18.2, 19.0 and 23.6 ps from the
-mean at SS, TT and FF (``u_input.a_data[71]`` early at SS, ``u_input.settle``
-late at TT and FF; sign-off ``clocks`` of the release run). The derivative's
-figures are in *Eight-lane derivative*.
+leaves, and its farthest port register was 18.2, 19.0 and 23.6 ps from the
+mean at SS, TT and FF. In release 1.4 the farthest is ``u_input.a_data[18]``,
+30.1, 36.4 and 41.5 ps late at SS, TT and FF (sign-off ``clocks`` of the
+release run), on one of the bitstream input's leaves that the tree stage left
+32 to 39 ps late at its estimate. The derivative's figures are in
+*Eight-lane derivative*.
 
 Time the block's ports one corner at a time, as sign-off does. A session
 with the slow and the fast corner loaded picks one reference register for
@@ -439,16 +443,16 @@ The straps, the supply pins and the way to connect them are the same.
 ``make signoff-l8`` builds it in ``build/l8`` and writes its views in
 ``build/l8/views``, with the same files as the base's.
 
-The figures below come from release 1.3's run of ``make signoff-l8`` (run
-record *Eight-lane derivative, closure for release 1.3*, *Release runs at
-3a02585*), which gave SIGNOFF PASS, and from sign-off's report of that run.
+The figures below come from release 1.4's run of ``make signoff-l8`` (run
+record *Port mends for release 1.4*, *Release runs*), which gave SIGNOFF PASS,
+and from sign-off's report of that run.
 
 Its outline was sized from the first synthesis at eight lanes, whose cells
 the floorplan measures at 11,302.1 um2 from their LEF sizes, to a core at 54%
 starting utilization with the base's 1.6 : 1 shape and macro row
 (*Tile decoder specification*, *Eight-lane derivative*).
 
-.. list-table:: Outline and pins of the derivative, release 1.3, final database
+.. list-table:: Outline and pins of the derivative, release 1.4, final database
    :header-rows: 1
 
    * - Figure
@@ -474,39 +478,38 @@ starting utilization with the base's 1.6 : 1 shape and macro row
      - 24 VDD and 24 VSS
      - 22 VDD and 23 VSS
 
-.. list-table:: Derivative with sign-off's parasitics, release 1.3
+.. list-table:: Derivative with sign-off's parasitics, release 1.4
    :header-rows: 1
 
    * - Figure
      - Derivative
-     - Base (release 1.3)
+     - Base
    * - mean insertion delay of ``clk`` at the registers, SS and FF
-     - 339.0 and 212.8 ps
-     - 326.8 and 206.9 ps
+     - 346.0 and 221.2 ps
+     - 322.1 and 204.4 ps
    * - mean insertion delay of ``reg_clk``, SS and FF
-     - 58.3 and 36.3 ps
-     - 59.1 and 36.6 ps
+     - 59.4 and 36.8 ps
+     - 59.9 and 37.1 ps
    * - power in the sustained workload at SS (estimate)
-     - 42.4 mW, of which 25.4 mW in the SRAMs
-     - 36.3 mW, of which 24.4 mW in the SRAMs
+     - 42.8 mW, of which 25.4 mW in the SRAMs
+     - 36.4 mW, of which 24.4 mW in the SRAMs
    * - static drop at SS, worst rail
-     - 1.62% (VSS), 1.10% (VDD)
-     - 1.66% (VSS), 1.04% (VDD)
+     - 1.56% (VSS), 1.03% (VDD)
+     - 1.64% (VSS), 1.04% (VDD)
    * - port skew at SS, TT, FF (at most 47.2 ps)
-     - 35.4, 37.3, 37.4 ps
-     - 18.2, 19.0, 23.6 ps
+     - 23.1, 21.1, 26.7 ps
+     - 30.1, 36.4, 41.5 ps
    * - tile time, workload and dense runs
      - 8,576 and 9,871 cycles
      - 13,239 cycles (workload)
 
 For the chip, the derivative differs in its outline and its ``px_`` and west
 pin positions, so the chip's routing to it and its grid connection over the
-48 straps change. Its clock arrives about 12 ps later at the registers at SS
-and 6 ps later at FF than the base's in release 1.3, and the chip's tree
-must balance to that mean, since the port budgets count from it. Its port
-registers spread wider about that mean (37.4 ps at FF against 23.6 ps), all
-within the 47.2 ps that the port budgets allow for. It draws about 17% more
-power for 1.5 times the tiles a second.
+48 straps change. Its clock arrives about 24 ps later at the registers at SS
+and 17 ps later at FF than the base's, and the chip's tree must balance to
+that mean, since the port budgets count from it. Its port registers lie
+within 26.7 ps of that mean at FF, inside the 47.2 ps that the port budgets
+allow for. It draws about 17% more power for 1.5 times the tiles a second.
 
 Estimates
 ---------

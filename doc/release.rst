@@ -1,6 +1,97 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 mends two defects at the ports of release 1.3, in the base and
+the eight-lane derivative alike. A layer 0 header after layer 255 of a tile
+now ends the tile as a sequence error and starts a new one, because the input
+compares layer numbers at nine bits. No core register is answered from the
+edge at which a core reset acts until the core has left reset and performed
+the transfer again, because the core reset synchronizer drives a hold that the
+register port's ``csr_ack`` flop samples (run record *Port mends for release
+1.4*). The base is laid out from the patched RTL, as the derivative is, so the
+CTRL reset ECO of releases 1.2 and 1.3 is no longer part of the build. Its
+scripts stay in the tree and run at commit e46085a.
+
+The bench adds the runs ``layer_wrap`` and ``csr_core_reset`` to the base and
+``port_mend`` (both cases in one run) to the derivative. Each fails on release
+1.3's RTL and passes on release 1.4's, and the bench's reset windows now stay
+open while a reset pin is low. Each configuration has four RTL faults in its
+sign-off settings.
+
+The release runs started on two fresh clones of commit f2c4f0c in empty build
+folders and were moved to e83327d before any sign-off; that commit adds the
+bench patch, its case, the faults and documents, and no layout stage ran
+again. ``make signoff`` and ``make signoff-l8`` gave SIGNOFF PASS for the base
+and the derivative (30 checks each, faults 17 of 17 each), and the project's
+checks passed 11 of 11 on each database.
+
+.. list-table:: Release 1.4 against release 1.3 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 base (ECO)
+     - Release 1.4 base
+     - Release 1.3 derivative
+     - Release 1.4 derivative
+   * - layer 0 after layer 255 of a tile
+     - taken as the next layer
+     - ends the tile, marked
+     - taken as the next layer
+     - ends the tile, marked
+   * - core-register answers during a core reset (bench sweep of 140)
+     - 42
+     - 0
+     - 43
+     - 0
+   * - setup at SS
+     - +17.9 ps
+     - +15.5 ps
+     - +7.0 ps
+     - +5.4 ps
+   * - hold at FF, functional and shift
+     - +8.6, +6.6 ps
+     - +8.7, +6.7 ps
+     - +8.5, +6.5 ps
+     - +8.7, +6.7 ps
+   * - port skew at FF (at most 47.2 ps)
+     - 23.6 ps
+     - 41.5 ps
+     - 37.4 ps
+     - 26.7 ps
+   * - power in the workload at SS (estimate)
+     - 36.26 mW
+     - 36.41 mW
+     - 42.40 mW
+     - 42.78 mW
+   * - static drop at SS, worst rail
+     - 1.66%
+     - 1.64%
+     - 1.62%
+     - 1.56%
+   * - tile time, workload
+     - 13,239 cycles
+     - 13,239 cycles
+     - 8,576 cycles
+     - 8,576 cycles
+   * - bench items; faults
+     - 14 of 14; 2 of 2
+     - 16 of 16; 17 of 17
+     - 15 of 15; 15 of 15
+     - 16 of 16; 17 of 17
+
+Open items
+~~~~~~~~~~
+
+- The base's port skew rose to 41.5 ps at FF, on bitstream input leaves that
+  the tree stage left late. It passes, with 5.7 ps to spare.
+- The derivative's setup margin of +5.4 ps comes from its timing ECO; the
+  routed database read -8.7 ps at SS.
+- The hold crossing is taken by sign-off on its reason alone. The bench is
+  zero-delay, so a sample of the hold as it changes is argued, not simulated.
+
 Release 1.3
 -----------
 

@@ -529,6 +529,15 @@ No port signal changes between clock edges because of a reset. Each clock gate i
 forced open while its domain is in reset, so that gated flops see the edges that
 reset them. The macro clock gates are the exception, since they gate no flop. The interface document gives the exact edges.
 
+The core's synchronizer also drives ``core_reset_hold``, which rises with its
+reset output and falls 32 ``clk`` cycles after its second flop does. The
+register port's ``csr_ack`` flop samples it directly and withholds any answer
+to a core register while it is high, because an acknowledge from before a core
+reset can stand in the register port's synchronizer for two ``reg_clk`` cycles
+after the reset has undone the transfer. The port keeps its request raised, so
+the core performs the transfer again after the reset. The hold's path to the
+``csr_ack`` flop is bounded to one core period with both clock latencies.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -766,8 +775,9 @@ settings give (``TD_CTS_ARRIVAL``). The base balances on the late arrival,
 because on its placement a tree balanced on the midpoint came out of routing
 14.5 ps short of setup, against +17.7 ps for the late tree.
 ``reg_clk`` has a small tree at the west edge. No clock is divided. The two
-clocks are asynchronous, and every crossing goes through ``td_sync_2ff`` or is
-data held stable under a synchronized handshake.
+clocks are asynchronous, and every crossing goes through ``td_sync_2ff``, is
+data held stable under a synchronized handshake, or is the core reset hold
+(*Resets*).
 
 In scan shift both clocks come from one tester clock at 100 MHz, with the same
 waveform, and are timed together. Scan is full, in twelve chains balanced to

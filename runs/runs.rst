@@ -464,3 +464,21 @@ Runs
      - 0
      - pass, 0 router markers
      - 13,721 (105,914 cells)
+   * - `Port mends for release 1.4 <port_mends.rst>`_, base release run at
+       f2c4f0c (e83327d)
+     - ``make signoff`` on a fresh clone: SIGNOFF PASS, 30 checks
+     - +15.5 (SS, sign-off; -2.2 before the timing ECO)
+     - 0
+     - +8.7 (FF, func); +6.7 (shift, FF)
+     - 0
+     - pass, 0 router markers
+     - 10,567 (80,535 cells)
+   * - `Port mends for release 1.4 <port_mends.rst>`_, derivative release run
+       at f2c4f0c (e83327d)
+     - ``make signoff-l8`` on a fresh clone: SIGNOFF PASS, 30 checks
+     - +5.4 (SS, sign-off; -8.7 before the timing ECO)
+     - 0
+     - +8.7 (FF, func); +6.7 (shift, FF); +6.3 (shift, SS)
+     - 0
+     - pass, 0 router markers
+     - 13,679 (105,269 cells)
