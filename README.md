@@ -193,11 +193,11 @@ leaves no result is counted as failed. `SIGNOFF_JOBS` sets the cores of the
 sign-off steps, and `CHECK_THREADS` those of `make check-flow` and
 `make check-floorplan` (8 unless given).
 
-On 2026-12-26 CI passed with an empty `HOME` on a clean clone of commit
-e83327d, 12 of 12 steps in 788 s, while the base's release run routed beside
-it. The README's figures come from the release runs begun at f2c4f0c and
-moved to e83327d before sign-off; the commits after e83327d change documents
-only.
+On 2026-12-26 CI passed with an empty `HOME` on clean clones of commit
+e83327d (12 of 12 steps in 788 s, while the base's release run routed beside
+it) and of commit c6b489d (12 of 12 steps in 673 s). The README's figures come
+from the release runs begun at f2c4f0c and moved to e83327d before sign-off;
+the commits after e83327d change documents only.
 
 ## Using it
 
