@@ -86,7 +86,9 @@ Open items
 ~~~~~~~~~~
 
 - The base's port skew rose to 41.5 ps at FF, on bitstream input leaves that
-  the tree stage left late. It passes, with 5.7 ps to spare.
+  the tree stage left late, since their branch also feeds leaves near the mean
+  and no earlier branch net lay within its 30 um leaf reach. It passes, with
+  5.7 ps to spare.
 - The derivative's setup margin of +5.4 ps comes from its timing ECO; the
   routed database read -8.7 ps at SS.
 - The hold crossing is taken by sign-off on its reason alone. The bench is

@@ -225,8 +225,13 @@ derivative's clock-pin slew, both within their limits:
   at FF against 47.2 ps. The tree stage found the bitstream input's leaves
   ``clkbuf_leaf_75`` to ``clkbuf_leaf_81`` of ``clk_regs`` 32 to 39 ps late
   at its estimate, all on one branch (``clknet_3_2_0_clk_regs``), and left
-  them there through its four passes. Why it moved neither the branch nor the
-  leaves was not traced in this release.
+  them there through its four passes. The branch also feeds leaves near the
+  mean (``clkbuf_leaf_61`` and ``clkbuf_leaf_69`` at +5 to +6 ps), so it does
+  not count as a branch with every port register late, and the log shows no
+  move of the late leaves: no branch net of the register tree within the leaf
+  reach of 30 um arrived inside the window that a move needs (12 ps early to
+  4 ps late of the leaf's target). A wider reach or a new branch for these
+  leaves was not tried.
 * The derivative's worst clock-pin slew is 48.1 ps at TT against 60 ps, on a
   lane flop (``g_lane[1].u_lane.chunk_slot[208]``).
 
