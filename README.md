@@ -146,9 +146,9 @@ Open or not done:
   `clk_regs`, all on `clknet_3_2_0_clk_regs`) that the tree stage found 32 to
   39 ps late at its estimate and left there through its four passes. That
   branch also feeds leaves near the mean (+5 to +6 ps), so it is not moved as
-  a whole, and the stage's log shows no branch net of the register tree within
-  its leaf reach of 30 um arriving early enough to take those leaves; its
-  delay buffers only slow early leaves. A wider reach or a new branch for them
+  a whole, and the stage moved none of the late leaves, which by its rule
+  means that no untried branch net of the register tree within its leaf reach
+  of 30 um arrived early enough. Its delay buffers only slow early leaves. A wider reach or a new branch for them
   was not tried. It passes with 5.7 ps to spare.
 - The derivative's setup margin is +5.4 ps, from its timing ECO's 14 changes;
   the routed database read -8.7 ps at SS. Its worst clock-pin slew is 48.1 ps
