@@ -232,10 +232,11 @@ decoder takes no beat until software writes ``CTRL`` with ``ENABLE`` set, so
 your boot sequence must program the decoder, including any interrupt enables,
 before it lets traffic through, and must write ``CTRL`` again after each later
 core reset. A ``CTRL`` write that is acknowledged before the edge at which a
-core reset acts is lost with the reset. One that the reset overtakes is
-acknowledged only after the core has left reset and performed it. While the decoder waits, ``STATUS`` reads ``0x00000009``
-(``HUNTING`` and ``INPUT_HOLD``) and ``bs_tready`` stays low. Release 1.1 and
-the base of release 1.2 reset ``CTRL`` to ``0x00000001``.
+core reset acts can be lost with the reset. One that the reset overtakes is
+acknowledged only after the core has left reset and performed it. While the
+decoder waits, ``STATUS`` reads ``0x00000009`` (``HUNTING`` and ``INPUT_HOLD``)
+and ``bs_tready`` stays low. Release 1.1 and the base of release 1.2 reset
+``CTRL`` to ``0x00000001``.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -303,13 +304,13 @@ lines.
 Port timing
 -----------
 
-Every stream, register-port and interrupt signal is registered next to its
-pin inside the block. The budgets below are the time left outside the block,
+Every stream, register-port and interrupt signal is registered next to its pin
+inside the block, except ``csr_rdata``, which is a registered word gated by the
+registered ``csr_ack``. The budgets below are the time left outside the block,
 in functional mode. Each is counted from the clock edge at the block's
 registers on average, that is the clock at the block's pin plus the mean
-insertion delay. The constraints take that edge from the register whose
-arrival is nearest the mean at each corner, as the reference pin of every
-port delay.
+insertion delay. The constraints take that edge from the register whose arrival
+is nearest the mean at each corner, as the reference pin of every port delay.
 
 An input must reach its pin at most its budget after that edge and must not
 change before it. An output leaves its pin in time for the chip to have its
@@ -406,22 +407,22 @@ chains cross from one domain to the other through a lockup latch. Every scan
 port has 5 ns outside the block each way. The reset synchronizers are not in
 the chains, so hold both reset pins high while you shift.
 
-Shift 794 cycles to load or unload every chain. Each scan flop passes its bit
-on inverted, so a chain with an odd number of flops delivers its bits
-inverted at ``scan_out``.
+Shift 795 cycles to load or unload every chain of the base. Each scan flop
+passes its bit on inverted, so a chain with an odd number of flops delivers its
+bits inverted at ``scan_out``. The lockup latch does not invert.
 
-.. list-table:: Scan chains, seventh release build, final netlist, ``scripts/check_scan_chains.py``
+.. list-table:: Scan chains of the base, release 1.4's run of ``make signoff``, final netlist, scan chain check (``scripts/check_scan_chains.py``)
    :header-rows: 1
 
    * - Chains
      - Flops each
      - At ``scan_out``
-   * - 0 to 9
-     - 794 (chain 0 also holds the lockup latch)
-     - as shifted in
-   * - 10 and 11
-     - 793
+   * - 0 to 2
+     - 795 (chain 0 also holds the lockup latch)
      - inverted
+   * - 3 to 11
+     - 794
+     - as shifted in
 
 In the ninth release build (release 1.1) shift met setup by 4.28 ns at SS
 and hold by 2.7 ps at FF (sign-off ``slack``), from
@@ -433,15 +434,30 @@ Eight-lane derivative
 ---------------------
 
 The derivative is the same decoder with eight lanes (``TD_LANES`` = 8) and
-release 1.2's function, so ``CTRL`` resets to ``0x00000000``. Its ports, pin
-order, pin layers, grid, port budgets, modes, scan and clock bounds are the
-base's, and the sections above apply to it except where this one differs.
+the base's function, so ``CTRL`` resets to ``0x00000000``. Its ports, pin
+order, pin layers, grid, port budgets, modes, scan protocol and clock bounds are
+the base's, and the sections above apply to it except where this one differs.
 Inside the block, the via stacks from the cell rails to the M9 straps have two
 cut columns against the base's four, which leaves more M3 tracks to its denser
 logic (*Tile decoder specification*, *Eight-lane derivative*, *Power grid*).
 The straps, the supply pins and the way to connect them are the same.
 ``make signoff-l8`` builds it in ``build/l8`` and writes its views in
 ``build/l8/views``, with the same files as the base's.
+
+Its scan chains are longer: shift 955 cycles to load or unload every chain.
+
+.. list-table:: Scan chains of the derivative, release 1.4's run of ``make signoff-l8``, final netlist, scan chain check (``scripts/check_scan_chains.py``)
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - At ``scan_out``
+   * - 0 to 10
+     - 955 (chain 0 also holds the lockup latch)
+     - inverted
+   * - 11
+     - 954
+     - as shifted in
 
 The figures below come from release 1.4's run of ``make signoff-l8`` (run
 record *Port mends for release 1.4*, *Release runs*), which gave SIGNOFF PASS,
@@ -514,14 +530,15 @@ allow for. It draws about 17% more power for 1.5 times the tiles a second.
 Estimates
 ---------
 
-The SRAM macros have a typical Liberty view only, which the constraints use
-at both corners under a 10% derate. Every figure that depends on that view
-is an estimate. Every port is registered next to its pin, so no port path
-passes through an SRAM, and the port budgets, the register insertion delays,
-the pin positions and the straps do not depend on it. The timing of paths
-that start or end at an SRAM, such as the accumulator's fixed cycle, is an
-estimate as well. The worst setup path of the seventh release build (+10.5 ps
-at SS) runs between two flops of a lifting slice and passes no SRAM.
+The SRAM macros have a typical Liberty view only, which the constraints use at
+both corners under a 10% derate. Every figure that depends on that view is an
+estimate. Every port is registered next to its pin or, for ``csr_rdata``, gated
+from two registers, so no port path passes through an SRAM, and the port
+budgets, the register insertion delays, the pin positions and the straps do not
+depend on it. The timing of paths that start or end at an SRAM, such as the
+accumulator's fixed cycle, is an estimate as well. The worst setup path of the
+seventh release build (+10.5 ps at SS) runs between two flops of a lifting
+slice and passes no SRAM.
 
 .. list-table:: Figures that rest on the SRAM's typical view, ninth release build (release 1.1)
    :header-rows: 1

@@ -136,7 +136,8 @@ Ports
      - scan chain outputs
 
 Every stream, register-port and interrupt signal is registered next to its pin,
-inputs and outputs alike. In functional mode ``scan_en`` must be 0 and
+inputs and outputs alike, except ``csr_rdata``, which is a registered word gated
+by the registered ``csr_ack``. In functional mode ``scan_en`` must be 0 and
 ``scan_in`` is ignored.
 
 Pins

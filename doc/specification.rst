@@ -798,13 +798,12 @@ rail at the slow corner.
 Eight-lane derivative
 ---------------------
 
-The derivative is the same decoder with ``TD_LANES`` = 8, built from the
-release 1.2 function (``CTRL`` resets to ``0x00000000``, as the functional ECO
-gives it) on an outline of its own. Its ports, clocks, modes, budgets, scan,
-clock gating, routing layers, drop limit and SLVT cap are the base's. Its tile
-time must be at most 11,000 cycles, against 8,572 to 8,576 in the bench's
-workload run and the cycle budget above. The base and its ECO are unchanged by
-it.
+The derivative is the same decoder with ``TD_LANES`` = 8, built from the base's
+function (``CTRL`` resets to ``0x00000000``) on an outline of its own. Its
+ports, clocks, modes, budgets, scan, clock gating, routing layers, drop limit
+and SLVT cap are the base's. Its tile time must be at most 11,000 cycles,
+against 8,572 to 8,576 in the bench's workload run and the cycle budget above.
+The base and its ECO are unchanged by it.
 
 The cycle budget assumes that the lanes never wait for chunks. At eight lanes a
 layer whose substreams all hold the bound of 64 chunks needs a chunk read and

@@ -138,6 +138,17 @@ and interface's corrections (the cycle budget measured row by row, the status
 and interrupt edges, the register port's edges and unlisted addresses, and
 the error rules); release 1.4 signed off on both configurations.
 
+Closed after release 1.4, in documents only (no RTL, test or layout run
+changed): the interface and the integration notes say that `csr_rdata` is a
+registered word gated by the registered `csr_ack`, not a register next to its
+pin; that a `CTRL` write acknowledged before the core reset acts can be lost
+with the reset, since the core may also perform it again after the reset; and
+the shift length and inverted chains of each configuration as the release
+runs' scan chain check reported them (base 795 cycles, chains 0 to 2 inverted;
+derivative 955 cycles, chains 0 to 10 inverted). The specification and the
+integration notes say that the derivative has the base's function, where they
+still named release 1.2's.
+
 Open or not done:
 
 - The base's port skew is 41.5 ps at FF against 47.2 ps (release 1.3:
