@@ -209,7 +209,8 @@ sign-off steps, and `CHECK_THREADS` those of `make check-flow` and
 
 On 2026-12-26 CI passed with an empty `HOME` on clean clones of commit
 e83327d (12 of 12 steps in 788 s, while the base's release run routed beside
-it) and of commit c6b489d (12 of 12 steps in 673 s). The README's figures come
+it), of commit c6b489d (12 of 12 steps in 673 s) and of commit f3633c1
+(12 of 12 steps in 668 s). The README's figures come
 from the release runs begun at f2c4f0c and moved to e83327d before sign-off;
 the commits after e83327d change documents only.
 
